@@ -1,0 +1,430 @@
+Mesite-DBE specification
+========================
+
+Mesite-DBE removes spatially varying motion blur from still-capture luma in
+the camera ISP. You feed it one stripe at a time, 128 pixels wide, together
+with the gyro trajectory of the exposure. The engine cuts the stripe into
+32x32 tiles on a 16-pixel hop, builds a blur kernel for each tile from the
+trajectory, deconvolves the tile with a Wiener filter in the frequency domain
+and adds the tiles back together. Finished rows leave in raster order.
+
+This page is the contract between the units, the reference model
+(``model/``) and the testbench. Every number that verification needs is
+given here once. The ports, the ring protocol and the registers are in
+the interface description (``doc/interface.rst``).
+
+.. contents::
+   :local:
+
+Notation
+--------
+
+``W`` is the datapath width ``DATA_WIDTH`` (14 to 18, default 16) and
+``G = W - 16``. All values are two's complement integers.
+
+``rnd(v, s)``
+   Rounding right shift, ``(v + 2**(s-1)) >> s`` with an arithmetic shift,
+   for ``s >= 1``; ``rnd(v, 0) = v``. Ties round towards plus infinity.
+
+``sat(v, n)``
+   Saturation to the signed ``n``-bit range ``[-2**(n-1), 2**(n-1)-1]``.
+
+``bitrev5(p)``
+   The five bits of ``p`` in reverse order.
+
+Stripe and tile geometry
+------------------------
+
+A stripe is ``R = STRIPE_ROWS`` rows of 128 pixels, with ``R`` a multiple of
+16 and at least 32. It holds ``NB = R/16 - 1`` bands. Band ``b`` covers
+stripe rows ``16b`` to ``16b+31`` and holds seven tiles; tile ``t`` of a band
+covers columns ``16t`` to ``16t+31``. Tiles are processed in order ``(0,0),
+(0,1), ..., (0,6), (1,0), ...``; the running tile number in a stripe is
+``n = 7b + t``.
+
+The tile's center is at column ``16t+16`` and row ``16b+16`` of the stripe,
+that is at frame position ``Xc = STRIPE_X0 + 16t + 16``, ``Yc = STRIPE_Y0 +
+16b + 16``. All tiles of a band share the center row, and the trajectory
+carries 16 samples for each center row, so a stripe takes ``16 NB`` samples.
+
+Window
+^^^^^^
+
+The analysis window and the synthesis window are the same 1-D table
+``w[i]``, ``i = 0..31``, applied along both axes:
+
+* interior half: ``w[i] = floor(sin(pi (i + 0.5) / 32) * 2**15 + 0.5)``;
+* flat half: ``w[i] = 2**15``.
+
+A tile uses the flat table for ``i < 16`` along x when ``t = 0``, for ``i >=
+16`` along x when ``t = 6``, for ``i < 16`` along y when ``b = 0`` and for
+``i >= 16`` along y when ``b = NB-1``. The 2-D weight is ``w2(x, y) =
+rnd(wx[x] * wy[y], 15)`` (at most ``2**15``). Because ``sin**2 + cos**2 = 1``
+on a 16-sample hop, the products ``wa * ws`` of overlapping tiles add to one
+at every pixel of the stripe.
+
+Numeric formats
+---------------
+
+Tile input (fetch)
+^^^^^^^^^^^^^^^^^^
+
+The pixel input keeps the sum of every 16x16 block (18 bits). A tile's sum
+``S4`` is the sum of its four blocks (20 bits), and its mean, with four
+fraction bits, is ``m4 = rnd(S4, 6)``.
+
+For each tile pixel ``p`` (10 bits) at tile position ``(x, y)``:
+
+* residual ``r = 16 p - m4`` (15 bits, four fraction bits);
+* real input ``xr = sat(rnd(r * w2(x, y), 19 - G), W)``.
+
+The real input therefore carries the windowed residual at a scale of
+``2**G`` per pixel unit.
+
+Kernel (rasterizer)
+^^^^^^^^^^^^^^^^^^^
+
+The kernel sum is ``S = 2**min(14, W-2)``, so each of the 16 samples carries
+``U = S/16`` (256 at ``W = 14``, 1024 at ``W >= 16``).
+
+For sample ``j`` of a tile (pitch ``ap``, yaw ``ay``, roll ``ar``, signed
+20-bit angles in units of ``2**-24`` rad), with ``f = FOCAL`` (unsigned 16
+bits, pixels) and the frame offsets ``ox = Xc - CENTER_X``, ``oy = Yc -
+CENTER_Y`` (signed 17 bits):
+
+* ``dx = (f * ay - ar * oy) >>> 16``, ``dy = (f * ap + ar * ox) >>> 16``
+  (arithmetic shifts; eight fraction bits);
+* the means ``mx = (sum of dx) >>> 4`` and ``my = (sum of dy) >>> 4`` over
+  the tile's 16 samples;
+* ``ex = clamp(dx - mx, -2048, 1792)``, ``ey = clamp(dy - my, -2048,
+  1792)``;
+* integer parts ``ix = ex >>> 8``, ``iy = ey >>> 8`` (-8 to 7) and fractions
+  ``fx = ex & 255``, ``fy = ey & 255``.
+
+The sample's weight is split exactly:
+
+* ``top = (U * (256 - fy)) >> 8``, ``bottom = U - top``;
+* ``t0 = (top * (256 - fx)) >> 8``, ``t1 = top - t0``;
+* ``b0 = (bottom * (256 - fx)) >> 8``, ``b1 = bottom - b0``.
+
+``t0``, ``t1``, ``b0`` and ``b1`` are added to the kernel coefficients at
+``(kx, ky) = (ix+8, iy+8)``, ``(ix+9, iy+8)``, ``(ix+8, iy+9)`` and
+``(ix+9, iy+9)``. A weight that falls on index 16 is zero by construction
+and is dropped. The 16x16 kernel sums to ``S`` exactly. A coefficient is an
+unsigned 16-bit value.
+
+Coefficient ``(kx, ky)`` means a displacement of ``(kx - 8, ky - 8)``
+pixels: the blurred image is the sharp one convolved with the kernel. The
+fetch pairs tile position ``(x, y)`` with coefficient ``((x+8) mod 32, (y+8)
+mod 32)`` when both indices are below 16, else with zero, so the kernel's
+center lies at the tile's origin. The imaginary input is ``xi`` = that
+coefficient.
+
+FFT engines
+^^^^^^^^^^^
+
+Both engines compute a 32-point transform, one complex ``W``-bit sample a
+cycle, as five butterfly stages ``B1`` to ``B5`` with spans 16, 8, 4, 2 and
+1, and four twiddle stages ``T1`` to ``T4`` between them. Stream position
+``p`` (0 to 31) is the position of a sample within its 32-sample frame.
+
+A butterfly at span ``L`` takes positions ``p`` and ``p+L`` (``p & L = 0``)
+and gives ``a + b`` at ``p`` and ``a - b`` at ``p+L``. A scaled butterfly
+gives ``rnd(a + b, 1)`` and ``rnd(a - b, 1)``. Every result is saturated to
+``W`` bits.
+
+A twiddle stage multiplies the sample at position ``p`` by ``W32**e`` with
+``W32 = exp(-2 pi j / 32)``:
+
+=====  ========================================================
+Stage  Exponent ``e(p)`` (``p[i]`` is bit ``i`` of ``p``)
+=====  ========================================================
+T1     ``8 * p[4] * p[3]``
+T2     ``4 * p[2] * (p[4] + 2 p[3])``
+T3     ``p[1:0] * (p[4] + 2 p[3] + 4 p[2])``
+T4     ``8 * p[1] * p[0]``
+=====  ========================================================
+
+The coefficients are ``c(e) = floor(cos(2 pi e/32) * 2**(W-2) + 0.5)`` and
+``s(e) = floor(-sin(2 pi e/32) * 2**(W-2) + 0.5)``. A sample ``a + jb`` becomes
+
+* ``re = sat(rnd(a c - b s, W-2), W)``, ``im = sat(rnd(a s + b c, W-2), W)``.
+
+Exponents that are multiples of 8 give exact results (an exchange or a
+negation), and any exact implementation of the formula is allowed.
+
+The forward engine (decimation in frequency) applies ``B1, T1, B2, T2, B3,
+T3, B4, T4, B5`` to a frame in natural order and leaves ``X[bitrev5(p)]`` at
+position ``p``. The inverse engine is its mirror (decimation in time): it
+applies ``B5, conj(T4), B4, conj(T3), B3, conj(T2), B2, conj(T1), B1`` to a
+frame whose position ``p`` holds ``X[bitrev5(p)]`` and leaves sample ``n`` at
+position ``n``. ``conj(T)`` uses ``-s(e)`` in place of ``s(e)``.
+
+Scaling is fixed per stage:
+
+=============  ====================  ===================================
+Engine         First pass            Second pass
+=============  ====================  ===================================
+forward        B1, B2 scaled         B1, B2, B3, B4 scaled
+inverse        B5, B4 scaled         B5, B4 scaled
+=============  ====================  ===================================
+
+So the forward transform is ``DFT/64`` and the inverse ``IDFT/16`` (without
+the ``1/1024``). Worst case, with the tile at ``1023 * 2**G`` and the kernel
+at ``S``, the tile part reaches ``2**(W-3)`` after the first pass and
+``2**(W-2)`` after the second, and the kernel part stays below ``S/4``,
+so nothing saturates in the forward engine.
+
+Forward passes
+^^^^^^^^^^^^^^
+
+The row pass takes the tile row by row, ``y = 0..31``, each row in natural
+column order, as frames of 32. Its output frame for row ``y`` holds
+horizontal frequency ``k1 = bitrev5(p)`` at position ``p``. The column pass
+then takes, for each position ``p = 0..31`` in turn, the 32 rows ``y =
+0..31`` of that position; its output holds vertical frequency ``k2 =
+bitrev5(q)`` at position ``q``. Its consecutive outputs ``q = 2i, 2i+1``
+are the bins ``(k1, k2)`` and ``(k1, k2 + 16)`` with ``k2 = bitrev5(2i) <
+16``, and they form one spectrum word.
+
+Wiener unit
+^^^^^^^^^^^
+
+For a bin ``k = (k1, k2)`` and its partner ``-k = (-k1 mod 32, -k2 mod 32)``,
+with ``Z(k) = a + jb`` and ``Z(-k) = c + jd`` (``W`` bits each):
+
+* ``Y2 = (a + c) + j (b - d)`` and ``H2 = (b + d) + j (c - a)`` (``W+1``
+  bits each; twice the tile and kernel spectra);
+* ``N = Y2 * conj(H2)``, so ``Nr = Y2r H2r + Y2i H2i`` and ``Ni = Y2i H2r -
+  Y2r H2i`` (``2W+3`` bits);
+* ``D = H2r**2 + H2i**2 + K2`` with ``K2 = (WIENER_K << (2E + 2)) >> 16``
+  and ``E = min(14, W-2) - 6`` (unsigned ``2W+3`` bits).
+
+``WIENER_K`` is the noise-to-signal ratio for a kernel of unit sum, in
+units of ``2**-16``. When ``D = 0`` the output is zero. Otherwise:
+
+* ``e`` is the position of the leading one of ``D``;
+* the mantissa ``m`` (16 bits, ``1.15``) is ``D`` shifted so that its leading
+  one is bit 15, keeping the top 16 bits (lower bits are dropped);
+* the seed ``r0 = floor(2**16 / (1 + (i + 0.5)/256) + 0.5)`` with ``i =
+  m[14:7]`` comes from a 256-entry table;
+* one Newton step: ``t = m * r0`` (32 bits), ``v = 2**32 - t``, ``r1 = min((r0 *
+  v) >> 31, 65535)``;
+* ``X = sat(rnd(N * r1, 16 + e - E), W)`` for both parts.
+
+So ``X ~= Y conj(H) 2**E / (|H|**2 + K)``, which is ``DFT(x)/64`` for a
+sharp tile ``x`` when ``K`` is zero. The leading-zero count, the normalize
+and the seed table each take their own pipeline stage, and every multiplier
+of 16x16 bits or more and every carry-propagate adder over 24 bits takes at
+least two stages.
+
+Overlap-add and output
+^^^^^^^^^^^^^^^^^^^^^^
+
+The inverse engine's second pass gives the deconvolved residual ``z``
+(``W`` bits, real part; the imaginary part is dropped) for tile position
+``(x, y)``, row by row in natural column order. The overlap-add forms, with
+``w2`` the same 2-D weight as the fetch:
+
+* ``v = z * 2**(4-G) + rnd(m4 * w2, 15)`` (four fraction bits);
+* ``c = rnd(v * w2, 15)``;
+* the accumulator sample (signed 16 bits, four fraction bits) becomes
+  ``sat(c, 16)`` at the word's first contribution and ``sat(acc + c, 16)``
+  after.
+
+A word's first contribution is the one from tile ``(b, t)`` at tile position
+``(x, y)`` with ``(b = 0 or y >= 16)`` and ``(t = 0 or x >= 16)``.
+
+The output pixel is ``clamp(rnd(acc, 4), 0, 1023)``.
+
+Memories
+--------
+
+All 22 macros are single-port and behind wrappers. A macro takes at most
+one access a cycle, a write writes the whole word, and read data is valid
+only in the cycle after the access. Every wrapper asserts the first rule.
+
+=====================  =================  ==================================
+Buffer                 Macros             Word
+=====================  =================  ==================================
+stripe                 4 x 256x64         six pixels, pixel ``i`` in bits
+                                          ``10i+9 : 10i``; bits 63:60 zero
+kernel                 1 x 64x256         one kernel row, coefficient ``kx``
+                                          in bits ``16kx+15 : 16kx``
+trajectory             1 x 128x64         one sample as it arrived
+forward transpose      4 x 256x64         two complex samples
+spectrum               4 x 256x64         two complex samples
+inverse transpose      4 x 256x64         two complex samples
+accumulator            4 x 256x64         four samples, column ``c`` in bits
+                                          ``16(c mod 4)+15 : 16(c mod 4)``
+=====================  =================  ==================================
+
+A complex sample takes 32 bits, the real part in the low half. The FFT
+memories hold 16-bit parts: a ``W``-bit value ``v`` is written as ``v << -G``
+when ``G <= 0`` and as ``sat(rnd(v, G), 16)`` when ``G > 0``, and read back
+with the inverse shift (``>>> -G`` or ``<< G``).
+
+Stripe buffer
+^^^^^^^^^^^^^
+
+Stripe row ``r`` and column ``c`` is pixel ``n = (r mod 48) * 128 + c`` of a
+6,144-pixel ring, held in word ``n / 6`` (slot ``n mod 6``); word ``w`` is in
+macro ``w >> 8`` at address ``w & 255``. Words 341, 682 and 1023 hold pixels
+of two 16-row groups, so a partial word is always merged by
+read-modify-write.
+
+Kernel buffer
+^^^^^^^^^^^^^
+
+Tile ``n`` uses kernel slot ``n mod 4``; row ``ky`` of the slot is at address
+``16 (n mod 4) + ky``.
+
+Trajectory buffer
+^^^^^^^^^^^^^^^^^
+
+Sample ``j`` of center row (band) ``b`` is at address ``16 (b mod 8) + j``.
+
+Transposes
+^^^^^^^^^^
+
+Each transpose has two halves (one tile each, alternating by tile), and a
+half has two macros, one for even and one for odd rows. The first-pass
+output of row ``y`` (frame position ``p``) lives at macro ``(half, y mod
+2)``, address ``16 (y >> 1) + (p >> 1)``, slot ``p mod 2``. Writes come every
+second cycle and pass through a one-entry slip register; a read and a write
+to the same macro in one cycle let the read go and delay the write by one
+cycle.
+
+Spectrum buffer
+^^^^^^^^^^^^^^^
+
+Two halves alternate by tile; each half has banks 0 and 1. The word with
+bins ``(k1, k2)`` and ``(k1, k2+16)`` (``k2 < 16``) is at
+
+* bank ``k1[4]``, address ``{k1[3:0], k2[3:0]}`` when ``k1[3:0] != 0``;
+* bank ``k2[3]``, address ``{4'b0000, k1[4], k2[2:0]}`` when ``k1`` is 0 or 16.
+
+A bin and its partner are then in different banks of the half, or in one
+word (``k2`` of 8, and the self-partnered bins with ``k2`` of 0), so the
+Wiener unit reads both in one cycle.
+
+Accumulator
+^^^^^^^^^^^
+
+Stripe row ``r`` and column ``c`` is at word ``32 (r mod 32) + c/4``, which
+is macro ``(r mod 32) >> 3``, address ``(32 (r mod 32) + c/4) & 255``.
+
+Schedule
+--------
+
+The forward engine runs in slots of 2,048 cycles: the row pass takes its
+1,024 inputs from the fetch in slot cycles 0 to 1,023, the column pass reads
+the forward transpose in cycles 1,024 to 2,047. The engine's frame counter
+runs freely, and a slot starts only when it is 0, so idle time between
+slots is a multiple of 32 cycles. The pipeline never stops; samples carry a
+valid flag, so the tail of a pass drains through bubbles.
+
+The inverse path (Wiener unit, inverse engine, inverse transpose and
+overlap-add) runs under one enable, ``inv_en``, which drops when the
+overlap-add would write a word that the output has not read yet. The enable
+is computed one cycle ahead (``inv_en_next``); a read of any macro on this
+path is issued only when ``inv_en_next`` is 1, so its data is taken in the
+next cycle. When the enable is low, every register of the path holds.
+
+A tile ``n`` starts (its slot begins) only when:
+
+* its completing pixel beat has been accepted and its kernel is built;
+* the spectrum half that its column pass writes has been read out by the
+  Wiener unit;
+* the inverse path has at most 2,048 + 128 enabled cycles of older work
+  left, so that it is free within about 50 cycles of tile ``n``'s spectrum
+  completing.
+
+Just-in-time acceptance: the pixel input holds ``pix_in_ready`` low on the
+beat that completes tile ``(b, t)`` (stripe row ``16b+31``, beat ``4t+7``)
+until the scheduler allows it, which it does no earlier than 64 cycles
+before the tile can start. The trajectory input holds ``traj_ready`` low on
+the 16th sample of a center row until the band's first tile can start
+within 384 cycles.
+
+Latency
+^^^^^^^
+
+Tile latency counts core cycles from the later of the tile's completing
+pixel beat and its center row's 16th sample to the tile's last accumulator
+write. Its budget:
+
+===========================  ======
+Step                         Cycles
+===========================  ======
+rasterizer (trajectory last)    320
+acceptance lead and fetch        80
+row and column pass           2,048
+forward latency                  55
+Wiener start                     24
+inverse passes                2,048
+inverse latency                  55
+overlap-add                      15
+total                         4,645
+===========================  ======
+
+The limit is 4,800. It holds for every tile provided the sources keep up
+(a band's next 488 pixel beats within 2,000 cycles of the previous band's
+last completing beat) and the output consumer takes at least one beat every
+three cycles on average while rows are pending.
+
+Units
+-----
+
+Every unit runs on ``clk`` and a synchronous, active-high core reset
+``rst`` unless it says otherwise. ``W`` is passed down as the parameter
+``W``. The signals between units:
+
+.. code-block:: text
+
+   dbe_sched        -> dbe_fetch     tile_go, tile_band[7:0], tile_index[2:0], tile_kslot[1:0]
+                                     (tile_go at most once per 2,048 cycles; the fetch
+                                     sends the tile's first sample when dbe_fwd's
+                                     phase is 0, 16 to 47 cycles after tile_go)
+   dbe_fetch        -> dbe_fwd       in_valid, in_first, in_re[W-1:0], in_im[W-1:0]
+                                     (1,024 samples on consecutive cycles, in_first on
+                                     the first, which arrives when phase is 0)
+   dbe_fetch        -> dbe_ola       desc_valid, desc_band[7:0], desc_index[2:0],
+                                     desc_mean[15:0] (m4), desc_first_band, desc_last_band
+                                     (one push per tile, at its first sample)
+   dbe_fwd          -> dbe_sched     phase[4:0] (free-running frame counter),
+                                     spec_done, spec_done_half (last spectrum word of
+                                     a tile written this cycle)
+   dbe_fwd          -> dbe_spectrum  spec_we, spec_half, spec_bank, spec_addr[7:0],
+                                     spec_wdata[63:0]
+   dbe_wiener       -> dbe_spectrum  spec_rd, spec_rd_half, spec_rd_addr0[7:0],
+                                     spec_rd_addr1[7:0] (banks 0 and 1 in one cycle)
+   dbe_spectrum     -> dbe_wiener    spec_rd_data0[63:0], spec_rd_data1[63:0]
+                                     (cycle after spec_rd)
+   dbe_sched        -> dbe_wiener    wiener_go, wiener_half (start the tile in that
+                                     half; once per tile, after its spec_done)
+   dbe_wiener       -> dbe_inv       in_valid, in_first, in_re[W-1:0], in_im[W-1:0]
+                                     (1,024 samples on consecutive enabled cycles, k1
+                                     slot r = 0..31 (k1 = bitrev5(r)), each with q =
+                                     0..31 (k2 = bitrev5(q)); in_first when dbe_inv's
+                                     phase is 0)
+   dbe_inv          -> dbe_wiener    phase[4:0] (advances on enabled cycles)
+   dbe_inv          -> dbe_ola       out_valid, out_first, out_re[W-1:0] (tile position
+                                     y = 0..31, each x = 0..31, on enabled cycles)
+   dbe_ola          -> all of the    inv_en, inv_en_next
+   inverse path
+   dbe_ola          -> dbe_sched     tile_done (last accumulator write of a tile)
+   dbe_ola          <-> dbe_pix_out  band_ready, band_rows, acc read port, rows_read
+   dbe_pix_in       -> dbe_sched     pix_hold (the beat waiting is a completing beat),
+                                     pix_tiles (tiles whose completing beat is in)
+   dbe_sched        -> dbe_pix_in    pix_allow
+   dbe_traj_in      -> dbe_sched     traj_hold, traj_rows (center rows complete)
+   dbe_sched        -> dbe_traj_in   traj_allow
+   dbe_raster       -> dbe_sched     kernels_built (tiles whose kernel is in the kernel
+                                     buffer)
+   dbe_fetch        -> dbe_raster    tiles_fetched (kernel slots free)
+   dbe_fetch        -> dbe_pix_in    rows_released (stripe rows that no later tile
+                                     reads)
+
+The inverse path's registers hold when ``inv_en`` is low, and a read on that
+path is issued only when ``inv_en_next`` is high.
