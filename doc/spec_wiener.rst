@@ -1,0 +1,243 @@
+Wiener unit and spectrum buffer
+===============================
+
+The Wiener unit (``dbe_wiener``) reads a tile's packed spectrum from one half
+of the spectrum buffer (``dbe_spectrum``), separates the tile spectrum and the
+kernel spectrum from each pair of conjugate bins and sends the filtered
+spectrum to the inverse engine, one complex sample on every enabled cycle.
+The formulas are those of the specification, section "Numeric formats",
+"Wiener unit". This page gives the pipeline that computes them, the read
+schedule and the timing that the scheduler and the inverse engine rely on.
+
+Spectrum buffer
+---------------
+
+The buffer holds four 256x64 macros, one for each half and bank. The column
+pass writes one half through ``spec_we`` while the Wiener unit reads the
+other. A read takes bank 0 at ``spec_rd_addr0`` and bank 1 at
+``spec_rd_addr1`` of half ``spec_rd_half`` in one cycle, and the two words
+appear on ``spec_rd_data0`` and ``spec_rd_data1`` in the next cycle only.
+The buffer registers the half of each read to select the data, so the data
+outputs are unknown in a cycle that follows no read.
+
+=================  ====  ====  ==============================================
+Port               Dir   Bits  Meaning
+=================  ====  ====  ==============================================
+``clk``            in    1     core clock (not gated)
+``spec_we``        in    1     write one word
+``spec_half``      in    1     half written
+``spec_bank``      in    1     bank written
+``spec_addr``      in    8     address written
+``spec_wdata``     in    64    word written
+``spec_rd``        in    1     read both banks of one half
+``spec_rd_half``   in    1     half read
+``spec_rd_addr0``  in    8     address in bank 0
+``spec_rd_addr1``  in    8     address in bank 1
+``spec_rd_data0``  out   64    bank 0 word, cycle after ``spec_rd``
+``spec_rd_data1``  out   64    bank 1 word, cycle after ``spec_rd``
+=================  ====  ====  ==============================================
+
+A write and a read of the same half in one cycle fail an assertion, in
+addition to the one-access assertion of each macro wrapper.
+
+A word holds bins ``(k1, k2)`` in bits 31:0 and ``(k1, k2+16)`` in bits
+63:32, each with the real part in the low 16 bits. These are the column
+pass's outputs at positions ``q = 2i`` and ``2i+1``, in that order.
+
+Operation
+---------
+
+You start a tile with a one-cycle ``go`` and the half in ``go_half``, once
+the tile's last spectrum word is written. The unit then waits for an enabled
+cycle in which ``inv_phase`` is 12 and ``inv_ready`` is high, and launches
+the tile there. Its first sample leaves 20 enabled cycles later, when the
+inverse engine's phase is 0, and the remaining 1,023 samples follow on
+consecutive enabled cycles. Slot ``r`` (0 to 31) carries ``k1 =
+bitrev5(r)``, and position ``q`` within it carries ``k2 = bitrev5(q)``.
+``out_first`` marks the first sample.
+
+``go`` is taken in any cycle, whatever the enable. A ``go`` that arrives
+while a tile is still being read waits in a one-entry register and launches
+at the end of that tile, so two tiles can leave back to back. A third
+``go`` before the second has launched is a fault and fails an assertion.
+
+``busy`` is high from the cycle after ``go`` until the cycle in which the
+tile's last sample is on the outputs. The unit's registers run on a clock
+gated through ``dbe_clock_gate`` whose enable is ``rst``, ``go`` or
+``busy``, with ``scan_en`` as the test enable, so the clock stops while the
+unit is idle.
+
+=================  ====  =====  =============================================
+Port               Dir   Bits   Meaning
+=================  ====  =====  =============================================
+``clk``            in    1      core clock
+``rst``            in    1      synchronous reset
+``scan_en``        in    1      clock-gate test enable
+``en``             in    1      inverse path enable (``inv_en``)
+``en_next``        in    1      ``en`` of the next cycle (``inv_en_next``)
+``go``             in    1      start a tile (``wiener_go``)
+``go_half``        in    1      spectrum half of the tile (``wiener_half``)
+``cfg_k``          in    16     ``WIENER_K``
+``inv_phase``      in    5      inverse engine frame counter
+``inv_ready``      in    1      inverse engine can begin a first pass
+``spec_rd``        out   1      spectrum read
+``spec_rd_half``   out   1      half read
+``spec_rd_addr0``  out   8      bank 0 address
+``spec_rd_addr1``  out   8      bank 1 address
+``spec_rd_data0``  in    64     bank 0 data
+``spec_rd_data1``  in    64     bank 1 data
+``out_valid``      out   1      sample valid
+``out_first``      out   1      first sample of a tile
+``out_re``         out   ``W``  real part of ``X``
+``out_im``         out   ``W``  imaginary part of ``X``
+``busy``           out   1      tile pending or in the pipeline
+=================  ====  =====  =============================================
+
+``cfg_k`` is used in stage 5 of every sample, so it must stay constant while
+the unit is busy. ``inv_ready`` is sampled in the launch cycle, 20 enabled
+cycles before the first sample reaches the inverse engine.
+
+Timing
+^^^^^^
+
+=====================================  ============================
+Interval                               Enabled cycles
+=====================================  ============================
+launch to ``out_first``                20
+read data on ``spec_rd_data``          18
+to its first sample
+``go`` to ``out_first``, unit idle     20 to 51 (``inv_ready`` high)
+first to last sample of a tile         1,023
+=====================================  ============================
+
+The launch waits for the phase, so from an idle unit ``go`` to
+``out_first`` is 20 cycles plus 0 to 31 cycles of alignment, and longer
+while ``inv_ready`` is low. A Wiener start of 24 cycles or less therefore
+needs ``go`` in one of the four enabled cycles up to phase 12.
+
+Read schedule
+-------------
+
+The unit reads one word pair every two cycles: the word holding a sample at
+an even position ``q`` and its successor, and in the same access the word
+holding their partners. Each tile takes exactly 512 reads of one half, and
+both banks are read in each of them.
+
+A word's partners lie in the word of ``(-k1 mod 32, -k2 mod 16)``. For
+``k2`` of 0 the partner of slot 0 is in slot 0 and the partner of slot 1 in
+slot 1. Otherwise the slots cross, because ``-k2 mod 32`` is ``(16 - k2) +
+16``. The bank rule of the specification puts the two words in different
+banks, or makes them one word:
+
+==========================  ====================  ========  =====================
+Word ``(k1, k2)``           Partner word          Slots     Banks
+==========================  ====================  ========  =====================
+``k1`` not 0 or 16, k2 = 0  ``(-k1, 0)``          straight  ``k1[4]`` and its
+                                                            complement
+``k1`` not 0 or 16, k2 > 0  ``(-k1, 16 - k2)``    crossed   ``k1[4]`` and its
+                                                            complement
+``k1`` 0 or 16, k2 = 0      the same word         straight  one word
+``k1`` 0 or 16, k2 = 8      the same word         crossed   one word
+``k1`` 0 or 16, other k2    ``(k1, 16 - k2)``     crossed   ``k2[3]`` and its
+                                                            complement
+==========================  ====================  ========  =====================
+
+The bins ``(0, 0)``, ``(0, 16)``, ``(16, 0)`` and ``(16, 16)`` are their own
+partners, so they give ``Y2 = 2a`` and ``H2 = 2b`` with no special case.
+When the pair is one word, the unused bank is read at the same address and
+its data is ignored.
+
+Stalls
+------
+
+All registers of the unit hold while ``en`` is low, apart from the ``go``
+register, and the launch happens only in an enabled cycle. A read is issued
+only when ``en_next`` is high, so its data is taken in the next cycle. The
+address comes from the counter stage in an enabled cycle and from the fetch
+stage in a held cycle, because in both cases that is the sample whose data
+the next enabled cycle takes. Each read is therefore issued exactly once,
+and the data on ``spec_rd_data`` is used only in the cycle after a read.
+
+Pipeline
+--------
+
+One sample enters the counter stage on each enabled cycle. ``E = min(14,
+W-2) - 6`` and widths are given at ``W = 16``.
+
+=====  ==================  ===================================================
+Stage  Name                Registered result
+=====  ==================  ===================================================
+0      counter             sample number, half, read addresses and word rule
+1      fetch               word data arrives, main and partner selected
+2      word                four samples, partner slots aligned (4 x 32 bits)
+3      separate            ``Y2``, ``H2`` and ``-H2i`` (17 bits)
+4      products            12 partial products (17 x 8 and 17 x 9)
+5      chunks              ``Nr``, ``Ni``, ``D`` bits 16:0 with carries,
+                           bits 34:17 without
+6      sums                ``Nr``, ``Ni``, ``D`` (35 bits)
+7      leading one         ``e`` and the leading-zero count of ``D``
+8      normalize           ``m`` (16 bits)
+9      seed                ``r0`` from the 256-entry table
+10     mantissa product    ``m r0`` as two 16 x 8 products
+11     delta               ``delta = 2**31 - m r0`` (24 bits)
+12     correction          ``r0 delta`` as two 16 x 12 products
+13     carry               carry into bit 31 of ``r0 delta``, bits 39:31
+14     reciprocal          ``r1`` (16 bits)
+15     final products      ``N r1`` as four partial products per part
+                           (18 x 8 and 17 x 8)
+16     final chunks        ``N r1`` bits 31:8 with carry, bits 50:32 without
+17     final sum           ``P = N r1`` (51 bits)
+18     shift               ``P >>> (15 + e - E)`` (44 bits)
+19     round               ``X``, rounded and saturated (16 bits)
+=====  ==================  ===================================================
+
+``N`` waits in stages 7 to 14 and ``e`` in stages 8 to 17. Each multiplier
+of 16 x 16 bits or more is split into partial products in one stage and
+added in the next two, and no addition has operands wider than 24 bits at
+``W = 16``. At ``W = 18`` the chunks of stages 5 and 6 grow to 19 and 20
+bits and the high chunk of stage 16 to 23 bits.
+
+Reciprocal
+^^^^^^^^^^
+
+The Newton step is computed from ``delta = 2**31 - t``, so ``v = 2**31 +
+delta`` and ``(r0 v) >> 31 = r0 + floor(r0 delta / 2**31)``. Over all
+32,768 mantissas ``delta`` stays within plus and minus ``2**22`` and ``r1``
+stays between 32,768 and 65,535, so 24 bits of ``t`` suffice and the limit
+of 65,535 never applies. Stage 12 splits ``delta`` into its low 12 bits and
+its signed high 12 bits, and stage 13 keeps only the carry of the low
+product into bit 31.
+
+Rounding
+^^^^^^^^
+
+With ``s = 16 + e - E``, stage 18 forms ``q = P >>> (s - 1)`` and stage 19
+gives ``rnd(P, s) = (q + 1) >> 1``. The result saturates to the largest
+value when ``q >= 2**W - 1`` and to the smallest when ``q <= -2**W - 2``.
+When ``D`` is 0, ``H2`` is 0 and so is ``N``, so ``X`` is 0 without a
+separate path.
+
+Verification
+------------
+
+The testbench under ``tb/unit/wiener`` writes each case into the spectrum
+buffer, in the half that the unit is not reading, and starts the tile. The
+cases are random and full-scale memory words, all words at -32768, full-scale
+``W``-bit values, small values (``e`` below 15), all zero with ``K`` of 0
+(``D`` of 0 everywhere), a real tile with a zero kernel at ``K`` of 0 and
+64, a still kernel at ``K`` of 0 and 64, a motion kernel, isolated impulses
+and the largest ``K``. The enable runs without stalls, with random stalls
+of 10% and 50% and with long bursts, and ``inv_ready`` drops at random in
+half of the cases. Every sample is compared exactly with a Python model of
+the formulas (``wiener_cases.py``), which also checks the partner rule for
+all 512 words. The bench further checks the phase and ``inv_ready`` at each
+launch, gaps within a tile, the number of reads, ``busy`` and the stopped
+clock while idle.
+
+Run it with::
+
+   tb/unit/wiener/run.sh
+
+It builds and runs the bench at ``W`` of 16, 14, 15 and 18 (``WIDTHS``
+selects others) and ends with a pass or fail line. ``CORRUPT=1`` flips one
+expected value, which makes the run fail.
