@@ -1,0 +1,385 @@
+// 32-point radix-2^3 delay-feedback FFT engine
+module dbe_fft #(
+  parameter int W = 16,
+  parameter bit INVERSE = 0,
+  parameter logic [4:0] FIRST_POSITION = 5'd0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic         in_pass,
+  input  logic [W-1:0] in_re,
+  input  logic [W-1:0] in_im,
+  output logic         out_valid,
+  output logic         out_pass,
+  output logic [4:0]   out_position,
+  output logic [W-1:0] out_re,
+  output logic [W-1:0] out_im
+);
+
+  localparam int PIECE = 4;
+  localparam int PIECES = (W + PIECE - 1) / PIECE;
+  localparam int SHIFT = W - 2;
+  // Carry out of at most ten low parts
+  localparam int CARRY = 4;
+
+  // Butterfly b has span 16 >> b (forward) or 1 << b (inverse)
+  function automatic int span(input int b);
+    return INVERSE ? (1 << b) : (16 >> b);
+  endfunction
+
+  // Twiddle stages 1 and 2 multiply, stages 0 and 3 rotate by a quarter turn
+  function automatic int twiddle_delay(input int t);
+    return (t == 1 || t == 2) ? 3 : 1;
+  endfunction
+
+  // Node n: 0 is the input register, 2b+1 follows butterfly b, 2t+2 follows twiddle t
+  function automatic int node_delay(input int n);
+    int delay;
+    delay = 1;
+    for (int k = 1; k <= n; k++) begin
+      if (k % 2 == 1)
+        delay = delay + span((k - 1) / 2) + 1;
+      else
+        delay = delay + twiddle_delay((k - 2) / 2);
+    end
+    return delay;
+  endfunction
+
+  localparam int LATENCY = node_delay(9);
+
+  function automatic logic [W-1:0] saturate(input logic signed [W+1:0] value);
+    if (value > $signed((W+2)'((1 << (W-1)) - 1)))
+      return {1'b0, {(W-1){1'b1}}};
+    if (value < $signed(-(W+2)'(1 << (W-1))))
+      return {1'b1, {(W-1){1'b0}}};
+    return value[W-1:0];
+  endfunction
+
+  function automatic logic [W-1:0] negate(input logic [W-1:0] value);
+    return saturate(-(W+2)'($signed(value)));
+  endfunction
+
+  // Exponent of the twiddle stages T2 and T3 at stream position p
+  function automatic logic [4:0] exponent_t2(input logic [4:0] p);
+    return p[2] ? {1'b0, p[3], p[4], 2'b00} : 5'd0;
+  endfunction
+
+  function automatic logic [4:0] exponent_t3(input logic [4:0] p);
+    return {3'b000, p[1:0]} * {2'b00, p[2], p[3], p[4]};
+  endfunction
+
+  // Input position counter
+  logic [4:0] position;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      position <= FIRST_POSITION;
+    else
+      position <= position + 5'd1;
+  end
+
+  // Pipeline nodes
+  logic [W-1:0] node_re    [10];
+  logic [W-1:0] node_im    [10];
+  logic         node_valid [10];
+  logic         node_pass  [10];
+
+  always_ff @(posedge clk) begin
+    node_re[0] <= in_re;
+    node_im[0] <= in_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_valid[0] <= 1'b0;
+      node_pass[0]  <= 1'b0;
+    end else begin
+      node_valid[0] <= in_valid;
+      node_pass[0]  <= in_pass;
+    end
+  end
+
+  // Butterfly stages
+  for (genvar b = 0; b < 5; b++) begin : g_butterfly
+    localparam int L = span(b);
+    localparam int NODE = 2 * b;
+    localparam logic [4:0] OFFSET = 5'(node_delay(NODE));
+
+    logic [4:0]   stage_position;
+    logic         second;
+    logic         scaled;
+    logic [W-1:0] delay_re    [L];
+    logic [W-1:0] delay_im    [L];
+    logic         delay_valid [L];
+    logic         delay_pass  [L];
+    logic signed [W+1:0] sum_re;
+    logic signed [W+1:0] sum_im;
+    logic signed [W+1:0] diff_re;
+    logic signed [W+1:0] diff_im;
+    logic [W-1:0] top_re;
+    logic [W-1:0] top_im;
+    logic [W-1:0] bottom_re;
+    logic [W-1:0] bottom_im;
+
+    assign stage_position = position - OFFSET;
+    assign second = (stage_position & 5'(L)) != 5'd0;
+
+    // Scale by the stage's rule for the pass of the arriving sample
+    if (b < 2) begin : g_always_scaled
+      assign scaled = 1'b1;
+    end else if (!INVERSE && b < 4) begin : g_second_pass_scaled
+      assign scaled = node_pass[NODE];
+    end else begin : g_unscaled
+      assign scaled = 1'b0;
+    end
+
+    // Form a + b and a - b with the rounding bit as carry in
+    assign sum_re  = (W+2)'($signed(delay_re[L-1])) + (W+2)'($signed(node_re[NODE])) + (W+2)'(scaled);
+    assign sum_im  = (W+2)'($signed(delay_im[L-1])) + (W+2)'($signed(node_im[NODE])) + (W+2)'(scaled);
+    assign diff_re = (W+2)'($signed(delay_re[L-1])) - (W+2)'($signed(node_re[NODE])) + (W+2)'(scaled);
+    assign diff_im = (W+2)'($signed(delay_im[L-1])) - (W+2)'($signed(node_im[NODE])) + (W+2)'(scaled);
+
+    assign top_re    = saturate(scaled ? sum_re >>> 1 : sum_re);
+    assign top_im    = saturate(scaled ? sum_im >>> 1 : sum_im);
+    assign bottom_re = saturate(scaled ? diff_re >>> 1 : diff_re);
+    assign bottom_im = saturate(scaled ? diff_im >>> 1 : diff_im);
+
+    // Shift the feedback delay line
+    always_ff @(posedge clk) begin
+      delay_re[0] <= second ? bottom_re : node_re[NODE];
+      delay_im[0] <= second ? bottom_im : node_im[NODE];
+      for (int i = 1; i < L; i++) begin
+        delay_re[i] <= delay_re[i-1];
+        delay_im[i] <= delay_im[i-1];
+      end
+      node_re[NODE+1] <= second ? top_re : delay_re[L-1];
+      node_im[NODE+1] <= second ? top_im : delay_im[L-1];
+    end
+
+    // Carry each sample's flags through the same delay
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int i = 0; i < L; i++) begin
+          delay_valid[i] <= 1'b0;
+          delay_pass[i]  <= 1'b0;
+        end
+        node_valid[NODE+1] <= 1'b0;
+        node_pass[NODE+1]  <= 1'b0;
+      end else begin
+        delay_valid[0] <= node_valid[NODE];
+        delay_pass[0]  <= node_pass[NODE];
+        for (int i = 1; i < L; i++) begin
+          delay_valid[i] <= delay_valid[i-1];
+          delay_pass[i]  <= delay_pass[i-1];
+        end
+        node_valid[NODE+1] <= delay_valid[L-1];
+        node_pass[NODE+1]  <= delay_pass[L-1];
+      end
+    end
+  end
+
+  // Quarter-turn twiddle stages
+  for (genvar t = 0; t < 4; t += 3) begin : g_rotate
+    localparam int NODE = 2 * t + 1;
+    localparam logic [4:0] OFFSET = 5'(node_delay(NODE));
+
+    logic [4:0] stage_position;
+    logic       rotate;
+
+    assign stage_position = position - OFFSET;
+
+    // Forward T1 and inverse T1* use p4 p3, the other end uses p1 p0
+    if ((t == 0) != INVERSE) begin : g_high_bits
+      assign rotate = stage_position[4] & stage_position[3];
+    end else begin : g_low_bits
+      assign rotate = stage_position[1] & stage_position[0];
+    end
+
+    // Multiply by -j (forward) or +j (inverse)
+    always_ff @(posedge clk) begin
+      if (!rotate) begin
+        node_re[NODE+1] <= node_re[NODE];
+        node_im[NODE+1] <= node_im[NODE];
+      end else if (INVERSE) begin
+        node_re[NODE+1] <= negate(node_im[NODE]);
+        node_im[NODE+1] <= node_re[NODE];
+      end else begin
+        node_re[NODE+1] <= node_im[NODE];
+        node_im[NODE+1] <= negate(node_re[NODE]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        node_valid[NODE+1] <= 1'b0;
+        node_pass[NODE+1]  <= 1'b0;
+      end else begin
+        node_valid[NODE+1] <= node_valid[NODE];
+        node_pass[NODE+1]  <= node_pass[NODE];
+      end
+    end
+  end
+
+  // Multiplying twiddle stages
+  for (genvar t = 1; t < 3; t++) begin : g_multiply
+    localparam int NODE = 2 * t + 1;
+    localparam logic [4:0] OFFSET = 5'(node_delay(NODE));
+
+    logic [4:0]          next_position;
+    logic [4:0]          exponent;
+    logic signed [W-1:0] rom_cosine;
+    logic signed [W-1:0] rom_sine;
+    logic signed [W-1:0] coef_cosine;
+    logic signed [W-1:0] coef_sine;
+    logic signed [W-1:0] a;
+    logic signed [W-1:0] b;
+    logic signed [W+1:0] high_re;
+    logic signed [W+1:0] high_im;
+    logic [SHIFT+CARRY-1:0] low_re;
+    logic [SHIFT+CARRY-1:0] low_im;
+    logic signed [W+1:0] sum_re;
+    logic signed [W+1:0] sum_im;
+    logic [CARRY-1:0]    carry_re;
+    logic [CARRY-1:0]    carry_im;
+    logic signed [W+1:0] high_ac [PIECES];
+    logic signed [W+1:0] high_bs [PIECES];
+    logic signed [W+1:0] high_as [PIECES];
+    logic signed [W+1:0] high_bc [PIECES];
+    logic [SHIFT-1:0]    low_ac  [PIECES];
+    logic [SHIFT-1:0]    low_bs  [PIECES];
+    logic [SHIFT-1:0]    low_as  [PIECES];
+    logic [SHIFT-1:0]    low_bc  [PIECES];
+    logic                product_valid;
+    logic                product_pass;
+    logic                sum_valid;
+    logic                sum_pass;
+
+    // Look up the coefficient one cycle ahead of its sample
+    assign next_position = position - OFFSET + 5'd1;
+
+    // Forward order is T2 then T3, inverse order T3* then T2*
+    if ((t == 1) != INVERSE) begin : g_t2
+      assign exponent = exponent_t2(next_position);
+    end else begin : g_t3
+      assign exponent = exponent_t3(next_position);
+    end
+
+    dbe_twiddle_rom #(
+      .W         (W),
+      .CONJUGATE (INVERSE)
+    ) u_rom (
+      .exponent (exponent),
+      .cosine   (rom_cosine),
+      .sine     (rom_sine)
+    );
+
+    always_ff @(posedge clk) begin
+      coef_cosine <= rom_cosine;
+      coef_sine   <= rom_sine;
+    end
+
+    assign a = node_re[NODE];
+    assign b = node_im[NODE];
+
+    // Split each coefficient into 4-bit pieces, so that a product fits in one cycle
+    for (genvar i = 0; i < PIECES; i++) begin : g_piece
+      localparam int LOW = i * PIECE;
+      localparam int WIDTH = (i == PIECES - 1) ? W - LOW : PIECE;
+
+      logic signed [WIDTH:0]       piece_cosine;
+      logic signed [WIDTH:0]       piece_sine;
+      logic signed [W+WIDTH-1:0]   product_ac;
+      logic signed [W+WIDTH-1:0]   product_bs;
+      logic signed [W+WIDTH-1:0]   product_as;
+      logic signed [W+WIDTH-1:0]   product_bc;
+      logic signed [2*W+1:0]       term_ac;
+      logic signed [2*W+1:0]       term_bs;
+      logic signed [2*W+1:0]       term_as;
+      logic signed [2*W+1:0]       term_bc;
+
+      if (i == PIECES - 1) begin : g_signed
+        assign piece_cosine = {coef_cosine[W-1], coef_cosine[W-1:LOW]};
+        assign piece_sine   = {coef_sine[W-1], coef_sine[W-1:LOW]};
+      end else begin : g_unsigned
+        assign piece_cosine = {1'b0, coef_cosine[LOW+WIDTH-1:LOW]};
+        assign piece_sine   = {1'b0, coef_sine[LOW+WIDTH-1:LOW]};
+      end
+
+      always_ff @(posedge clk) begin
+        product_ac <= (W+WIDTH)'(a * piece_cosine);
+        product_bs <= (W+WIDTH)'(b * piece_sine);
+        product_as <= (W+WIDTH)'(a * piece_sine);
+        product_bc <= (W+WIDTH)'(b * piece_cosine);
+      end
+
+      // Place each product at its weight. A subtracted product is inverted, and its +1 joins the low sum.
+      assign term_ac = (2*W+2)'(product_ac) <<< LOW;
+      assign term_bs = ~((2*W+2)'(product_bs) <<< LOW);
+      assign term_as = (2*W+2)'(product_as) <<< LOW;
+      assign term_bc = (2*W+2)'(product_bc) <<< LOW;
+
+      // Split each term at the rounding point
+      assign high_ac[i] = (W+2)'(term_ac >>> SHIFT);
+      assign high_bs[i] = (W+2)'(term_bs >>> SHIFT);
+      assign high_as[i] = (W+2)'(term_as >>> SHIFT);
+      assign high_bc[i] = (W+2)'(term_bc >>> SHIFT);
+      assign low_ac[i]  = term_ac[SHIFT-1:0];
+      assign low_bs[i]  = term_bs[SHIFT-1:0];
+      assign low_as[i]  = term_as[SHIFT-1:0];
+      assign low_bc[i]  = term_bc[SHIFT-1:0];
+    end
+
+    // Add the parts above the rounding point and the carry out of the parts below it
+    always_comb begin
+      high_re = '0;
+      high_im = '0;
+      low_re  = (SHIFT+CARRY)'(PIECES) + (SHIFT+CARRY)'(1 << (SHIFT - 1));
+      low_im  = (SHIFT+CARRY)'(1 << (SHIFT - 1));
+      for (int i = 0; i < PIECES; i++) begin
+        high_re = high_re + high_ac[i] + high_bs[i];
+        high_im = high_im + high_as[i] + high_bc[i];
+        low_re  = low_re + (SHIFT+CARRY)'(low_ac[i]) + (SHIFT+CARRY)'(low_bs[i]);
+        low_im  = low_im + (SHIFT+CARRY)'(low_as[i]) + (SHIFT+CARRY)'(low_bc[i]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sum_re   <= high_re;
+      sum_im   <= high_im;
+      carry_re <= low_re[SHIFT+CARRY-1:SHIFT];
+      carry_im <= low_im[SHIFT+CARRY-1:SHIFT];
+    end
+
+    always_ff @(posedge clk) begin
+      node_re[NODE+1] <= saturate(sum_re + (W+2)'(carry_re));
+      node_im[NODE+1] <= saturate(sum_im + (W+2)'(carry_im));
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        product_valid      <= 1'b0;
+        product_pass       <= 1'b0;
+        sum_valid          <= 1'b0;
+        sum_pass           <= 1'b0;
+        node_valid[NODE+1] <= 1'b0;
+        node_pass[NODE+1]  <= 1'b0;
+      end else begin
+        product_valid      <= node_valid[NODE];
+        product_pass       <= node_pass[NODE];
+        sum_valid          <= product_valid;
+        sum_pass           <= product_pass;
+        node_valid[NODE+1] <= sum_valid;
+        node_pass[NODE+1]  <= sum_pass;
+      end
+    end
+  end
+
+  // Output
+  assign out_valid    = node_valid[9];
+  assign out_pass     = node_pass[9];
+  assign out_position = position - 5'(LATENCY);
+  assign out_re       = node_re[9];
+  assign out_im       = node_im[9];
+
+endmodule
