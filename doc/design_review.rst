@@ -5,7 +5,7 @@ The plan was reviewed twice before design work, from the requirements and
 the plan alone, by working concrete cases through it. Each fault below was
 shown with a failing case. The table gives the fix that the specification
 now carries and the test or run that covers it. Bench runs are named as in
-the verification guide (``doc/verification.rst``); model tests are in
+the page *Verification*, and model tests are in
 ``tests/cases/test_model.py``.
 
 First review

@@ -4,7 +4,7 @@ Mesite-DBE interface
 This page describes what you see at the ports and registers of
 ``mesite_dbe``, fully enough to build a source, a consumer, a driver or a
 testbench. The numeric behaviour behind the pixel values is in the
-specification (``doc/plan.rst``).
+specification (*Mesite-DBE specification*).
 
 Parameters
 ----------
@@ -19,32 +19,32 @@ Parameter       Default  Meaning
 Ports
 -----
 
-=================  ====  ====  ==========  ================================
-Port               Dir   Bits  Clock       Meaning
-=================  ====  ====  ==========  ================================
-``clk``            in    1                 core clock, 1.06 GHz
-``rst_n``          in    1     async       core reset, active low
-``pix_in_data``    in    40    ``clk``     four pixels, leftmost in 9:0
-``pix_in_valid``   in    1     ``clk``
-``pix_in_ready``   out   1     ``clk``
-``pix_out_data``   out   40    ``clk``     four pixels, leftmost in 9:0
-``pix_out_valid``  out   1     ``clk``
-``pix_out_ready``  in    1     ``clk``
-``traj_data``      in    64    ``clk``     one trajectory sample
-``traj_valid``     in    1     ``clk``
-``traj_ready``     out   1     ``clk``
-``ring_clk``       in    1                 register ring clock, 200 MHz
-``ring_rst_n``     in    1     async       ring reset, active low
-``ring_in_data``   in    8     ring_clk
-``ring_in_valid``  in    1     ring_clk
-``ring_out_data``  out   8     ring_clk
-``ring_out_valid`` out   1     ring_clk
-``test_mode``      in    1     static      0 in functional mode
-``scan_en``        in    1     static      0 in functional mode
-``scan_in``        in    8     shift       chains 0 to 6 on ``clk``, 7 on
-                                           ``ring_clk``
-``scan_out``       out   8     shift       low until scan insertion
-=================  ====  ====  ==========  ================================
+==================  ====  ====  ==========  ================================
+Port                Dir   Bits  Clock       Meaning
+==================  ====  ====  ==========  ================================
+``clk``             in    1                 core clock, 1.06 GHz
+``rst_n``           in    1     async       core reset, active low
+``pix_in_data``     in    40    ``clk``     four pixels, leftmost in 9:0
+``pix_in_valid``    in    1     ``clk``
+``pix_in_ready``    out   1     ``clk``
+``pix_out_data``    out   40    ``clk``     four pixels, leftmost in 9:0
+``pix_out_valid``   out   1     ``clk``
+``pix_out_ready``   in    1     ``clk``
+``traj_data``       in    64    ``clk``     one trajectory sample
+``traj_valid``      in    1     ``clk``
+``traj_ready``      out   1     ``clk``
+``ring_clk``        in    1                 register ring clock, 200 MHz
+``ring_rst_n``      in    1     async       ring reset, active low
+``ring_in_data``    in    8     ring_clk
+``ring_in_valid``   in    1     ring_clk
+``ring_out_data``   out   8     ring_clk
+``ring_out_valid``  out   1     ring_clk
+``test_mode``       in    1     static      0 in functional mode
+``scan_en``         in    1     static      0 in functional mode
+``scan_in``         in    8     shift       chains 0 to 6 on ``clk``, 7 on
+                                            ``ring_clk``
+``scan_out``        out   8     shift       low until scan insertion
+==================  ====  ====  ==========  ================================
 
 A transfer happens on a rising clock edge at which valid and ready are both
 high. Valid never waits for ready, and data holds while valid is high and
@@ -113,8 +113,11 @@ other packets leave unchanged.
 Registers
 ---------
 
-All registers are 32 bits. Configuration registers are read by the core
-at ``START``, so a write during a stripe affects the next stripe.
+All registers are 32 bits wide on the ring. The configuration registers
+hold 16 bits, and bits 31:16 read 0. They are read by the core at
+``START``, so a write during a stripe affects the next stripe. A write to a
+read-only register is acknowledged without ERROR and changes nothing; a
+read of an unknown address returns 0 with ERROR.
 
 =======  ====================  ======  ===========  ===========================
 Address  Name                  Access  Reset        Contents
@@ -128,7 +131,7 @@ Address  Name                  Access  Reset        Contents
 0x06     ``FOCAL``             RW      3000         focal length in pixels
 0x07     ``CENTER_X``          RW      2000         optical center column
 0x08     ``CENTER_Y``          RW      1500         optical center row
-0x09     ``WIENER_K``          RW      64           noise-to-signal ratio,
+0x09     ``WIENER_K``          RW      1024         noise-to-signal ratio,
                                                     ``2**-16`` units
 0x0A     ``TILES_DONE``        RO      0            tiles finished in the
                                                     current stripe
@@ -142,10 +145,14 @@ Address  Name                  Access  Reset        Contents
 
 ``STATUS`` bits: 0 ``BUSY``, 1 ``DONE``, 2 ``TRAJ_ORDER``, 3
 ``START_IGNORED``, 7 ``NOT_VALID``. The read-only counters and ``STATUS``
-come from snapshots that the core sends to the ring domain; ``NOT_VALID``
-is set from a ring reset until the first snapshot arrives.
+come from snapshots that the core sends to the ring domain every 40 ns or
+so. ``NOT_VALID`` is set from a ring reset until the first snapshot
+arrives, and while the core is in reset until the first snapshot after its
+release; the other bits and the counters mean nothing while it is set.
 
-Writing ``START`` while ``BUSY`` is ignored and sets ``START_IGNORED``.
+Writing ``START`` while ``BUSY`` or ``NOT_VALID`` is set, or with a
+``STRIPE_ROWS`` that is not a multiple of 16 from 32 to 4,096, is ignored
+and sets ``START_IGNORED``.
 Otherwise ``BUSY`` reads 1 and ``DONE`` 0 from the write on, until a
 snapshot taken after the core accepted that ``START`` arrives. ``DONE`` is
 set once the stripe's last output beat has been accepted. The error bits

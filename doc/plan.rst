@@ -11,7 +11,7 @@ and adds the tiles back together. Finished rows leave in raster order.
 This page is the contract between the units, the reference model
 (``model/``) and the testbench. Every number that verification needs is
 given here once. The ports, the ring protocol and the registers are in
-the interface description (``doc/interface.rst``).
+*Mesite-DBE interface*.
 
 .. contents::
    :local:
@@ -25,6 +25,11 @@ Notation
 ``rnd(v, s)``
    Rounding right shift, ``(v + 2**(s-1)) >> s`` with an arithmetic shift,
    for ``s >= 1``; ``rnd(v, 0) = v``. Ties round towards plus infinity.
+
+``rne(v, s)``
+   Rounding right shift with ties to even, ``(v + 2**(s-1) - 1 + v[s]) >>
+   s`` for ``s >= 1``, where ``v[s]`` is bit ``s`` of ``v``; ``rne(v, 0) =
+   v``. For ``s = 1`` this is ``(v + v[1]) >> 1``.
 
 ``sat(v, n)``
    Saturation to the signed ``n``-bit range ``[-2**(n-1), 2**(n-1)-1]``.
@@ -76,10 +81,11 @@ fraction bits, is ``m4 = rnd(S4, 6)``.
 For each tile pixel ``p`` (10 bits) at tile position ``(x, y)``:
 
 * residual ``r = 16 p - m4`` (15 bits, four fraction bits);
-* real input ``xr = sat(rnd(r * w2(x, y), 19 - G), W)``.
+* real input ``xr = sat(rnd(r * w2, 33 - W), W)``.
 
-The real input therefore carries the windowed residual at a scale of
-``2**G`` per pixel unit.
+The real input therefore carries the windowed residual with ``W - 14``
+fraction bits (four at ``W = 16``). Its magnitude stays below ``2**(W-4)``,
+so the saturation never acts.
 
 Kernel (rasterizer)
 ^^^^^^^^^^^^^^^^^^^
@@ -130,7 +136,9 @@ cycle, as five butterfly stages ``B1`` to ``B5`` with spans 16, 8, 4, 2 and
 
 A butterfly at span ``L`` takes positions ``p`` and ``p+L`` (``p & L = 0``)
 and gives ``a + b`` at ``p`` and ``a - b`` at ``p+L``. A scaled butterfly
-gives ``rnd(a + b, 1)`` and ``rnd(a - b, 1)``. Every result is saturated to
+gives ``rne(a + b, 1)`` and ``rne(a - b, 1)``. Ties go to even because
+ties-up rounding adds a quarter LSB to every output, which the inverse
+engine would gather at tile position (0, 0). Every result is saturated to
 ``W`` bits.
 
 A twiddle stage multiplies the sample at position ``p`` by ``W32**e`` with
@@ -160,20 +168,25 @@ applies ``B5, conj(T4), B4, conj(T3), B3, conj(T2), B2, conj(T1), B1`` to a
 frame whose position ``p`` holds ``X[bitrev5(p)]`` and leaves sample ``n`` at
 position ``n``. ``conj(T)`` uses ``-s(e)`` in place of ``s(e)``.
 
-Scaling is fixed per stage:
+Scaling is fixed per stage and the same at every ``W``. The first pass is
+the forward row pass and the inverse first pass. Note that the inverse
+engine applies B5 first.
 
 =============  ====================  ===================================
 Engine         First pass            Second pass
 =============  ====================  ===================================
-forward        B1, B2 scaled         B1, B2, B3, B4 scaled
-inverse        B5, B4 scaled         B5, B4 scaled
+forward        B1, B4, B5 scaled     B2, B3, B4 scaled
+inverse        B5 scaled             B5 scaled
 =============  ====================  ===================================
 
-So the forward transform is ``DFT/64`` and the inverse ``IDFT/16`` (without
-the ``1/1024``). Worst case, with the tile at ``1023 * 2**G`` and the kernel
-at ``S``, the tile part reaches ``2**(W-3)`` after the first pass and
-``2**(W-2)`` after the second, and the kernel part stays below ``S/4``,
-so nothing saturates in the forward engine.
+So the forward transform is ``DFT/64`` and the inverse ``IDFT/4`` (without
+the ``1/1024``). The inverse output ``z`` carries ``W - 12`` fraction bits.
+The forward engine never saturates for any tile of 10-bit pixels under any
+window together with any kernel of sum ``S``. The largest bound over all
+stages is 0.839 of full scale, at the spectrum. The page *Numeric formats
+of the FFT path* derives the bound after every stage and says when the
+inverse engine can saturate (only on deconvolved residuals far beyond
+natural images).
 
 Forward passes
 ^^^^^^^^^^^^^^
@@ -201,7 +214,8 @@ with ``Z(k) = a + jb`` and ``Z(-k) = c + jd`` (``W`` bits each):
   and ``E = min(14, W-2) - 6`` (unsigned ``2W+3`` bits).
 
 ``WIENER_K`` is the noise-to-signal ratio for a kernel of unit sum, in
-units of ``2**-16``. When ``D = 0`` the output is zero. Otherwise:
+units of ``2**-16``. It resets to 1,024 (1/64), which gave the best
+deblurring gain on the model's test scenes. When ``D = 0`` the output is zero. Otherwise:
 
 * ``e`` is the position of the leading one of ``D``;
 * the mantissa ``m`` (16 bits, ``1.15``) is ``D`` shifted so that its leading
@@ -226,7 +240,8 @@ The inverse engine's second pass gives the deconvolved residual ``z``
 ``(x, y)``, row by row in natural column order. The overlap-add forms, with
 ``w2`` the same 2-D weight as the fetch:
 
-* ``v = z * 2**(4-G) + rnd(m4 * w2, 15)`` (four fraction bits);
+* ``v = zs + rnd(m4 * w2, 15)`` (four fraction bits), with ``zs = z *
+  2**(16-W)`` when ``W <= 16`` and ``zs = rnd(z, W-16)`` when ``W > 16``;
 * ``c = rnd(v * w2, 15)``;
 * the accumulator sample (signed 16 bits, four fraction bits) becomes
   ``sat(c, 16)`` at the word's first contribution and ``sat(acc + c, 16)``
@@ -261,7 +276,7 @@ accumulator            4 x 256x64         four samples, column ``c`` in bits
 
 A complex sample takes 32 bits, the real part in the low half. The FFT
 memories hold 16-bit parts: a ``W``-bit value ``v`` is written as ``v << -G``
-when ``G <= 0`` and as ``sat(rnd(v, G), 16)`` when ``G > 0``, and read back
+when ``G <= 0`` and as ``sat(rne(v, G), 16)`` when ``G > 0``, and read back
 with the inverse shift (``>>> -G`` or ``<< G``).
 
 Stripe buffer
@@ -269,9 +284,9 @@ Stripe buffer
 
 Stripe row ``r`` and column ``c`` is pixel ``n = (r mod 48) * 128 + c`` of a
 6,144-pixel ring, held in word ``n / 6`` (slot ``n mod 6``); word ``w`` is in
-macro ``w >> 8`` at address ``w & 255``. Words 341, 682 and 1023 hold pixels
-of two 16-row groups, so a partial word is always merged by
-read-modify-write.
+macro ``w >> 8`` at address ``w & 255``. Words 341 and 682 hold pixels
+of two 16-row groups (word 1023 ends the ring), so a partial word is always
+merged by read-modify-write.
 
 Kernel buffer
 ^^^^^^^^^^^^^
@@ -354,21 +369,22 @@ Tile latency counts core cycles from the later of the tile's completing
 pixel beat and its center row's 16th sample to the tile's last accumulator
 write. Its budget:
 
-===========================  ======
-Step                         Cycles
-===========================  ======
-rasterizer (trajectory last)    320
-acceptance lead and fetch        80
-row and column pass           2,048
-forward latency                  55
-Wiener start                     24
-inverse passes                2,048
-inverse latency                  55
-overlap-add                      15
-total                         4,645
-===========================  ======
+==================================  ======
+Step                                Cycles
+==================================  ======
+rasterizer (trajectory last)           355
+acceptance lead and fetch              111
+row and column pass                  2,048
+forward path latency                    47
+Wiener start (launch and phase)         51
+inverse passes                       2,048
+inverse path latency                    47
+overlap-add                             17
+total                                4,724
+==================================  ======
 
-The limit is 4,800. It holds for every tile provided the sources keep up
+The rasterizer's time overlaps the trajectory's acceptance lead, so the
+total is pessimistic. The limit is 4,800. It holds for every tile provided the sources keep up
 (a band's next 488 pixel beats within 2,000 cycles of the previous band's
 last completing beat) and the output consumer takes at least one beat every
 three cycles on average while rows are pending.
@@ -377,54 +393,63 @@ Units
 -----
 
 Every unit runs on ``clk`` and a synchronous, active-high core reset
-``rst`` unless it says otherwise. ``W`` is passed down as the parameter
-``W``. The signals between units:
+``rst``, except the register ring node, the registers and the ring side of
+the crossing, which run on ``ring_clk`` and its own reset. ``W`` is passed
+down as the parameter ``W``.
 
-.. code-block:: text
+=====================  ===============================================  ===========================================
+Unit                   Modules                                          Page
+=====================  ===============================================  ===========================================
+front end              ``dbe_front``, ``dbe_pix_in``, ``dbe_traj_in``,  *Front end*
+                       ``dbe_raster``, ``dbe_fetch``,
+                       ``dbe_projection_multiplier``,
+                       ``dbe_window_rom``
+forward and inverse    ``dbe_fwd``, ``dbe_inv``, ``dbe_fft``,           *FFT paths*
+FFT                    ``dbe_fft_transpose``, ``dbe_twiddle_rom``
+Wiener unit            ``dbe_wiener``, ``dbe_spectrum``                 *Wiener unit and spectrum buffer*
+overlap-add, output    ``dbe_ola``, ``dbe_ola_multiply``,               *Overlap-add and pixel output*
+                       ``dbe_ola_delay``, ``dbe_pix_out``
+control                ``dbe_sched``, ``dbe_ring_if``, ``dbe_regs``,    *Control, registers and resets*
+                       ``dbe_cdc``, ``dbe_reset_sync``, ``dbe_sync``
+wrappers               ``dbe_sram_256x64``, ``dbe_sram_64x256``,
+                       ``dbe_sram_128x64``, ``dbe_clock_gate``
+=====================  ===============================================  ===========================================
 
-   dbe_sched        -> dbe_fetch     tile_go, tile_band[7:0], tile_index[2:0], tile_kslot[1:0]
-                                     (tile_go at most once per 2,048 cycles; the fetch
-                                     sends the tile's first sample when dbe_fwd's
-                                     phase is 0, 16 to 47 cycles after tile_go)
-   dbe_fetch        -> dbe_fwd       in_valid, in_first, in_re[W-1:0], in_im[W-1:0]
-                                     (1,024 samples on consecutive cycles, in_first on
-                                     the first, which arrives when phase is 0)
-   dbe_fetch        -> dbe_ola       desc_valid, desc_band[7:0], desc_index[2:0],
-                                     desc_mean[15:0] (m4), desc_first_band, desc_last_band
-                                     (one push per tile, at its first sample)
-   dbe_fwd          -> dbe_sched     phase[4:0] (free-running frame counter),
-                                     spec_done, spec_done_half (last spectrum word of
-                                     a tile written this cycle)
-   dbe_fwd          -> dbe_spectrum  spec_we, spec_half, spec_bank, spec_addr[7:0],
-                                     spec_wdata[63:0]
-   dbe_wiener       -> dbe_spectrum  spec_rd, spec_rd_half, spec_rd_addr0[7:0],
-                                     spec_rd_addr1[7:0] (banks 0 and 1 in one cycle)
-   dbe_spectrum     -> dbe_wiener    spec_rd_data0[63:0], spec_rd_data1[63:0]
-                                     (cycle after spec_rd)
-   dbe_sched        -> dbe_wiener    wiener_go, wiener_half (start the tile in that
-                                     half; once per tile, after its spec_done)
-   dbe_wiener       -> dbe_inv       in_valid, in_first, in_re[W-1:0], in_im[W-1:0]
-                                     (1,024 samples on consecutive enabled cycles, k1
-                                     slot r = 0..31 (k1 = bitrev5(r)), each with q =
-                                     0..31 (k2 = bitrev5(q)); in_first when dbe_inv's
-                                     phase is 0)
-   dbe_inv          -> dbe_wiener    phase[4:0] (advances on enabled cycles)
-   dbe_inv          -> dbe_ola       out_valid, out_first, out_re[W-1:0] (tile position
-                                     y = 0..31, each x = 0..31, on enabled cycles)
-   dbe_ola          -> all of the    inv_en, inv_en_next
-   inverse path
-   dbe_ola          -> dbe_sched     tile_done (last accumulator write of a tile)
-   dbe_ola          <-> dbe_pix_out  band_ready, band_rows, acc read port, rows_read
-   dbe_pix_in       -> dbe_sched     pix_hold (the beat waiting is a completing beat),
-                                     pix_tiles (tiles whose completing beat is in)
-   dbe_sched        -> dbe_pix_in    pix_allow
-   dbe_traj_in      -> dbe_sched     traj_hold, traj_rows (center rows complete)
-   dbe_sched        -> dbe_traj_in   traj_allow
-   dbe_raster       -> dbe_sched     kernels_built (tiles whose kernel is in the kernel
-                                     buffer)
-   dbe_fetch        -> dbe_raster    tiles_fetched (kernel slots free)
-   dbe_fetch        -> dbe_pix_in    rows_released (stripe rows that no later tile
-                                     reads)
+The handshakes between the units are:
 
-The inverse path's registers hold when ``inv_en`` is low, and a read on that
-path is issued only when ``inv_en_next`` is high.
+* The scheduler issues ``tile_go`` at most once per 2,048 cycles, after the
+  tile's completing beat (``pix_tile_accepted``) and its kernel
+  (``kernels_built``). The fetch then sends 1,024 samples on consecutive
+  cycles, the first when the forward engine's free-running ``phase`` is 0,
+  16 to 47 cycles after ``tile_go``, and pushes the tile's descriptor (band,
+  index, mean, edge flags) to the overlap-add with the first sample.
+* The forward path writes the spectrum and pulses ``spec_done`` 2,094
+  cycles after the tile's first sample. The scheduler answers with
+  ``wiener_go``; the Wiener unit launches when the inverse engine's phase
+  and ``in_ready`` allow and sends 1,024 samples on consecutive enabled
+  cycles.
+* The inverse path gives each tile's 1,024 residual samples to the
+  overlap-add, which owns ``inv_en`` and ``inv_en_next``, writes the
+  accumulator and pulses ``tile_done`` with the tile's last write. The pixel
+  output reads finished rows in cycles that the overlap-add leaves free.
+* The scheduler counts the inverse path's older work, 2,048 enabled cycles
+  a tile, and holds ``pix_allow``, ``traj_allow`` and ``tile_go`` while it
+  exceeds 2,176 (2,560 for the trajectory's longer lead).
+
+Documents
+---------
+
+The specification continues in these pages:
+
+* *Mesite-DBE interface*: ports, stripe protocol, register ring, registers
+  and resets;
+* *Numeric formats of the FFT path*: rounding, scaling and the worst-case
+  bounds;
+* *Front end*, *FFT paths*, *Wiener unit and spectrum buffer*, *Overlap-add
+  and pixel output* and *Control, registers and resets*: each unit's
+  pipeline, cycle tables and proofs;
+* *Mesite-DBE floorplan and clocking*: the floorplan, power grid, clock
+  tree and layer rules;
+* *Reference model* and *Verification*: the model, the testbench and its
+  runs;
+* *Design review*: the faults found in the plan and their fixes.

@@ -20,9 +20,10 @@ for its own unit and compare stage by stage.
 ================  ==============================================================
 Module            Main functions
 ================  ==============================================================
-``numeric``       ``rnd``, ``sat``, ``bitrev5``, ``memory_write``,
+``numeric``       ``rnd``, ``rne``, ``sat``, ``bitrev5``, ``memory_write``,
                   ``memory_read`` (16-bit conversion of the FFT memories),
-                  ``kernel_sum``, ``wiener_exponent``
+                  ``input_fraction``, ``output_fraction``, ``kernel_sum``,
+                  ``wiener_exponent``
 ``fft``           ``forward_frame(re, im, pass_index, W)``,
                   ``inverse_frame(re, im, pass_index, W)``,
                   ``forward_tile(tile_re, tile_im, W)``,
@@ -103,11 +104,13 @@ oversized forward input) and must fail there.
 ========================================  =====================================
 Check                                     Result
 ========================================  =====================================
-FFT frames against ``numpy.fft``, all W   max error 4.6 (forward) and 8.4
-                                          (inverse) LSB against bounds of 11.8
-                                          and 28.9 summed from every rounding
+``rne`` on ties                           ties go to the even neighbour
+FFT frames against ``numpy.fft``, all W   max error 3.1 (forward) and 7.6
+                                          (inverse) LSB against bounds of 10.9
+                                          and 36.5 summed from every rounding
                                           point
-forward then inverse returns the tile     rms 3.8 to 4.7 LSB of W bits, max 90
+forward then inverse returns the tile     rms 1.67, 0.82, 0.41, 0.28 and 0.22
+                                          pixels for ``W`` of 14 to 18
 Wiener unit against the formula           within 2 LSB plus ``2**-13``
                                           relative
 kernel sum ``2**min(14, W-2)``            exact for 200 random trajectories
@@ -116,30 +119,40 @@ windows partition of unity                within ``8.4e-5`` at every pixel
 spectrum bank rule, 1,024 bins            every partner in the other bank or
                                           in the same word
 flat stripe at 512, zero motion           exact at every W
-ramp stripe, zero motion                  fails, see below
-zero-motion stripe, W 14, 15, 16, 18      correlation 0.998 or better
-forward engine on worst-case tiles        no saturation at any W; peaks 4,818
-                                          after the row pass and 5,483 after
-                                          the column pass at ``W = 16``
+ramp stripe, zero motion                  within the bounds of the table below
+ramp stripe within one LSB                met at ``W`` of 17 and 18, missed
+                                          (expected failure) at 14 to 16
+zero-motion stripe, W 14, 15, 16, 18      correlation 0.9999 or better
+forward bound per stage                   below full scale at every W, see
+                                          the numeric formats page
+forward engine on worst-case tiles        no saturation at any W; at most
+                                          0.818 of full scale and 50 to 99 %
+                                          of the bound after each stage
+inverse engine, zero motion, worst-case   no saturation at ``WIENER_K`` of 0
+tiles                                     and 1,024, at any W
 ========================================  =====================================
 
-The ramp check (output within one LSB of the input) fails at every width.
-The FFT pair adds rounding noise of about 4 LSB of ``W`` bits rms, which is
-``2**-G`` times that in pixel units, and the ties-up rounding of the scaled
-butterflies adds a bias that the inverse engine gathers at tile position
-``x = 0`` and ``y = 0``. Interior windows weight that position by about
-``2**-8``, but the flat half of an edge tile passes it whole, so the error
-peaks in the stripe's first column.
+The page *Numeric formats of the FFT path* derives the forward
+bound. The worst-case tiles are checkerboards, bright and dark rows and
+columns, a single bright or dark pixel at each position, strided combs and
+phase-aligned gratings under every window.
 
-===========  ===========  ====================  ========
-``W``        max error    max without column 0  rms
-===========  ===========  ====================  ========
-14           238          42                    11.55
-15           126          20                    5.84
-16           62           12                    3.06
-17           52           6                     1.86
-18           22           4                     1.20
-===========  ===========  ====================  ========
+The ramp stripe is checked with ``WIENER_K`` at 0, where the zero-motion
+filter is exactly one and only rounding remains, and at its reset value of
+1,024, where the filter also shrinks the residual by 1/65. The error is
+spread over the tile, because rounding ties go to even and the spectrum uses
+nearly all of the datapath's range. Below ``W = 17`` the FFT pair's rounding
+noise keeps it above one LSB, and that check stays in as a listed miss.
+
+=====  ========================  ==========================
+``W``  ``WIENER_K`` 0, max/rms   ``WIENER_K`` 1,024, max/rms
+=====  ========================  ==========================
+14     9 / 1.71                  9 / 1.97
+15     4 / 0.96                  6 / 1.34
+16     2 / 0.54                  4 / 1.13
+17     1 / 0.37                  3 / 1.05
+18     1 / 0.23                  3 / 1.03
+=====  ========================  ==========================
 
 Bench data
 ----------
@@ -168,26 +181,38 @@ taken from the same motion at 16 instants of that row's exposure.
 PSNR is measured against the sharp scene over each stripe less 16 pixels
 at every edge, where the stripe seams are cropped. Run::
 
-   python3 -m model.deblur_gain                 # WIENER_K 1024
+   python3 -m model.deblur_gain                 # WIENER_K at its reset value
    python3 -m model.deblur_gain --wiener-k 64
 
-With ``WIENER_K`` 1024 (a noise-to-signal ratio of 1/64), the figures are:
+With ``WIENER_K`` at its reset value of 1,024 (a noise-to-signal ratio of
+1/64), the figures are:
 
 =====  ============  ==============  =======
 ``W``  blurred (dB)  deblurred (dB)  gain
 =====  ============  ==============  =======
-14     22.09         26.11           +4.02
-15     22.09         26.55           +4.47
-16     22.09         26.70           +4.61
-17     22.09         26.72           +4.63
-18     22.09         26.72           +4.63
+14     22.09         26.66           +4.58
+15     22.09         26.69           +4.61
+16     22.09         26.72           +4.63
+17     22.09         26.71           +4.63
+18     22.09         26.71           +4.62
 =====  ============  ==============  =======
 
-No block saturates. With the register's reset value of 64 the filter
-amplifies noise too much for this noise level: the gain is -1.00, -0.05,
-+0.28, +0.31 and +0.30 dB for ``W`` of 14 to 18, and the accumulator
-saturates on 16 to 24 samples. The loss at narrow widths comes from the FFT
-rounding noise above, which the filter amplifies together with the sensor
-noise. The stripe with almost no motion (stripe 3, 50.3 dB blurred) drops
-to 42.1 dB at ``W = 16`` and 36.5 dB at ``W = 14``, the floor set by the
-filter's attenuation and the rounding noise.
+No block saturates. The gain against ``WIENER_K`` is flat near its best
+between 512 and 1,024:
+
+=====  ======  ======  ======  ======  ======
+``W``  64      256     512     1,024   2,048
+=====  ======  ======  ======  ======  ======
+14     +0.31   +3.29   +4.33   +4.58   +4.03
+15     +0.34   +3.36   +4.40   +4.61   +4.04
+16     +0.42   +3.41   +4.43   +4.63   +4.06
+17     +0.43   +3.42   +4.43   +4.63   +4.06
+18     +0.39   +3.39   +4.42   +4.62   +4.05
+=====  ======  ======  ======  ======  ======
+
+Below 1,024 the filter amplifies the sensor noise. At 256 and 512 the
+accumulator saturates on 6 to 11 samples, and at 64 the inverse engine also
+saturates on 10 to 11. The stripe with almost no motion (stripe 3, 50.3 dB
+blurred) comes out at 42.6 dB at ``W = 14`` and 43.2 dB at ``W = 16`` and
+above, the floor set by the filter's attenuation of 1/65 and the sensor
+noise.

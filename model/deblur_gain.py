@@ -6,7 +6,7 @@ import math
 import numpy as np
 
 from .dbe_model.numeric import DATA_WIDTHS
-from .dbe_model.stripe import process_stripe
+from .dbe_model.stripe import DEFAULT_CONFIG, process_stripe
 from .scenes import Scene, Trajectory, render, stripe_config
 
 STRIPES = ((240, 160), (1936, 1436), (3632, 2720), (960, 2400))
@@ -25,7 +25,7 @@ def pooled_psnr(errors):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--wiener-k", type=int, default=1024)
+    parser.add_argument("--wiener-k", type=int, default=DEFAULT_CONFIG["WIENER_K"])
     parser.add_argument("--noise", type=float, default=2.0)
     parser.add_argument("--widths", type=int, nargs="+", default=list(DATA_WIDTHS))
     args = parser.parse_args()

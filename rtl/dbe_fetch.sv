@@ -43,8 +43,7 @@ module dbe_fetch #(
   input  logic [255:0] kb_rd_data
 );
 
-  localparam int G = W - 16;
-  localparam int SHIFT = 19 - G;
+  localparam int SHIFT = 33 - W;
   localparam int LATENCY = 8;
   localparam logic [4:0] START_PHASE = 5'(32 - LATENCY - 1);
 

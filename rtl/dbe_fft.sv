@@ -113,6 +113,10 @@ module dbe_fft #(
     logic [W-1:0] delay_im    [L];
     logic         delay_valid [L];
     logic         delay_pass  [L];
+    logic         round_sum_re;
+    logic         round_sum_im;
+    logic         round_diff_re;
+    logic         round_diff_im;
     logic signed [W+1:0] sum_re;
     logic signed [W+1:0] sum_im;
     logic signed [W+1:0] diff_re;
@@ -126,19 +130,27 @@ module dbe_fft #(
     assign second = (stage_position & 5'(L)) != 5'd0;
 
     // Scale by the stage's rule for the pass of the arriving sample
-    if (b < 2) begin : g_always_scaled
+    if (INVERSE ? b == 0 : b == 3) begin : g_always_scaled
       assign scaled = 1'b1;
-    end else if (!INVERSE && b < 4) begin : g_second_pass_scaled
+    end else if (!INVERSE && (b == 0 || b == 4)) begin : g_first_pass_scaled
+      assign scaled = !node_pass[NODE];
+    end else if (!INVERSE) begin : g_second_pass_scaled
       assign scaled = node_pass[NODE];
     end else begin : g_unscaled
       assign scaled = 1'b0;
     end
 
+    // Ties to even: carry in bit 1 of the unshifted result
+    assign round_sum_re  = scaled & (delay_re[L-1][1] ^ node_re[NODE][1] ^ (delay_re[L-1][0] & node_re[NODE][0]));
+    assign round_sum_im  = scaled & (delay_im[L-1][1] ^ node_im[NODE][1] ^ (delay_im[L-1][0] & node_im[NODE][0]));
+    assign round_diff_re = scaled & (delay_re[L-1][1] ^ node_re[NODE][1] ^ (~delay_re[L-1][0] & node_re[NODE][0]));
+    assign round_diff_im = scaled & (delay_im[L-1][1] ^ node_im[NODE][1] ^ (~delay_im[L-1][0] & node_im[NODE][0]));
+
     // Form a + b and a - b with the rounding bit as carry in
-    assign sum_re  = (W+2)'($signed(delay_re[L-1])) + (W+2)'($signed(node_re[NODE])) + (W+2)'(scaled);
-    assign sum_im  = (W+2)'($signed(delay_im[L-1])) + (W+2)'($signed(node_im[NODE])) + (W+2)'(scaled);
-    assign diff_re = (W+2)'($signed(delay_re[L-1])) - (W+2)'($signed(node_re[NODE])) + (W+2)'(scaled);
-    assign diff_im = (W+2)'($signed(delay_im[L-1])) - (W+2)'($signed(node_im[NODE])) + (W+2)'(scaled);
+    assign sum_re  = (W+2)'($signed(delay_re[L-1])) + (W+2)'($signed(node_re[NODE])) + (W+2)'(round_sum_re);
+    assign sum_im  = (W+2)'($signed(delay_im[L-1])) + (W+2)'($signed(node_im[NODE])) + (W+2)'(round_sum_im);
+    assign diff_re = (W+2)'($signed(delay_re[L-1])) - (W+2)'($signed(node_re[NODE])) + (W+2)'(round_diff_re);
+    assign diff_im = (W+2)'($signed(delay_im[L-1])) - (W+2)'($signed(node_im[NODE])) + (W+2)'(round_diff_im);
 
     assign top_re    = saturate(scaled ? sum_re >>> 1 : sum_re);
     assign top_im    = saturate(scaled ? sum_im >>> 1 : sum_im);

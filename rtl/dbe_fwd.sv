@@ -25,7 +25,7 @@ module dbe_fwd #(
     logic signed [W:0] rounded;
     if (G <= 0)
       return 16'(value) << -G;
-    rounded = (W+1)'($signed(value)) + (W+1)'(1 << (G - 1));
+    rounded = (W+1)'($signed(value)) + (W+1)'((1 << (G - 1)) - 1) + (W+1)'(value[G > 0 ? G : 0]);
     rounded = rounded >>> G;
     if (rounded > $signed((W+1)'(32767)))
       return 16'h7fff;

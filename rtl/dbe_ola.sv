@@ -1,7 +1,7 @@
 // Overlap-add and accumulator
 module dbe_ola #(
   parameter int W          = 16,
-  parameter int Z_FRACTION = W - 16
+  parameter int Z_FRACTION = W - 12
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -71,7 +71,7 @@ module dbe_regs (
       cfg_focal <= 16'd3000;
       cfg_cx    <= 16'd2000;
       cfg_cy    <= 16'd1500;
-      cfg_k     <= 16'd64;
+      cfg_k     <= 16'd1024;
     end else if (config_write) begin
       case (wr_addr)
         ADDR_STRIPE_ROWS: cfg_rows  <= wr_data[15:0];

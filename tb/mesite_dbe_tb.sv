@@ -1090,8 +1090,8 @@ module mesite_dbe_tb;
     if (!status[STATUS_BUSY])
       fail($sformatf("STATUS reads %h mid-stripe after the ring reset, BUSY clear", status));
     reg_read(REG_WIENER_K, value);
-    if (value != 64)
-      fail($sformatf("WIENER_K reads %0d after a ring reset, expected the default 64", value));
+    if (value != 1024)
+      fail($sformatf("WIENER_K reads %0d after a ring reset, expected the default 1024", value));
 
     // A write in progress at the release is neither answered nor passed on
     repeat (random_range(200, 2000)) @(posedge clk);
@@ -1110,7 +1110,7 @@ module mesite_dbe_tb;
       fail("packet straddling the release ended inside the reset");
     ring_hold = 1'b0;
     reg_read(REG_WIENER_K, value);
-    if (value != 64)
+    if (value != 1024)
       fail($sformatf("write in progress at the ring reset release took effect: WIENER_K %h", value));
 
     finish_stripe(s);
@@ -1230,7 +1230,7 @@ module mesite_dbe_tb;
     logic [31:0] defaults [0:13];
     logic [7:0]  unknown [0:5];
     unknown = '{8'h0E, 8'h0F, 8'h10, 8'h3C, 8'h80, 8'hFF};
-    defaults = '{32'h4442_4501, 0, 32'h80, 48, 0, 0, 3000, 2000, 1500, 64, 0, 0, 0, 0};
+    defaults = '{32'h4442_4501, 0, 32'h80, 48, 0, 0, 3000, 2000, 1500, 1024, 0, 0, 0, 0};
     load_case("regs", s);
 
     // Reset values

@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from .numeric import as_int, check_signed, check_unsigned, guard, rnd, sat
+from .numeric import as_int, check_signed, check_unsigned, input_fraction, rnd, sat
 
 
 def block_sums(pixels):
@@ -29,7 +29,7 @@ def real_input(tile, mean, weights, width):
     """Windowed residual xr indexed (y, x)."""
     residual = 16 * as_int(tile) - mean
     check_signed(residual, 15, "residual")
-    return sat(rnd(residual * weights, 19 - guard(width)), width)
+    return sat(rnd(residual * weights, 19 - input_fraction(width)), width)
 
 
 def imaginary_input(kernel):

@@ -5,14 +5,15 @@ import math
 import numpy as np
 
 from .numeric import (BITREV5, as_int, check_signed, memory_read,
-                      memory_write, rnd, sat)
+                      memory_write, rnd, rne, sat)
 
 SPANS = (16, 8, 4, 2, 1)
 
-FORWARD_SCALED = ((True, True, False, False, False),
-                  (True, True, True, True, False))
-INVERSE_SCALED = ((True, True, False, False, False),
-                  (True, True, False, False, False))
+# Scaled butterflies of each pass, in the order the engine applies them
+FORWARD_SCALED = ((True, False, False, True, True),
+                  (False, True, True, True, False))
+INVERSE_SCALED = ((True, False, False, False, False),
+                  (True, False, False, False, False))
 
 
 def _bit(p, i):
@@ -50,7 +51,7 @@ def butterfly(re, im, span, scaled, width, stats=None, name="butterfly"):
     diff_re = re[..., 0, :] - re[..., 1, :]
     diff_im = im[..., 0, :] - im[..., 1, :]
     if scaled:
-        sum_re, sum_im, diff_re, diff_im = (rnd(v, 1) for v in (sum_re, sum_im, diff_re, diff_im))
+        sum_re, sum_im, diff_re, diff_im = (rne(v, 1) for v in (sum_re, sum_im, diff_re, diff_im))
     out_re = np.stack([sum_re, diff_re], axis=-2).reshape(shape)
     out_im = np.stack([sum_im, diff_im], axis=-2).reshape(shape)
     return sat(out_re, width, stats, name), sat(out_im, width, stats, name)

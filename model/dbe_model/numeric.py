@@ -16,6 +16,14 @@ def rnd(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
+def rne(value, shift):
+    """Rounding right shift with ties to even."""
+    value = as_int(value)
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1)) - 1 + ((value >> shift) & 1)) >> shift
+
+
 def rnd_var(value, shift):
     """Round right shift by a per-element amount (every shift at least 1)."""
     value = as_int(value)
@@ -63,6 +71,16 @@ def guard(width):
     return width - 16
 
 
+def input_fraction(width):
+    """Fraction bits of the real input xr, per pixel unit."""
+    return width - 14
+
+
+def output_fraction(width):
+    """Fraction bits of the inverse engine's output z, per pixel unit."""
+    return width - 12
+
+
 def kernel_sum(width):
     return 1 << min(14, width - 2)
 
@@ -76,7 +94,7 @@ def memory_write(value, width):
     g = guard(width)
     if g <= 0:
         return as_int(value) << -g
-    return sat(rnd(value, g), 16)
+    return sat(rne(value, g), 16)
 
 
 def memory_read(value, width):

@@ -2,13 +2,15 @@
 
 import numpy as np
 
-from .numeric import as_int, check_signed, guard, rnd, sat
+from .numeric import as_int, check_signed, output_fraction, rnd, sat
 
 
 def contribution(z, mean, weights, width):
     """Accumulator contribution c of one tile, indexed (y, x)."""
     check_signed(z, width, "z")
-    value = as_int(z) * (1 << (4 - guard(width))) + rnd(mean * weights, 15)
+    shift = output_fraction(width) - 4
+    residual = as_int(z) << -shift if shift <= 0 else rnd(z, shift)
+    value = residual + rnd(mean * weights, 15)
     return rnd(value * weights, 15)
 
 

@@ -9,7 +9,7 @@ CONFIG_FIELDS = ("STRIPE_ROWS", "STRIPE_X0", "STRIPE_Y0", "FOCAL", "CENTER_X", "
                  "WIENER_K")
 
 DEFAULT_CONFIG = {"STRIPE_ROWS": 48, "STRIPE_X0": 0, "STRIPE_Y0": 0, "FOCAL": 3000,
-                  "CENTER_X": 2000, "CENTER_Y": 1500, "WIENER_K": 64}
+                  "CENTER_X": 2000, "CENTER_Y": 1500, "WIENER_K": 1024}
 
 
 def band_count(rows):

@@ -15,6 +15,12 @@ def rnd(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
+def rne(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1)) - 1 + ((value >> shift) & 1)) >> shift
+
+
 def sat(value, bits):
     top = (1 << (bits - 1)) - 1
     return max(-top - 1, min(top, value))
@@ -61,8 +67,8 @@ class Engine:
             top = (ar + br, ai + bi)
             bottom = (ar - br, ai - bi)
             if scaled:
-                top = tuple(rnd(v, 1) for v in top)
-                bottom = tuple(rnd(v, 1) for v in bottom)
+                top = tuple(rne(v, 1) for v in top)
+                bottom = tuple(rne(v, 1) for v in bottom)
             out[p] = tuple(sat(v, self.w) for v in top)
             out[p + span] = tuple(sat(v, self.w) for v in bottom)
         return out
@@ -78,7 +84,7 @@ class Engine:
         return out
 
     def forward(self, frame, second_pass):
-        scaled = {1, 2, 3, 4} if second_pass else {1, 2}
+        scaled = {2, 3, 4} if second_pass else {1, 4, 5}
         x = self.butterfly(frame, 1, 1 in scaled)
         for stage in (1, 2, 3, 4):
             x = self.twiddle(x, stage, False)
@@ -86,7 +92,7 @@ class Engine:
         return x
 
     def inverse(self, frame):
-        scaled = {5, 4}
+        scaled = {5}
         x = self.butterfly(frame, 5, True)
         for stage in (4, 3, 2, 1):
             x = self.twiddle(x, stage, True)
@@ -97,7 +103,7 @@ class Engine:
         g = self.w - 16
         if g <= 0:
             return value << -g
-        return sat(rnd(value, g), 16)
+        return sat(rne(value, g), 16)
 
     def from_memory(self, value):
         g = self.w - 16
@@ -161,7 +167,7 @@ def check_forward_scale(engine, tile, columns):
 
 
 def check_inverse_scale(engine, stream, rows):
-    """The fixed-point result must track IDFT/16 for an input that does not saturate."""
+    """The fixed-point result must track IDFT/4 for an input that does not saturate."""
     spectrum = {}
     for r in range(32):
         for q in range(32):
@@ -170,15 +176,16 @@ def check_inverse_scale(engine, stream, rows):
     for y in range(32):
         for x in range(32):
             exact = sum(v * cmath.exp(2j * math.pi * (k1 * x + k2 * y) / 32)
-                        for (k1, k2), v in spectrum.items()) / 16
+                        for (k1, k2), v in spectrum.items()) / 4
             worst = max(worst, abs(exact.real - rows[y][x]))
     return worst
 
 
 def make_tile(kind, w, rng):
-    g = w - 16
     full = 1 << (w - 1)
-    pixel = 1023 << g if g >= 0 else 1023 >> -g
+    pixel = 1023 << (w - 14)
+    # Largest residual of a checkerboard
+    residual = 511 << (w - 14)
     kernel_sum = 1 << min(14, w - 2)
     if kind == "full":
         return [[(rng.randrange(-full, full), rng.randrange(-full, full)) for _ in range(32)] for _ in range(32)]
@@ -192,7 +199,7 @@ def make_tile(kind, w, rng):
             im[rng.choice(support)][rng.choice(support)] += kernel_sum // 16
         return [[(rng.randrange(-pixel, pixel + 1), im[y][x]) for x in range(32)] for y in range(32)]
     if kind == "checker":
-        return [[(pixel if (x + y) % 2 == 0 else -pixel, kernel_sum if x == 0 and y == 0 else 0)
+        return [[(residual if (x + y) % 2 == 0 else -residual, kernel_sum if x == 0 and y == 0 else 0)
                  for x in range(32)] for y in range(32)]
     if kind == "extreme":
         value = rng.choice((full - 1, -full))
@@ -261,10 +268,10 @@ def self_check(w):
         raise SystemExit(f"FAIL: forward golden model does not track DFT/64 (error {error:.2f})")
     stream = make_stream("small", engine, rng)
     error = check_inverse_scale(engine, stream, inverse_tile(engine, stream))
-    print(f"golden W={w}: inverse pass vs IDFT/16, largest error {error:.2f} LSB")
-    # Rounding ties upwards before unscaled stages leaves a bias of up to about 40 LSB in column 0.
-    if error > 64:
-        raise SystemExit(f"FAIL: inverse golden model does not track IDFT/16 (error {error:.2f})")
+    print(f"golden W={w}: inverse pass vs IDFT/4, largest error {error:.2f} LSB")
+    # Unscaled stages amplify the earlier rounding: about 15 to 22 LSB at every width.
+    if error > 32:
+        raise SystemExit(f"FAIL: inverse golden model does not track IDFT/4 (error {error:.2f})")
 
 
 def main():

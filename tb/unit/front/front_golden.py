@@ -7,6 +7,13 @@ import pathlib
 import random
 import sys
 
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from dbe_model import fetch  # noqa: E402
+
 
 def window_table():
     return [math.floor(math.sin(math.pi * (i + 0.5) / 32) * 2**15 + 0.5) for i in range(32)]
@@ -16,12 +23,6 @@ def rnd(value, shift):
     if shift == 0:
         return value
     return (value + (1 << (shift - 1))) >> shift
-
-
-def sat(value, bits):
-    low = -(1 << (bits - 1))
-    high = (1 << (bits - 1)) - 1
-    return max(low, min(high, value))
 
 
 def signed(value, bits):
@@ -86,7 +87,6 @@ def kernel(stripe, band, tile, width):
 
 
 def fetch_tile(stripe, band, tile, width):
-    guard = width - 16
     table = window_table()
     flat = 1 << 15
     wx = [flat if (tile == 0 and i < 16) or (tile == 6 and i >= 16) else table[i] for i in range(32)]
@@ -95,16 +95,15 @@ def fetch_tile(stripe, band, tile, width):
     block = [stripe.pixels[16 * band + y][16 * tile + x] for y in range(32) for x in range(32)]
     mean = rnd(sum(block), 6)
     coef = kernel(stripe, band, tile, width)
+    pixels = np.array(block).reshape(32, 32)
+    w2 = np.array([[rnd(wx[x] * wy[y], 15) for x in range(32)] for y in range(32)])
+    real = fetch.real_input(pixels, mean, w2, width)
     samples = []
     for y in range(32):
         for x in range(32):
-            pixel = stripe.pixels[16 * band + y][16 * tile + x]
-            residual = 16 * pixel - mean
-            w2 = rnd(wx[x] * wy[y], 15)
-            real = sat(rnd(residual * w2, 19 - guard), width)
             kx, ky = (x + 8) % 32, (y + 8) % 32
             imag = coef[ky][kx] if kx < 16 and ky < 16 else 0
-            samples.append((real, imag))
+            samples.append((int(real[y, x]), imag))
     return mean, samples
 
 

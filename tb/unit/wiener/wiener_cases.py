@@ -8,6 +8,11 @@ from fractions import Fraction
 
 import numpy as np
 
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from dbe_model import numeric  # noqa: E402
+
 
 def bitrev5(value):
     return int(f"{value:05b}"[::-1], 2)
@@ -49,17 +54,11 @@ def rnd(value, shift):
 
 
 def to_memory(value, width):
-    g = width - 16
-    if g <= 0:
-        return value << -g
-    return sat(rnd(value, g), 16)
+    return int(numeric.memory_write(value, width))
 
 
 def from_memory(part, width):
-    g = width - 16
-    if g <= 0:
-        return part >> -g
-    return part << g
+    return int(numeric.memory_read(part, width))
 
 
 def seed(index):
