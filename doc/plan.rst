@@ -372,15 +372,15 @@ write. Its budget:
 ==================================  ======
 Step                                Cycles
 ==================================  ======
-rasterizer (trajectory last)           355
+rasterizer (trajectory last)           356
 acceptance lead and fetch              111
 row and column pass                  2,048
-forward path latency                    47
+forward path latency                    49
 Wiener start (launch and phase)         51
 inverse passes                       2,048
-inverse path latency                    47
+inverse path latency                    49
 overlap-add                             17
-total                                4,724
+total                                4,729
 ==================================  ======
 
 The rasterizer's time overlaps the trajectory's acceptance lead, so the

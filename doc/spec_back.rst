@@ -96,7 +96,8 @@ Port                 Dir  Bits  Meaning
 
 ``pix_out_data`` and ``pix_out_valid`` come straight from flip-flops, and
 ``pix_out_ready`` drives only the enables of the output and skid registers
-and the beat counter. The top level gates ``pix_out_valid`` with the
+and two flops of the beat count: the beat counter itself counts each beat
+in the cycle after it leaves. The top level gates ``pix_out_valid`` with the
 asynchronously asserted reset. ``stripe_out_done`` is a one-cycle pulse in
 the cycle after the edge that accepts beat ``STRIPE_ROWS x 32`` of the
 stripe.

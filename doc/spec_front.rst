@@ -213,10 +213,11 @@ Block sums
 
 The pixel input keeps 24 block sums (three row groups of eight 16-column
 blocks, 18 bits each), indexed by ``(row / 16) mod 3``. The four beats of a
-block row are added up first, and the block is updated once per row, two
+block row are added up first, and the block is updated once per row, three
 cycles after the row's fourth beat; the group's first row overwrites the
-stale sum. A block read in cycle ``A + 5`` or later includes a beat accepted
-in cycle ``A``.
+stale sum. The new sum is registered before it is written, because it goes
+to all 24 blocks. A block read in cycle ``A + 6`` or later includes a beat
+accepted in cycle ``A``.
 
 After ``sum_req`` in cycle ``X``, the pixel input reads the four blocks of
 ``(sum_band, sum_index)`` one a cycle in cycles ``X + 1`` to ``X + 4`` (the
@@ -241,7 +242,10 @@ stored at the arrival position. ``traj_ready`` is set when:
 * the head sample is not the 16th of its row, or ``traj_allow`` is high.
 
 A sample is accepted at most every third cycle, which is ample for 16
-samples a band. ``traj_rows`` counts a center row once its 16th sample is
+samples a band. The head position (row, index and the kernel count that the
+row needs) advances in the cycle after an acceptance, so ``traj_valid``
+reaches only the ready, hold, error and staging flops; the next acceptance
+is at least two cycles later and sees the new head. ``traj_rows`` counts a center row once its 16th sample is
 written, one or two cycles after acceptance.
 
 Trajectory-buffer cycles
@@ -256,8 +260,10 @@ Rasterizer
 
 The rasterizer starts tile ``n = 7b + t`` when its center row is complete
 (``traj_rows`` differs from ``b``), its kernel slot is free (``n < 4`` or
-``tiles_fetched >= n - 3``) and no other tile is being built. It works in two
-phases.
+``tiles_fetched >= n - 3``) and no other tile is being built. The slot rule
+is registered one cycle ahead, off the start path, so no tile starts in the
+cycle after the previous one finishes or after ``stripe_start``. It works in
+two phases.
 
 The projection reads one sample every four cycles and forms its four
 products on one multiplier (focal length times yaw, roll times ``-oy``,
@@ -292,8 +298,8 @@ total (start to ``kernels_built``)              336
 Each kernel row write that meets a fetch read waits one cycle and holds the
 rasterizer, so a kernel takes 336 to 352 cycles. From the acceptance of a
 late 16th sample to ``kernels_built`` it is 339 cycles without such
-conflicts and at most 355 with them, within the 384 cycles of the
-trajectory acceptance lead.
+conflicts and at most 356 with them and a previous tile that finished just
+before, within the 384 cycles of the trajectory acceptance lead.
 
 The rasterizer's flops run on a clock gated by ``dbe_clock_gate``. It is
 enabled while a tile is being built, when one can start, at
@@ -318,8 +324,8 @@ Fetch
 ``tile_go`` latches the tile. Three cycles later the fetch requests the
 tile sum, and nine cycles after ``tile_go`` it samples ``tile_sum`` and forms
 ``m4``. The completing beat's block is read at ``tile_go + 7``, so a beat
-accepted up to two cycles after ``tile_go`` would still be in the sum; the
-rule that it is accepted at least one cycle before ``tile_go`` leaves three
+accepted up to one cycle after ``tile_go`` would still be in the sum; the
+rule that it is accepted at least one cycle before ``tile_go`` leaves two
 cycles of margin. From seven cycles after ``tile_go`` the fetch waits for
 ``fwd_phase`` to be 23 and then starts stage 0, which issues the memory
 reads. The pipeline has eight stages (memory,

@@ -185,7 +185,8 @@ Stage  Name                Registered result
 14     reciprocal          ``r1`` (16 bits)
 15     final products      ``N r1`` as four partial products per part
                            (18 x 8 and 17 x 8)
-16     final chunks        ``N r1`` bits 31:8 with carry, bits 50:32 without
+16     final chunks        ``N r1`` bits 19:8 and 31:20, each with its
+                           carry, bits 50:32 without
 17     final sum           ``P = N r1`` (51 bits)
 18     shift               ``P >>> (15 + e - E)`` (44 bits)
 19     round               ``X``, rounded and saturated (16 bits)
@@ -194,7 +195,10 @@ Stage  Name                Registered result
 ``N`` waits in stages 7 to 14 and ``e`` in stages 8 to 17. Each multiplier
 of 16 x 16 bits or more is split into partial products in one stage and
 added in the next two, and no addition has operands wider than 24 bits at
-``W = 16``. At ``W = 18`` the chunks of stages 5 and 6 grow to 19 and 20
+``W = 16``. Stage 16 adds the four products in 12-bit chunks, because one
+26-bit chunk was the slowest path of the unit; stage 17 adds the lower
+chunk's carry into the middle chunk and that carry with the middle chunk's
+own into the high chunk. At ``W = 18`` the chunks of stages 5 and 6 grow to 19 and 20
 bits and the high chunk of stage 16 to 23 bits.
 
 Reciprocal

@@ -17,11 +17,13 @@ module dbe_fft #(
   output logic [W-1:0] out_im
 );
 
-  localparam int PIECE = 4;
+  localparam int PIECE = 3;
   localparam int PIECES = (W + PIECE - 1) / PIECE;
   localparam int SHIFT = W - 2;
-  // Carry out of at most ten low parts
+  // Carry out of at most fourteen low parts
   localparam int CARRY = 4;
+  // Pieces in the first half of the split sum
+  localparam int HALF = PIECES / 2;
 
   // Butterfly b has span 16 >> b (forward) or 1 << b (inverse)
   function automatic int span(input int b);
@@ -30,7 +32,7 @@ module dbe_fft #(
 
   // Twiddle stages 1 and 2 multiply, stages 0 and 3 rotate by a quarter turn
   function automatic int twiddle_delay(input int t);
-    return (t == 1 || t == 2) ? 3 : 1;
+    return (t == 1 || t == 2) ? 4 : 1;
   endfunction
 
   // Node n: 0 is the input register, 2b+1 follows butterfly b, 2t+2 follows twiddle t
@@ -250,6 +252,22 @@ module dbe_fft #(
     logic signed [W+1:0] high_im;
     logic [SHIFT+CARRY-1:0] low_re;
     logic [SHIFT+CARRY-1:0] low_im;
+    logic signed [W+1:0] high_first_re;
+    logic signed [W+1:0] high_first_im;
+    logic signed [W+1:0] high_second_re;
+    logic signed [W+1:0] high_second_im;
+    logic [SHIFT+CARRY-1:0] low_first_re;
+    logic [SHIFT+CARRY-1:0] low_first_im;
+    logic [SHIFT+CARRY-1:0] low_second_re;
+    logic [SHIFT+CARRY-1:0] low_second_im;
+    logic signed [W+1:0] part_high_first_re;
+    logic signed [W+1:0] part_high_first_im;
+    logic signed [W+1:0] part_high_second_re;
+    logic signed [W+1:0] part_high_second_im;
+    logic [SHIFT+CARRY-1:0] part_low_first_re;
+    logic [SHIFT+CARRY-1:0] part_low_first_im;
+    logic [SHIFT+CARRY-1:0] part_low_second_re;
+    logic [SHIFT+CARRY-1:0] part_low_second_im;
     logic signed [W+1:0] sum_re;
     logic signed [W+1:0] sum_im;
     logic [CARRY-1:0]    carry_re;
@@ -264,6 +282,8 @@ module dbe_fft #(
     logic [SHIFT-1:0]    low_bc  [PIECES];
     logic                product_valid;
     logic                product_pass;
+    logic                part_valid;
+    logic                part_pass;
     logic                sum_valid;
     logic                sum_pass;
 
@@ -294,7 +314,7 @@ module dbe_fft #(
     assign a = node_re[NODE];
     assign b = node_im[NODE];
 
-    // Split each coefficient into 4-bit pieces, so that a product fits in one cycle
+    // Split each coefficient into 3-bit pieces, so that a product fits in one cycle
     for (genvar i = 0; i < PIECES; i++) begin : g_piece
       localparam int LOW = i * PIECE;
       localparam int WIDTH = (i == PIECES - 1) ? W - LOW : PIECE;
@@ -342,19 +362,46 @@ module dbe_fft #(
       assign low_bc[i]  = term_bc[SHIFT-1:0];
     end
 
-    // Add the parts above the rounding point and the carry out of the parts below it
+    // Add up each half of the pieces, above and below the rounding point
     always_comb begin
-      high_re = '0;
-      high_im = '0;
-      low_re  = (SHIFT+CARRY)'(PIECES) + (SHIFT+CARRY)'(1 << (SHIFT - 1));
-      low_im  = (SHIFT+CARRY)'(1 << (SHIFT - 1));
-      for (int i = 0; i < PIECES; i++) begin
-        high_re = high_re + high_ac[i] + high_bs[i];
-        high_im = high_im + high_as[i] + high_bc[i];
-        low_re  = low_re + (SHIFT+CARRY)'(low_ac[i]) + (SHIFT+CARRY)'(low_bs[i]);
-        low_im  = low_im + (SHIFT+CARRY)'(low_as[i]) + (SHIFT+CARRY)'(low_bc[i]);
+      high_first_re  = '0;
+      high_first_im  = '0;
+      high_second_re = '0;
+      high_second_im = '0;
+      low_first_re   = (SHIFT+CARRY)'(PIECES) + (SHIFT+CARRY)'(1 << (SHIFT - 1));
+      low_first_im   = (SHIFT+CARRY)'(1 << (SHIFT - 1));
+      low_second_re  = '0;
+      low_second_im  = '0;
+      for (int i = 0; i < HALF; i++) begin
+        high_first_re = high_first_re + high_ac[i] + high_bs[i];
+        high_first_im = high_first_im + high_as[i] + high_bc[i];
+        low_first_re  = low_first_re + (SHIFT+CARRY)'(low_ac[i]) + (SHIFT+CARRY)'(low_bs[i]);
+        low_first_im  = low_first_im + (SHIFT+CARRY)'(low_as[i]) + (SHIFT+CARRY)'(low_bc[i]);
+      end
+      for (int i = HALF; i < PIECES; i++) begin
+        high_second_re = high_second_re + high_ac[i] + high_bs[i];
+        high_second_im = high_second_im + high_as[i] + high_bc[i];
+        low_second_re  = low_second_re + (SHIFT+CARRY)'(low_ac[i]) + (SHIFT+CARRY)'(low_bs[i]);
+        low_second_im  = low_second_im + (SHIFT+CARRY)'(low_as[i]) + (SHIFT+CARRY)'(low_bc[i]);
       end
     end
+
+    always_ff @(posedge clk) begin
+      part_high_first_re  <= high_first_re;
+      part_high_first_im  <= high_first_im;
+      part_high_second_re <= high_second_re;
+      part_high_second_im <= high_second_im;
+      part_low_first_re   <= low_first_re;
+      part_low_first_im   <= low_first_im;
+      part_low_second_re  <= low_second_re;
+      part_low_second_im  <= low_second_im;
+    end
+
+    // Join the halves: the upper sum, and the carry out of the parts below the rounding point
+    assign high_re = part_high_first_re + part_high_second_re;
+    assign high_im = part_high_first_im + part_high_second_im;
+    assign low_re  = part_low_first_re + part_low_second_re;
+    assign low_im  = part_low_first_im + part_low_second_im;
 
     always_ff @(posedge clk) begin
       sum_re   <= high_re;
@@ -372,6 +419,8 @@ module dbe_fft #(
       if (rst) begin
         product_valid      <= 1'b0;
         product_pass       <= 1'b0;
+        part_valid         <= 1'b0;
+        part_pass          <= 1'b0;
         sum_valid          <= 1'b0;
         sum_pass           <= 1'b0;
         node_valid[NODE+1] <= 1'b0;
@@ -379,8 +428,10 @@ module dbe_fft #(
       end else begin
         product_valid      <= node_valid[NODE];
         product_pass       <= node_pass[NODE];
-        sum_valid          <= product_valid;
-        sum_pass           <= product_pass;
+        part_valid         <= product_valid;
+        part_pass          <= product_pass;
+        sum_valid          <= part_valid;
+        sum_pass           <= part_pass;
         node_valid[NODE+1] <= sum_valid;
         node_pass[NODE+1]  <= sum_pass;
       end

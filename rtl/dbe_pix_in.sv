@@ -47,6 +47,7 @@ module dbe_pix_in (
   logic        next_completing;
   logic        next_row_free;
   logic [12:0] last_row;
+  logic [10:0] pix_tiles_plus;
 
   assign last_row = cfg_rows[12:0] - 13'd1;
   assign accept = pix_in_valid & pix_in_ready;
@@ -96,13 +97,19 @@ module dbe_pix_in (
         head_group <= (head_group == 2'd2) ? 2'd0 : head_group + 2'd1;
 
       if (head_completing)
-        pix_tiles <= pix_tiles + 11'd1;
+        pix_tiles <= pix_tiles_plus;
 
       if (head_last) begin
         active          <= 1'b0;
         pix_stripe_done <= 1'b1;
       end
     end
+  end
+
+  // Next tile count from a flop, so the transfer only selects it.
+  // Completing beats are at least four beats apart.
+  always_ff @(posedge clk) begin
+    pix_tiles_plus <= pix_tiles + 11'd1;
   end
 
   // Input register
@@ -448,6 +455,22 @@ module dbe_pix_in (
 
   assign block_next = (update_first ? 18'd0 : update_old) + {4'd0, update_run};
 
+  // Register the sum before it fans out to all 24 blocks
+  logic        write_valid;
+  logic [2:0]  write_column;
+  logic [1:0]  write_group;
+  logic [17:0] write_value;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_valid <= 1'b0;
+    else
+      write_valid <= update_valid & ~stripe_start;
+    write_column <= update_column;
+    write_group  <= update_group;
+    write_value  <= block_next;
+  end
+
   for (genvar g = 0; g < 3; g++) begin : g_group
     for (genvar c = 0; c < 8; c++) begin : g_column
       logic        block_clk;
@@ -455,13 +478,13 @@ module dbe_pix_in (
 
       dbe_clock_gate u_block_gate (
         .clk       (clk),
-        .enable    (update_valid & (update_group == 2'(g)) & (update_column == 3'(c))),
+        .enable    (write_valid & (write_group == 2'(g)) & (write_column == 3'(c))),
         .scan_en   (scan_en),
         .gated_clk (block_clk)
       );
 
       always_ff @(posedge block_clk) begin
-        value <= block_next;
+        value <= write_value;
       end
 
       assign block[g][c] = value;

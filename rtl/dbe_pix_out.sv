@@ -164,19 +164,28 @@ module dbe_pix_out (
   // Stripe end
   // ------------------------------------------------------------------
 
+  // Count each beat a cycle after its pop, so pix_out_ready reaches only
+  // a few flops. The beats still to go are beats_left less popped.
+  logic popped;
+  logic last_beat;
+
+  assign last_beat = popped ? (beats_left == 21'd2) : (beats_left == 21'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      popped          <= 1'b0;
       beats_left      <= '0;
       stripe_out_done <= 1'b0;
     end else begin
-      stripe_out_done <= pop && beats_left == 21'd1;
+      popped          <= pop;
+      stripe_out_done <= pop && last_beat;
       if (stripe_start)
         beats_left <= {cfg_rows, 5'b00000};
-      else if (pop)
+      else if (popped)
         beats_left <= beats_left - 21'd1;
     end
   end
 
-  a_beat_count: assert property (@(posedge clk) disable iff (rst) !pop || (beats_left != 21'd0 && !stripe_start));
+  a_beat_count: assert property (@(posedge clk) disable iff (rst) !pop || (beats_left != 21'(popped) && beats_left != 21'd0 && !stripe_start));
 
 endmodule

@@ -45,8 +45,24 @@ module dbe_raster #(
   logic        tile_done;
 
   assign last_band = cfg_rows[11:4] - 8'd2;
-  assign slot_free = (tile < 11'd4) || ({1'b0, tiles_fetched} + 12'd4 > {1'b0, tile});
-  assign start = !busy && !all_built && (traj_rows != band) && slot_free;
+  // Slot rule one cycle ahead, off the start path. It is stale in the
+  // cycle after tile or stripe_start changes tile, so no start then.
+  logic slot_free_next;
+  logic slot_settle;
+
+  assign slot_free_next = (tile < 11'd4) || ({1'b0, tiles_fetched} + 12'd4 > {1'b0, tile});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_free   <= 1'b0;
+      slot_settle <= 1'b1;
+    end else begin
+      slot_free   <= slot_free_next;
+      slot_settle <= tile_done | stripe_start;
+    end
+  end
+
+  assign start = !busy && !all_built && (traj_rows != band) && slot_free && !slot_settle;
 
   logic write_wait;
 

@@ -49,6 +49,18 @@ module dbe_traj_in (
 
   assign traj_row_accepted = accept & (head_index == 4'd15);
 
+  // Advance the head a cycle after the transfer, so that traj_valid
+  // reaches only one flop. Samples are at least three cycles apart, and
+  // the cycle after a transfer sees the staging register full.
+  logic accepted;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      accepted <= 1'b0;
+    else
+      accepted <= accept & ~stripe_start;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active     <= 1'b0;
@@ -60,7 +72,7 @@ module dbe_traj_in (
       head_row   <= '0;
       head_index <= '0;
       head_need  <= '0;
-    end else if (accept) begin
+    end else if (accepted) begin
       head_row   <= next_row;
       head_index <= next_index;
       head_need  <= next_need;
@@ -117,7 +129,7 @@ module dbe_traj_in (
       traj_rows        <= '0;
     end else begin
       traj_ready       <= ready_next;
-      traj_hold        <= traj_valid & ~accept & active & (head_index == 4'd15);
+      traj_hold        <= traj_valid & ~accept & ~accepted & active & (head_index == 4'd15);
       traj_order_error <= accept & (traj_data[63:60] != head_index);
       if (stripe_start)
         traj_rows <= '0;

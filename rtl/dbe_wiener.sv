@@ -503,12 +503,15 @@ module dbe_wiener #(
     end
   end
 
-  // Add bits 31:8 of the product, and the high chunk apart
+  // Add bits 19:8 and 31:20 of the product, and the high chunk apart
   logic [PW-1:0]    final_term [2][4];
-  logic [25:0]      final_low [2];
+  logic [13:0]      final_low [2];
+  logic [13:0]      final_middle [2];
   logic [PW-33:0]   final_high [2];
   logic [7:0]       product_bottom [2];
-  logic [23:0]      product_middle [2];
+  logic [11:0]      product_lower [2];
+  logic [1:0]       product_lower_carry [2];
+  logic [11:0]      product_middle [2];
   logic [1:0]       product_carry [2];
   logic [PW-33:0]   product_top [2];
 
@@ -519,9 +522,11 @@ module dbe_wiener #(
       final_term[part][2] = PW'(final_hl[part]) << NL;
       final_term[part][3] = PW'(final_hh[part]) << (NL + 8);
       final_low[part] = '0;
+      final_middle[part] = '0;
       final_high[part] = '0;
       for (int i = 0; i < 4; i++) begin
-        final_low[part] = final_low[part] + 26'(final_term[part][i][31:8]);
+        final_low[part] = final_low[part] + 14'(final_term[part][i][19:8]);
+        final_middle[part] = final_middle[part] + 14'(final_term[part][i][31:20]);
         final_high[part] = final_high[part] + final_term[part][i][PW-1:32];
       end
     end
@@ -531,8 +536,10 @@ module dbe_wiener #(
     if (en) begin
       for (int part = 0; part < 2; part++) begin
         product_bottom[part] <= final_ll[part][7:0];
-        product_middle[part] <= final_low[part][23:0];
-        product_carry[part] <= final_low[part][25:24];
+        product_lower[part] <= final_low[part][11:0];
+        product_lower_carry[part] <= final_low[part][13:12];
+        product_middle[part] <= final_middle[part][11:0];
+        product_carry[part] <= final_middle[part][13:12];
         product_top[part] <= final_high[part];
       end
     end
@@ -540,11 +547,18 @@ module dbe_wiener #(
 
   // Finish the product P = N r1
   logic signed [PW-1:0] product [2];
+  logic [12:0]          middle_sum [2];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++)
+      middle_sum[part] = {1'b0, product_middle[part]} + 13'(product_lower_carry[part]);
+  end
 
   always_ff @(posedge gated_clk) begin
     if (en) begin
       for (int part = 0; part < 2; part++)
-        product[part] <= {product_top[part] + (PW-32)'(product_carry[part]), product_middle[part], product_bottom[part]};
+        product[part] <= {product_top[part] + (PW-32)'(product_carry[part]) + (PW-32)'(middle_sum[part][12]),
+                          middle_sum[part][11:0], product_lower[part], product_bottom[part]};
     end
   end
 
