@@ -423,7 +423,7 @@ The handshakes between the units are:
   cycles, the first when the forward engine's free-running ``phase`` is 0,
   16 to 47 cycles after ``tile_go``, and pushes the tile's descriptor (band,
   index, mean, edge flags) to the overlap-add with the first sample.
-* The forward path writes the spectrum and pulses ``spec_done`` 2,094
+* The forward path writes the spectrum and pulses ``spec_done`` 2,096
   cycles after the tile's first sample. The scheduler answers with
   ``wiener_go``; the Wiener unit launches when the inverse engine's phase
   and ``in_ready`` allow and sends 1,024 samples on consecutive enabled
