@@ -59,7 +59,12 @@ Checkers
      ``DONE`` with ``BUSY`` clear, and ``TILES_DONE`` equals seven times the
      number of bands;
    * ``STATUS`` read right after each ``START`` shows ``BUSY`` and not
-     ``DONE``.
+     ``DONE``;
+   * once a stripe's first beat is in and the pixel source has had no gap
+     since, ``pix_in_ready`` stays high through row 30. Every ``START``
+     finds the engine idle, so no fetch competes with the write queue, no
+     row waits for its release and no beat completes a tile: by the ready
+     rules of the *Front end* page the port runs at one beat a cycle.
 
 Tile latency
    The bench notes the cycle of every accepted pixel beat and trajectory
@@ -230,6 +235,58 @@ Run              Result  Figures or cause
 ``traj_order``   pass
 ``regs``         pass
 ===============  ======  ===================================================
+
+Mutants
+-------
+
+``signoff`` (section ``mutants``) drew its mutants from the RTL; five
+survived the twelve runs. What was found and done:
+
+``dbe_inv``: bit 2 of ``phase`` inverted in ``phase + 5'd1``
+   The counter then runs 0, 5, 2, 7, 4, 1, 6, 3, 8, 13, ... It still has
+   period 32 and reads 12 in exactly the cycles in which the true count
+   does. ``phase`` feeds only the Wiener unit's launch at phase 12 (and an
+   assertion at 0), so every launch and every output are unchanged. No
+   test can catch it.
+
+``dbe_pix_in``: ``ready_next`` stuck at 0 in a cycle with a transfer
+   ``pix_in_ready`` drops after every beat, so the port runs at half rate.
+   The tiles pace a stripe far below that, so outputs and latencies stayed
+   within the checks. Caught now by the full-rate check above, at beat 1 of
+   the first stripe of every run.
+
+``dbe_fetch``: ``streaming`` stuck at 1 for ``s0_first``
+   ``s0_first`` then also clears in cycles without streaming. It differs
+   only while ``s0_valid`` is low (``streaming`` and ``s0_valid`` rise and
+   fall together), and the flag travels with its valid bit and is used only
+   with it. No test can catch it.
+
+``dbe_reset_sync``: ``rst_pin`` stuck at 1 in ``test_mode ? rst_pin : rst_synced``
+   The core stays in reset while ``test_mode`` is 1. The runs are
+   functional and the bench ties ``test_mode`` to 0, where the mutant
+   changes nothing. Only a test in shift mode would see it.
+
+``dbe_pix_in``: ``next_row < 13'd48`` inverted in ``next_row_free``
+   This drops the row-release hold for the beat after a transfer, but the
+   hold never binds. A beat of row ``16g + k`` (``g >= 3``) comes after
+   the completing beat of tile ``(g-2, 6)`` (row ``16g - 1``, beat 31),
+   which waits until that tile can start, so tiles up to ``(g-2, 5)`` have
+   started. The fetch of tile ``(g-3, 6)``, which releases rows ``16(g-3)``
+   to ``16(g-3) + 15``, ends long before tile ``(g-2, 0)`` starts, since a
+   fetch takes 1,024 cycles and tiles start 2,048 apart. No source, however
+   fast, reaches the hold (the full-rate runs already offer a beat every
+   cycle), and a copy of the RTL with a monitor on the hold found no cycle
+   in the twelve runs in which it held ``pix_in_ready`` low. No test at the
+   ports can catch it.
+
+The bench gained only the full-rate check. With it all twelve runs pass on
+the RTL and take 5.0 s together (each 0.2 to 0.7 s). A new ``signoff``
+mutants run catches 26 of 30 overall and 18 of 20 in control logic. Its
+survivors are the four above that no test can catch and two new draws, not
+yet answered: bit 11 of a multiplier operand stuck at 0 in the inverse
+engine (``dbe_fft``), and bit 6 of the trajectory input's center-row
+counter stuck at 0 (``dbe_traj_in``), which needs a stripe of more than 64
+bands, far beyond the bench's cases.
 
 Not yet checked
 ---------------

@@ -276,6 +276,7 @@ module mesite_dbe_tb;
   int out_allowed = 0;
 
   bit pix_enable = 1'b0;
+  bit pix_streak = 1'b0;
   int pix_gap_pct = 0;
   int pix_gap_max = 1;
   int pix_pause [0:MAX_BEATS-1];
@@ -305,16 +306,30 @@ module mesite_dbe_tb;
     end
 
   // Pixel source and checker
+  // Every START comes with the engine idle, so no fetch competes with the
+  // write queue: once a stripe's first beat is in, a source without gaps
+  // must see ready high up to row 30, ahead of the first completing beat.
   always @(posedge clk) begin
+    if (pix_in_valid && !pix_in_ready && pix_streak && rst_n && pix_next < pix_allowed) begin
+      int k;
+      k = pix_next - stripe_pix[stripe_of_beat(pix_next)];
+      if (k > 0 && k < 31 * 32)
+        fail($sformatf("pix_in_ready low at row %0d beat %0d of a stripe fed at full rate", k / 32, k % 32));
+    end
+
     if (pix_in_valid && pix_in_ready) begin
       if (core_reset_sync[1])
         fail($sformatf("pixel beat %0d accepted in reset", pix_next));
       if (pix_next >= pix_allowed)
         fail($sformatf("pixel beat %0d accepted before START or beyond the stripe", pix_next));
+      if (pix_next == stripe_pix[stripe_of_beat(pix_next)])
+        pix_streak = 1'b1;
       pix_accept_cycle[pix_next] = core_cycle();
       pix_next++;
       pix_wait = (random_range(0, 99) < pix_gap_pct) ? random_range(1, pix_gap_max) : 0;
     end
+    if (!pix_in_valid || !rst_n)
+      pix_streak = 1'b0;
 
     if (!pix_enable || !(pix_in_valid && !pix_in_ready)) begin
       if (pix_wait == 0 && pix_next < pix_limit && pix_pause[pix_next] > 0) begin
