@@ -170,8 +170,11 @@ Stage  Name                Registered result
 0      counter             sample number, half, read addresses and word rule
 1      fetch               word data arrives, main and partner selected
 2      word                four samples, partner slots aligned (4 x 32 bits)
-3      separate            ``Y2``, ``H2`` and ``-H2i`` (17 bits)
-4      products            12 partial products (17 x 8 and 17 x 9)
+3      separate            ``Y2``, ``H2`` (17 bits), ``Y2r + Y2i``,
+                           ``-(H2r + H2i)``, ``H2i - H2r`` (18 bits)
+4      products            6 partial products of ``N`` (18 x 8 and 18 x 9),
+                           and for each part of ``H2`` the squares of its
+                           halves and their cross product
 5      chunks              ``Nr``, ``Ni``, ``D`` bits 16:0 with carries,
                            bits 34:17 without
 6      sums                ``Nr``, ``Ni``, ``D`` (35 bits)
@@ -191,6 +194,21 @@ Stage  Name                Registered result
 18     shift               ``P >>> (15 + e - E)`` (44 bits)
 19     round               ``X``, rounded and saturated (16 bits)
 =====  ==================  ===================================================
+
+``N`` uses three products instead of four: ``k0 = H2r (Y2r + Y2i)``, ``k1 =
+-Y2r (H2r + H2i)`` and ``k2 = Y2i (H2i - H2r)`` give ``Nr = k0 + k2`` and
+``Ni = k0 + k1``. Stage 3 forms the three sums from the four memory samples
+directly, and each product is split at the same bit of its 17-bit factor as
+before.
+
+``D`` uses squarers. With ``h = hh 2**8 + hl`` (``hl`` the low 8 bits,
+unsigned, and ``hh`` the signed high 9 bits; ``WY/2`` and ``WY - WY/2`` bits
+at other widths), ``h**2 = hh**2 2**16 + hl**2 + hl hh 2**9``. The two
+squares do not overlap, so stage 4 registers them side by side as one term
+and the cross product as the other, and stage 5 adds them like the products
+of ``N``. A squarer adds each pair of bits once at twice its weight, and the
+pairs with the sign bit of ``hh`` subtract. ``D`` is exact, so it is the
+same as before.
 
 ``N`` waits in stages 7 to 14 and ``e`` in stages 8 to 17. Each multiplier
 of 16 x 16 bits or more is split into partial products in one stage and

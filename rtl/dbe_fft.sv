@@ -62,6 +62,45 @@ module dbe_fft #(
     return saturate(-(W+2)'($signed(value)));
   endfunction
 
+  // c(4) = floor(2**(W-2.5) + 0.5), from the integer square root of 2**(2W-5)
+  function automatic longint eighth();
+    longint square;
+    longint root;
+    square = longint'(1) << (2 * W - 5);
+    root = 0;
+    for (int bit_index = W; bit_index >= 0; bit_index--) begin
+      if ((root + (longint'(1) << bit_index)) * (root + (longint'(1) << bit_index)) <= square)
+        root = root + (longint'(1) << bit_index);
+    end
+    if (square > root * root + root)
+      root = root + 1;
+    return root;
+  endfunction
+
+  // Signed digits of c(4) in non-adjacent form: added and subtracted bits
+  function automatic logic [W-1:0] eighth_digits(input bit minus);
+    longint rest;
+    logic [W-1:0] digits;
+    rest = eighth();
+    digits = '0;
+    for (int i = 0; i < W; i++) begin
+      if (rest % 2 != 0) begin
+        if (rest % 4 == 1) begin
+          digits[i] = !minus;
+          rest = rest - 1;
+        end else begin
+          digits[i] = minus;
+          rest = rest + 1;
+        end
+      end
+      rest = rest / 2;
+    end
+    return digits;
+  endfunction
+
+  localparam logic [W-1:0] EIGHTH_PLUS = eighth_digits(1'b0);
+  localparam logic [W-1:0] EIGHTH_MINUS = eighth_digits(1'b1);
+
   // Exponent of the twiddle stages T2 and T3 at stream position p
   function automatic logic [4:0] exponent_t2(input logic [4:0] p);
     return p[2] ? {1'b0, p[3], p[4], 2'b00} : 5'd0;
@@ -240,179 +279,256 @@ module dbe_fft #(
     localparam int NODE = 2 * t + 1;
     localparam logic [4:0] OFFSET = 5'(node_delay(NODE));
 
-    logic [4:0]          next_position;
-    logic [4:0]          exponent;
-    logic signed [W-1:0] rom_cosine;
-    logic signed [W-1:0] rom_sine;
-    logic signed [W-1:0] coef_cosine;
-    logic signed [W-1:0] coef_sine;
-    logic signed [W-1:0] a;
-    logic signed [W-1:0] b;
-    logic signed [W+1:0] high_re;
-    logic signed [W+1:0] high_im;
-    logic [SHIFT+CARRY-1:0] low_re;
-    logic [SHIFT+CARRY-1:0] low_im;
-    logic signed [W+1:0] high_first_re;
-    logic signed [W+1:0] high_first_im;
-    logic signed [W+1:0] high_second_re;
-    logic signed [W+1:0] high_second_im;
-    logic [SHIFT+CARRY-1:0] low_first_re;
-    logic [SHIFT+CARRY-1:0] low_first_im;
-    logic [SHIFT+CARRY-1:0] low_second_re;
-    logic [SHIFT+CARRY-1:0] low_second_im;
-    logic signed [W+1:0] part_high_first_re;
-    logic signed [W+1:0] part_high_first_im;
-    logic signed [W+1:0] part_high_second_re;
-    logic signed [W+1:0] part_high_second_im;
-    logic [SHIFT+CARRY-1:0] part_low_first_re;
-    logic [SHIFT+CARRY-1:0] part_low_first_im;
-    logic [SHIFT+CARRY-1:0] part_low_second_re;
-    logic [SHIFT+CARRY-1:0] part_low_second_im;
-    logic signed [W+1:0] sum_re;
-    logic signed [W+1:0] sum_im;
-    logic [CARRY-1:0]    carry_re;
-    logic [CARRY-1:0]    carry_im;
-    logic signed [W+1:0] high_ac [PIECES];
-    logic signed [W+1:0] high_bs [PIECES];
-    logic signed [W+1:0] high_as [PIECES];
-    logic signed [W+1:0] high_bc [PIECES];
-    logic [SHIFT-1:0]    low_ac  [PIECES];
-    logic [SHIFT-1:0]    low_bs  [PIECES];
-    logic [SHIFT-1:0]    low_as  [PIECES];
-    logic [SHIFT-1:0]    low_bc  [PIECES];
-    logic                product_valid;
-    logic                product_pass;
-    logic                part_valid;
-    logic                part_pass;
-    logic                sum_valid;
-    logic                sum_pass;
-
-    // Look up the coefficient one cycle ahead of its sample
-    assign next_position = position - OFFSET + 5'd1;
+    logic       product_valid;
+    logic       product_pass;
+    logic       part_valid;
+    logic       part_pass;
+    logic       sum_valid;
+    logic       sum_pass;
 
     // Forward order is T2 then T3, inverse order T3* then T2*
     if ((t == 1) != INVERSE) begin : g_t2
-      assign exponent = exponent_t2(next_position);
-    end else begin : g_t3
-      assign exponent = exponent_t3(next_position);
-    end
+      logic [4:0]          next_position;
+      logic [4:0]          next_exponent;
+      logic [1:0]          quarter;
+      logic signed [W-1:0] a;
+      logic signed [W-1:0] b;
+      logic signed [W+1:0] sum_ab;
+      logic signed [W+1:0] difference;
+      logic signed [W+1:0] select_re;
+      logic signed [W+1:0] select_im;
+      logic signed [W+1:0] operand_re;
+      logic signed [W+1:0] operand_im;
+      logic                exact;
+      logic signed [2*W+1:0] product_re;
+      logic signed [2*W+1:0] product_im;
+      logic signed [W+1:0] scaled_re;
+      logic signed [W+1:0] scaled_im;
+      logic [W-1:0]        result_re;
+      logic [W-1:0]        result_im;
 
-    dbe_twiddle_rom #(
-      .W         (W),
-      .CONJUGATE (INVERSE)
-    ) u_rom (
-      .exponent (exponent),
-      .cosine   (rom_cosine),
-      .sine     (rom_sine)
-    );
+      // Exponent 0, 4, 8 or 12, one cycle ahead
+      assign next_position = position - OFFSET + 5'd1;
+      assign next_exponent = exponent_t2(next_position);
 
-    always_ff @(posedge clk) begin
-      coef_cosine <= rom_cosine;
-      coef_sine   <= rom_sine;
-    end
+      always_ff @(posedge clk) begin
+        quarter <= next_exponent[3:2];
+      end
 
-    assign a = node_re[NODE];
-    assign b = node_im[NODE];
+      assign a = node_re[NODE];
+      assign b = node_im[NODE];
 
-    // Split each coefficient into 3-bit pieces, so that a product fits in one cycle
-    for (genvar i = 0; i < PIECES; i++) begin : g_piece
-      localparam int LOW = i * PIECE;
-      localparam int WIDTH = (i == PIECES - 1) ? W - LOW : PIECE;
+      // c and s are 0 or +-2**(W-2) at exponents 0 and 8, +-c(4) at 4 and 12
+      assign sum_ab = (W+2)'(a) + (W+2)'(b);
+      assign difference = INVERSE ? (W+2)'(a) - (W+2)'(b) : (W+2)'(b) - (W+2)'(a);
 
-      logic signed [WIDTH:0]       piece_cosine;
-      logic signed [WIDTH:0]       piece_sine;
-      logic signed [W+WIDTH-1:0]   product_ac;
-      logic signed [W+WIDTH-1:0]   product_bs;
-      logic signed [W+WIDTH-1:0]   product_as;
-      logic signed [W+WIDTH-1:0]   product_bc;
-      logic signed [2*W+1:0]       term_ac;
-      logic signed [2*W+1:0]       term_bs;
-      logic signed [2*W+1:0]       term_as;
-      logic signed [2*W+1:0]       term_bc;
-
-      if (i == PIECES - 1) begin : g_signed
-        assign piece_cosine = {coef_cosine[W-1], coef_cosine[W-1:LOW]};
-        assign piece_sine   = {coef_sine[W-1], coef_sine[W-1:LOW]};
-      end else begin : g_unsigned
-        assign piece_cosine = {1'b0, coef_cosine[LOW+WIDTH-1:LOW]};
-        assign piece_sine   = {1'b0, coef_sine[LOW+WIDTH-1:LOW]};
+      always_comb begin
+        case (quarter)
+          2'd0: begin
+            select_re = (W+2)'(a);
+            select_im = (W+2)'(b);
+          end
+          2'd1: begin
+            select_re = INVERSE ? difference : sum_ab;
+            select_im = INVERSE ? sum_ab : difference;
+          end
+          2'd2: begin
+            select_re = INVERSE ? -(W+2)'(b) : (W+2)'(b);
+            select_im = INVERSE ? (W+2)'(a) : -(W+2)'(a);
+          end
+          default: begin
+            select_re = INVERSE ? -sum_ab : difference;
+            select_im = INVERSE ? difference : -sum_ab;
+          end
+        endcase
       end
 
       always_ff @(posedge clk) begin
-        product_ac <= (W+WIDTH)'(a * piece_cosine);
-        product_bs <= (W+WIDTH)'(b * piece_sine);
-        product_as <= (W+WIDTH)'(a * piece_sine);
-        product_bc <= (W+WIDTH)'(b * piece_cosine);
+        operand_re <= select_re;
+        operand_im <= select_im;
+        exact      <= !quarter[0];
       end
 
-      // Place each product at its weight. A subtracted product is inverted, and its +1 joins the low sum.
-      assign term_ac = (2*W+2)'(product_ac) <<< LOW;
-      assign term_bs = ~((2*W+2)'(product_bs) <<< LOW);
-      assign term_as = (2*W+2)'(product_as) <<< LOW;
-      assign term_bc = (2*W+2)'(product_bc) <<< LOW;
-
-      // Split each term at the rounding point
-      assign high_ac[i] = (W+2)'(term_ac >>> SHIFT);
-      assign high_bs[i] = (W+2)'(term_bs >>> SHIFT);
-      assign high_as[i] = (W+2)'(term_as >>> SHIFT);
-      assign high_bc[i] = (W+2)'(term_bc >>> SHIFT);
-      assign low_ac[i]  = term_ac[SHIFT-1:0];
-      assign low_bs[i]  = term_bs[SHIFT-1:0];
-      assign low_as[i]  = term_as[SHIFT-1:0];
-      assign low_bc[i]  = term_bc[SHIFT-1:0];
-    end
-
-    // Add up each half of the pieces, above and below the rounding point
-    always_comb begin
-      high_first_re  = '0;
-      high_first_im  = '0;
-      high_second_re = '0;
-      high_second_im = '0;
-      low_first_re   = (SHIFT+CARRY)'(PIECES) + (SHIFT+CARRY)'(1 << (SHIFT - 1));
-      low_first_im   = (SHIFT+CARRY)'(1 << (SHIFT - 1));
-      low_second_re  = '0;
-      low_second_im  = '0;
-      for (int i = 0; i < HALF; i++) begin
-        high_first_re = high_first_re + high_ac[i] + high_bs[i];
-        high_first_im = high_first_im + high_as[i] + high_bc[i];
-        low_first_re  = low_first_re + (SHIFT+CARRY)'(low_ac[i]) + (SHIFT+CARRY)'(low_bs[i]);
-        low_first_im  = low_first_im + (SHIFT+CARRY)'(low_as[i]) + (SHIFT+CARRY)'(low_bc[i]);
+      // Multiply by c(4) in signed digits, with the rounding constant
+      always_comb begin
+        product_re = (2*W+2)'(1 << (SHIFT - 1));
+        product_im = (2*W+2)'(1 << (SHIFT - 1));
+        for (int i = 0; i < W; i++) begin
+          if (EIGHTH_PLUS[i]) begin
+            product_re = product_re + ((2*W+2)'(operand_re) <<< i);
+            product_im = product_im + ((2*W+2)'(operand_im) <<< i);
+          end
+          if (EIGHTH_MINUS[i]) begin
+            product_re = product_re - ((2*W+2)'(operand_re) <<< i);
+            product_im = product_im - ((2*W+2)'(operand_im) <<< i);
+          end
+        end
       end
-      for (int i = HALF; i < PIECES; i++) begin
-        high_second_re = high_second_re + high_ac[i] + high_bs[i];
-        high_second_im = high_second_im + high_as[i] + high_bc[i];
-        low_second_re  = low_second_re + (SHIFT+CARRY)'(low_ac[i]) + (SHIFT+CARRY)'(low_bs[i]);
-        low_second_im  = low_second_im + (SHIFT+CARRY)'(low_as[i]) + (SHIFT+CARRY)'(low_bc[i]);
+
+      always_ff @(posedge clk) begin
+        scaled_re <= exact ? operand_re : (W+2)'(product_re >>> SHIFT);
+        scaled_im <= exact ? operand_im : (W+2)'(product_im >>> SHIFT);
       end
-    end
 
-    always_ff @(posedge clk) begin
-      part_high_first_re  <= high_first_re;
-      part_high_first_im  <= high_first_im;
-      part_high_second_re <= high_second_re;
-      part_high_second_im <= high_second_im;
-      part_low_first_re   <= low_first_re;
-      part_low_first_im   <= low_first_im;
-      part_low_second_re  <= low_second_re;
-      part_low_second_im  <= low_second_im;
-    end
+      always_ff @(posedge clk) begin
+        result_re <= saturate(scaled_re);
+        result_im <= saturate(scaled_im);
+      end
 
-    // Join the halves: the upper sum, and the carry out of the parts below the rounding point
-    assign high_re = part_high_first_re + part_high_second_re;
-    assign high_im = part_high_first_im + part_high_second_im;
-    assign low_re  = part_low_first_re + part_low_second_re;
-    assign low_im  = part_low_first_im + part_low_second_im;
+      always_ff @(posedge clk) begin
+        node_re[NODE+1] <= result_re;
+        node_im[NODE+1] <= result_im;
+      end
+    end else begin : g_t3
+      logic [4:0]          exponent;
+      logic signed [W-1:0] rom_cosine;
+      logic signed [W-1:0] rom_sine;
+      logic signed [W-1:0] rom_sum;
+      logic signed [W-1:0] rom_difference;
+      logic signed [W-1:0] coef_cosine;
+      logic signed [W-1:0] coef_sum;
+      logic signed [W-1:0] coef_difference;
+      logic signed [W:0]   sum_ab;
+      logic signed [W-1:0] a;
+      logic signed [W-1:0] b;
+      logic signed [W+1:0] high_first_re;
+      logic signed [W+1:0] high_first_im;
+      logic signed [W+1:0] high_second_re;
+      logic signed [W+1:0] high_second_im;
+      logic [SHIFT+CARRY-1:0] low_first_re;
+      logic [SHIFT+CARRY-1:0] low_first_im;
+      logic [SHIFT+CARRY-1:0] low_second_re;
+      logic [SHIFT+CARRY-1:0] low_second_im;
+      logic signed [W+1:0] part_high_first_re;
+      logic signed [W+1:0] part_high_first_im;
+      logic signed [W+1:0] part_high_second_re;
+      logic signed [W+1:0] part_high_second_im;
+      logic [SHIFT+CARRY-1:0] part_low_first_re;
+      logic [SHIFT+CARRY-1:0] part_low_first_im;
+      logic [SHIFT+CARRY-1:0] part_low_second_re;
+      logic [SHIFT+CARRY-1:0] part_low_second_im;
+      logic [SHIFT+CARRY-1:0] low_re;
+      logic [SHIFT+CARRY-1:0] low_im;
+      logic signed [W+1:0] high_k1 [PIECES];
+      logic signed [W+1:0] high_k2 [PIECES];
+      logic signed [W+1:0] high_k3 [PIECES];
+      logic [SHIFT-1:0]    low_k1  [PIECES];
+      logic [SHIFT-1:0]    low_k2  [PIECES];
+      logic [SHIFT-1:0]    low_k3  [PIECES];
 
-    always_ff @(posedge clk) begin
-      sum_re   <= high_re;
-      sum_im   <= high_im;
-      carry_re <= low_re[SHIFT+CARRY-1:SHIFT];
-      carry_im <= low_im[SHIFT+CARRY-1:SHIFT];
-    end
+      // Three products: k1 = c (a + b), k2 = a (s - c), k3 = b (c + s);
+      // re = k1 - k3 and im = k1 + k2 are exactly a c - b s and a s + b c.
+      assign exponent = exponent_t3(position - OFFSET);
 
-    always_ff @(posedge clk) begin
-      node_re[NODE+1] <= saturate(sum_re + (W+2)'(carry_re));
-      node_im[NODE+1] <= saturate(sum_im + (W+2)'(carry_im));
+      dbe_twiddle_rom #(
+        .W         (W),
+        .CONJUGATE (INVERSE)
+      ) u_rom (
+        .exponent   (exponent),
+        .cosine     (rom_cosine),
+        .sine       (rom_sine),
+        .sum        (rom_sum),
+        .difference (rom_difference)
+      );
+
+      // Coefficients and operands
+      always_ff @(posedge clk) begin
+        coef_cosine     <= rom_cosine;
+        coef_sum        <= rom_sum;
+        coef_difference <= rom_difference;
+        sum_ab          <= (W+1)'($signed(node_re[NODE])) + (W+1)'($signed(node_im[NODE]));
+        a               <= node_re[NODE];
+        b               <= node_im[NODE];
+      end
+
+      // Split each coefficient into 3-bit pieces, so that a product fits in one cycle
+      for (genvar i = 0; i < PIECES; i++) begin : g_piece
+        localparam int LOW = i * PIECE;
+        localparam int WIDTH = (i == PIECES - 1) ? W - LOW : PIECE;
+
+        logic signed [WIDTH:0]     piece_cosine;
+        logic signed [WIDTH:0]     piece_sum;
+        logic signed [WIDTH:0]     piece_difference;
+        logic signed [W+WIDTH:0]   product_k1;
+        logic signed [W+WIDTH-1:0] product_k2;
+        logic signed [W+WIDTH-1:0] product_k3;
+        logic signed [2*W+1:0]     term_k1;
+        logic signed [2*W+1:0]     term_k2;
+        logic signed [2*W+1:0]     term_k3;
+
+        if (i == PIECES - 1) begin : g_signed
+          assign piece_cosine     = {coef_cosine[W-1], coef_cosine[W-1:LOW]};
+          assign piece_sum        = {coef_sum[W-1], coef_sum[W-1:LOW]};
+          assign piece_difference = {coef_difference[W-1], coef_difference[W-1:LOW]};
+        end else begin : g_unsigned
+          assign piece_cosine     = {1'b0, coef_cosine[LOW+WIDTH-1:LOW]};
+          assign piece_sum        = {1'b0, coef_sum[LOW+WIDTH-1:LOW]};
+          assign piece_difference = {1'b0, coef_difference[LOW+WIDTH-1:LOW]};
+        end
+
+        always_ff @(posedge clk) begin
+          product_k1 <= (W+WIDTH+1)'(sum_ab * piece_cosine);
+          product_k2 <= (W+WIDTH)'(a * piece_difference);
+          product_k3 <= (W+WIDTH)'(b * piece_sum);
+        end
+
+        // Place each product at its weight. The subtracted k3 is inverted, and its +1 joins the low sum.
+        assign term_k1 = (2*W+2)'(product_k1) <<< LOW;
+        assign term_k2 = (2*W+2)'(product_k2) <<< LOW;
+        assign term_k3 = ~((2*W+2)'(product_k3) <<< LOW);
+
+        // Split each term at the rounding point
+        assign high_k1[i] = (W+2)'(term_k1 >>> SHIFT);
+        assign high_k2[i] = (W+2)'(term_k2 >>> SHIFT);
+        assign high_k3[i] = (W+2)'(term_k3 >>> SHIFT);
+        assign low_k1[i]  = term_k1[SHIFT-1:0];
+        assign low_k2[i]  = term_k2[SHIFT-1:0];
+        assign low_k3[i]  = term_k3[SHIFT-1:0];
+      end
+
+      // Add up each half of the pieces, above and below the rounding point
+      always_comb begin
+        high_first_re  = '0;
+        high_first_im  = '0;
+        high_second_re = '0;
+        high_second_im = '0;
+        low_first_re   = (SHIFT+CARRY)'(PIECES) + (SHIFT+CARRY)'(1 << (SHIFT - 1));
+        low_first_im   = (SHIFT+CARRY)'(1 << (SHIFT - 1));
+        low_second_re  = '0;
+        low_second_im  = '0;
+        for (int i = 0; i < HALF; i++) begin
+          high_first_re = high_first_re + high_k1[i] + high_k3[i];
+          high_first_im = high_first_im + high_k1[i] + high_k2[i];
+          low_first_re  = low_first_re + (SHIFT+CARRY)'(low_k1[i]) + (SHIFT+CARRY)'(low_k3[i]);
+          low_first_im  = low_first_im + (SHIFT+CARRY)'(low_k1[i]) + (SHIFT+CARRY)'(low_k2[i]);
+        end
+        for (int i = HALF; i < PIECES; i++) begin
+          high_second_re = high_second_re + high_k1[i] + high_k3[i];
+          high_second_im = high_second_im + high_k1[i] + high_k2[i];
+          low_second_re  = low_second_re + (SHIFT+CARRY)'(low_k1[i]) + (SHIFT+CARRY)'(low_k3[i]);
+          low_second_im  = low_second_im + (SHIFT+CARRY)'(low_k1[i]) + (SHIFT+CARRY)'(low_k2[i]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        part_high_first_re  <= high_first_re;
+        part_high_first_im  <= high_first_im;
+        part_high_second_re <= high_second_re;
+        part_high_second_im <= high_second_im;
+        part_low_first_re   <= low_first_re;
+        part_low_first_im   <= low_first_im;
+        part_low_second_re  <= low_second_re;
+        part_low_second_im  <= low_second_im;
+      end
+
+      // Join the halves with the carry out of the parts below the rounding point
+      assign low_re = part_low_first_re + part_low_second_re;
+      assign low_im = part_low_first_im + part_low_second_im;
+
+      always_ff @(posedge clk) begin
+        node_re[NODE+1] <= saturate(part_high_first_re + part_high_second_re + (W+2)'(low_re[SHIFT+CARRY-1:SHIFT]));
+        node_im[NODE+1] <= saturate(part_high_first_im + part_high_second_im + (W+2)'(low_im[SHIFT+CARRY-1:SHIFT]));
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -6,7 +6,9 @@ module dbe_twiddle_rom #(
 ) (
   input  logic [4:0]          exponent,
   output logic signed [W-1:0] cosine,
-  output logic signed [W-1:0] sine
+  output logic signed [W-1:0] sine,
+  output logic signed [W-1:0] sum,
+  output logic signed [W-1:0] difference
 );
 
   if (W == 14) begin : g_width_14
@@ -84,6 +86,80 @@ module dbe_twiddle_rom #(
           5'd31: sine = -14'sd799;
         endcase
       end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 14'sd4096;
+          5'd1: sum = 14'sd4816;
+          5'd2: sum = 14'sd5351;
+          5'd3: sum = 14'sd5682;
+          5'd4: sum = 14'sd5792;
+          5'd5: sum = 14'sd5682;
+          5'd6: sum = 14'sd5351;
+          5'd7: sum = 14'sd4816;
+          5'd8: sum = 14'sd4096;
+          5'd9: sum = 14'sd3218;
+          5'd10: sum = 14'sd2217;
+          5'd11: sum = 14'sd1130;
+          5'd12: sum = 14'sd0;
+          5'd13: sum = -14'sd1130;
+          5'd14: sum = -14'sd2217;
+          5'd15: sum = -14'sd3218;
+          5'd16: sum = -14'sd4096;
+          5'd17: sum = -14'sd4816;
+          5'd18: sum = -14'sd5351;
+          5'd19: sum = -14'sd5682;
+          5'd20: sum = -14'sd5792;
+          5'd21: sum = -14'sd5682;
+          5'd22: sum = -14'sd5351;
+          5'd23: sum = -14'sd4816;
+          5'd24: sum = -14'sd4096;
+          5'd25: sum = -14'sd3218;
+          5'd26: sum = -14'sd2217;
+          5'd27: sum = -14'sd1130;
+          5'd28: sum = 14'sd0;
+          5'd29: sum = 14'sd1130;
+          5'd30: sum = 14'sd2217;
+          5'd31: sum = 14'sd3218;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -14'sd4096;
+          5'd1: difference = -14'sd3218;
+          5'd2: difference = -14'sd2217;
+          5'd3: difference = -14'sd1130;
+          5'd4: difference = 14'sd0;
+          5'd5: difference = 14'sd1130;
+          5'd6: difference = 14'sd2217;
+          5'd7: difference = 14'sd3218;
+          5'd8: difference = 14'sd4096;
+          5'd9: difference = 14'sd4816;
+          5'd10: difference = 14'sd5351;
+          5'd11: difference = 14'sd5682;
+          5'd12: difference = 14'sd5792;
+          5'd13: difference = 14'sd5682;
+          5'd14: difference = 14'sd5351;
+          5'd15: difference = 14'sd4816;
+          5'd16: difference = 14'sd4096;
+          5'd17: difference = 14'sd3218;
+          5'd18: difference = 14'sd2217;
+          5'd19: difference = 14'sd1130;
+          5'd20: difference = 14'sd0;
+          5'd21: difference = -14'sd1130;
+          5'd22: difference = -14'sd2217;
+          5'd23: difference = -14'sd3218;
+          5'd24: difference = -14'sd4096;
+          5'd25: difference = -14'sd4816;
+          5'd26: difference = -14'sd5351;
+          5'd27: difference = -14'sd5682;
+          5'd28: difference = -14'sd5792;
+          5'd29: difference = -14'sd5682;
+          5'd30: difference = -14'sd5351;
+          5'd31: difference = -14'sd4816;
+        endcase
+      end
     end else begin : g_direct
       always_comb begin
         case (exponent)
@@ -119,6 +195,80 @@ module dbe_twiddle_rom #(
           5'd29: sine = 14'sd2276;
           5'd30: sine = 14'sd1567;
           5'd31: sine = 14'sd799;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 14'sd4096;
+          5'd1: sum = 14'sd3218;
+          5'd2: sum = 14'sd2217;
+          5'd3: sum = 14'sd1130;
+          5'd4: sum = 14'sd0;
+          5'd5: sum = -14'sd1130;
+          5'd6: sum = -14'sd2217;
+          5'd7: sum = -14'sd3218;
+          5'd8: sum = -14'sd4096;
+          5'd9: sum = -14'sd4816;
+          5'd10: sum = -14'sd5351;
+          5'd11: sum = -14'sd5682;
+          5'd12: sum = -14'sd5792;
+          5'd13: sum = -14'sd5682;
+          5'd14: sum = -14'sd5351;
+          5'd15: sum = -14'sd4816;
+          5'd16: sum = -14'sd4096;
+          5'd17: sum = -14'sd3218;
+          5'd18: sum = -14'sd2217;
+          5'd19: sum = -14'sd1130;
+          5'd20: sum = 14'sd0;
+          5'd21: sum = 14'sd1130;
+          5'd22: sum = 14'sd2217;
+          5'd23: sum = 14'sd3218;
+          5'd24: sum = 14'sd4096;
+          5'd25: sum = 14'sd4816;
+          5'd26: sum = 14'sd5351;
+          5'd27: sum = 14'sd5682;
+          5'd28: sum = 14'sd5792;
+          5'd29: sum = 14'sd5682;
+          5'd30: sum = 14'sd5351;
+          5'd31: sum = 14'sd4816;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -14'sd4096;
+          5'd1: difference = -14'sd4816;
+          5'd2: difference = -14'sd5351;
+          5'd3: difference = -14'sd5682;
+          5'd4: difference = -14'sd5792;
+          5'd5: difference = -14'sd5682;
+          5'd6: difference = -14'sd5351;
+          5'd7: difference = -14'sd4816;
+          5'd8: difference = -14'sd4096;
+          5'd9: difference = -14'sd3218;
+          5'd10: difference = -14'sd2217;
+          5'd11: difference = -14'sd1130;
+          5'd12: difference = 14'sd0;
+          5'd13: difference = 14'sd1130;
+          5'd14: difference = 14'sd2217;
+          5'd15: difference = 14'sd3218;
+          5'd16: difference = 14'sd4096;
+          5'd17: difference = 14'sd4816;
+          5'd18: difference = 14'sd5351;
+          5'd19: difference = 14'sd5682;
+          5'd20: difference = 14'sd5792;
+          5'd21: difference = 14'sd5682;
+          5'd22: difference = 14'sd5351;
+          5'd23: difference = 14'sd4816;
+          5'd24: difference = 14'sd4096;
+          5'd25: difference = 14'sd3218;
+          5'd26: difference = 14'sd2217;
+          5'd27: difference = 14'sd1130;
+          5'd28: difference = 14'sd0;
+          5'd29: difference = -14'sd1130;
+          5'd30: difference = -14'sd2217;
+          5'd31: difference = -14'sd3218;
         endcase
       end
     end
@@ -197,6 +347,80 @@ module dbe_twiddle_rom #(
           5'd31: sine = -15'sd1598;
         endcase
       end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 15'sd8192;
+          5'd1: sum = 15'sd9633;
+          5'd2: sum = 15'sd10703;
+          5'd3: sum = 15'sd11362;
+          5'd4: sum = 15'sd11586;
+          5'd5: sum = 15'sd11362;
+          5'd6: sum = 15'sd10703;
+          5'd7: sum = 15'sd9633;
+          5'd8: sum = 15'sd8192;
+          5'd9: sum = 15'sd6437;
+          5'd10: sum = 15'sd4433;
+          5'd11: sum = 15'sd2260;
+          5'd12: sum = 15'sd0;
+          5'd13: sum = -15'sd2260;
+          5'd14: sum = -15'sd4433;
+          5'd15: sum = -15'sd6437;
+          5'd16: sum = -15'sd8192;
+          5'd17: sum = -15'sd9633;
+          5'd18: sum = -15'sd10703;
+          5'd19: sum = -15'sd11362;
+          5'd20: sum = -15'sd11586;
+          5'd21: sum = -15'sd11362;
+          5'd22: sum = -15'sd10703;
+          5'd23: sum = -15'sd9633;
+          5'd24: sum = -15'sd8192;
+          5'd25: sum = -15'sd6437;
+          5'd26: sum = -15'sd4433;
+          5'd27: sum = -15'sd2260;
+          5'd28: sum = 15'sd0;
+          5'd29: sum = 15'sd2260;
+          5'd30: sum = 15'sd4433;
+          5'd31: sum = 15'sd6437;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -15'sd8192;
+          5'd1: difference = -15'sd6437;
+          5'd2: difference = -15'sd4433;
+          5'd3: difference = -15'sd2260;
+          5'd4: difference = 15'sd0;
+          5'd5: difference = 15'sd2260;
+          5'd6: difference = 15'sd4433;
+          5'd7: difference = 15'sd6437;
+          5'd8: difference = 15'sd8192;
+          5'd9: difference = 15'sd9633;
+          5'd10: difference = 15'sd10703;
+          5'd11: difference = 15'sd11362;
+          5'd12: difference = 15'sd11586;
+          5'd13: difference = 15'sd11362;
+          5'd14: difference = 15'sd10703;
+          5'd15: difference = 15'sd9633;
+          5'd16: difference = 15'sd8192;
+          5'd17: difference = 15'sd6437;
+          5'd18: difference = 15'sd4433;
+          5'd19: difference = 15'sd2260;
+          5'd20: difference = 15'sd0;
+          5'd21: difference = -15'sd2260;
+          5'd22: difference = -15'sd4433;
+          5'd23: difference = -15'sd6437;
+          5'd24: difference = -15'sd8192;
+          5'd25: difference = -15'sd9633;
+          5'd26: difference = -15'sd10703;
+          5'd27: difference = -15'sd11362;
+          5'd28: difference = -15'sd11586;
+          5'd29: difference = -15'sd11362;
+          5'd30: difference = -15'sd10703;
+          5'd31: difference = -15'sd9633;
+        endcase
+      end
     end else begin : g_direct
       always_comb begin
         case (exponent)
@@ -232,6 +456,80 @@ module dbe_twiddle_rom #(
           5'd29: sine = 15'sd4551;
           5'd30: sine = 15'sd3135;
           5'd31: sine = 15'sd1598;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 15'sd8192;
+          5'd1: sum = 15'sd6437;
+          5'd2: sum = 15'sd4433;
+          5'd3: sum = 15'sd2260;
+          5'd4: sum = 15'sd0;
+          5'd5: sum = -15'sd2260;
+          5'd6: sum = -15'sd4433;
+          5'd7: sum = -15'sd6437;
+          5'd8: sum = -15'sd8192;
+          5'd9: sum = -15'sd9633;
+          5'd10: sum = -15'sd10703;
+          5'd11: sum = -15'sd11362;
+          5'd12: sum = -15'sd11586;
+          5'd13: sum = -15'sd11362;
+          5'd14: sum = -15'sd10703;
+          5'd15: sum = -15'sd9633;
+          5'd16: sum = -15'sd8192;
+          5'd17: sum = -15'sd6437;
+          5'd18: sum = -15'sd4433;
+          5'd19: sum = -15'sd2260;
+          5'd20: sum = 15'sd0;
+          5'd21: sum = 15'sd2260;
+          5'd22: sum = 15'sd4433;
+          5'd23: sum = 15'sd6437;
+          5'd24: sum = 15'sd8192;
+          5'd25: sum = 15'sd9633;
+          5'd26: sum = 15'sd10703;
+          5'd27: sum = 15'sd11362;
+          5'd28: sum = 15'sd11586;
+          5'd29: sum = 15'sd11362;
+          5'd30: sum = 15'sd10703;
+          5'd31: sum = 15'sd9633;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -15'sd8192;
+          5'd1: difference = -15'sd9633;
+          5'd2: difference = -15'sd10703;
+          5'd3: difference = -15'sd11362;
+          5'd4: difference = -15'sd11586;
+          5'd5: difference = -15'sd11362;
+          5'd6: difference = -15'sd10703;
+          5'd7: difference = -15'sd9633;
+          5'd8: difference = -15'sd8192;
+          5'd9: difference = -15'sd6437;
+          5'd10: difference = -15'sd4433;
+          5'd11: difference = -15'sd2260;
+          5'd12: difference = 15'sd0;
+          5'd13: difference = 15'sd2260;
+          5'd14: difference = 15'sd4433;
+          5'd15: difference = 15'sd6437;
+          5'd16: difference = 15'sd8192;
+          5'd17: difference = 15'sd9633;
+          5'd18: difference = 15'sd10703;
+          5'd19: difference = 15'sd11362;
+          5'd20: difference = 15'sd11586;
+          5'd21: difference = 15'sd11362;
+          5'd22: difference = 15'sd10703;
+          5'd23: difference = 15'sd9633;
+          5'd24: difference = 15'sd8192;
+          5'd25: difference = 15'sd6437;
+          5'd26: difference = 15'sd4433;
+          5'd27: difference = 15'sd2260;
+          5'd28: difference = 15'sd0;
+          5'd29: difference = -15'sd2260;
+          5'd30: difference = -15'sd4433;
+          5'd31: difference = -15'sd6437;
         endcase
       end
     end
@@ -310,6 +608,80 @@ module dbe_twiddle_rom #(
           5'd31: sine = -16'sd3196;
         endcase
       end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 16'sd16384;
+          5'd1: sum = 16'sd19265;
+          5'd2: sum = 16'sd21407;
+          5'd3: sum = 16'sd22725;
+          5'd4: sum = 16'sd23170;
+          5'd5: sum = 16'sd22725;
+          5'd6: sum = 16'sd21407;
+          5'd7: sum = 16'sd19265;
+          5'd8: sum = 16'sd16384;
+          5'd9: sum = 16'sd12873;
+          5'd10: sum = 16'sd8867;
+          5'd11: sum = 16'sd4521;
+          5'd12: sum = 16'sd0;
+          5'd13: sum = -16'sd4521;
+          5'd14: sum = -16'sd8867;
+          5'd15: sum = -16'sd12873;
+          5'd16: sum = -16'sd16384;
+          5'd17: sum = -16'sd19265;
+          5'd18: sum = -16'sd21407;
+          5'd19: sum = -16'sd22725;
+          5'd20: sum = -16'sd23170;
+          5'd21: sum = -16'sd22725;
+          5'd22: sum = -16'sd21407;
+          5'd23: sum = -16'sd19265;
+          5'd24: sum = -16'sd16384;
+          5'd25: sum = -16'sd12873;
+          5'd26: sum = -16'sd8867;
+          5'd27: sum = -16'sd4521;
+          5'd28: sum = 16'sd0;
+          5'd29: sum = 16'sd4521;
+          5'd30: sum = 16'sd8867;
+          5'd31: sum = 16'sd12873;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -16'sd16384;
+          5'd1: difference = -16'sd12873;
+          5'd2: difference = -16'sd8867;
+          5'd3: difference = -16'sd4521;
+          5'd4: difference = 16'sd0;
+          5'd5: difference = 16'sd4521;
+          5'd6: difference = 16'sd8867;
+          5'd7: difference = 16'sd12873;
+          5'd8: difference = 16'sd16384;
+          5'd9: difference = 16'sd19265;
+          5'd10: difference = 16'sd21407;
+          5'd11: difference = 16'sd22725;
+          5'd12: difference = 16'sd23170;
+          5'd13: difference = 16'sd22725;
+          5'd14: difference = 16'sd21407;
+          5'd15: difference = 16'sd19265;
+          5'd16: difference = 16'sd16384;
+          5'd17: difference = 16'sd12873;
+          5'd18: difference = 16'sd8867;
+          5'd19: difference = 16'sd4521;
+          5'd20: difference = 16'sd0;
+          5'd21: difference = -16'sd4521;
+          5'd22: difference = -16'sd8867;
+          5'd23: difference = -16'sd12873;
+          5'd24: difference = -16'sd16384;
+          5'd25: difference = -16'sd19265;
+          5'd26: difference = -16'sd21407;
+          5'd27: difference = -16'sd22725;
+          5'd28: difference = -16'sd23170;
+          5'd29: difference = -16'sd22725;
+          5'd30: difference = -16'sd21407;
+          5'd31: difference = -16'sd19265;
+        endcase
+      end
     end else begin : g_direct
       always_comb begin
         case (exponent)
@@ -345,6 +717,80 @@ module dbe_twiddle_rom #(
           5'd29: sine = 16'sd9102;
           5'd30: sine = 16'sd6270;
           5'd31: sine = 16'sd3196;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 16'sd16384;
+          5'd1: sum = 16'sd12873;
+          5'd2: sum = 16'sd8867;
+          5'd3: sum = 16'sd4521;
+          5'd4: sum = 16'sd0;
+          5'd5: sum = -16'sd4521;
+          5'd6: sum = -16'sd8867;
+          5'd7: sum = -16'sd12873;
+          5'd8: sum = -16'sd16384;
+          5'd9: sum = -16'sd19265;
+          5'd10: sum = -16'sd21407;
+          5'd11: sum = -16'sd22725;
+          5'd12: sum = -16'sd23170;
+          5'd13: sum = -16'sd22725;
+          5'd14: sum = -16'sd21407;
+          5'd15: sum = -16'sd19265;
+          5'd16: sum = -16'sd16384;
+          5'd17: sum = -16'sd12873;
+          5'd18: sum = -16'sd8867;
+          5'd19: sum = -16'sd4521;
+          5'd20: sum = 16'sd0;
+          5'd21: sum = 16'sd4521;
+          5'd22: sum = 16'sd8867;
+          5'd23: sum = 16'sd12873;
+          5'd24: sum = 16'sd16384;
+          5'd25: sum = 16'sd19265;
+          5'd26: sum = 16'sd21407;
+          5'd27: sum = 16'sd22725;
+          5'd28: sum = 16'sd23170;
+          5'd29: sum = 16'sd22725;
+          5'd30: sum = 16'sd21407;
+          5'd31: sum = 16'sd19265;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -16'sd16384;
+          5'd1: difference = -16'sd19265;
+          5'd2: difference = -16'sd21407;
+          5'd3: difference = -16'sd22725;
+          5'd4: difference = -16'sd23170;
+          5'd5: difference = -16'sd22725;
+          5'd6: difference = -16'sd21407;
+          5'd7: difference = -16'sd19265;
+          5'd8: difference = -16'sd16384;
+          5'd9: difference = -16'sd12873;
+          5'd10: difference = -16'sd8867;
+          5'd11: difference = -16'sd4521;
+          5'd12: difference = 16'sd0;
+          5'd13: difference = 16'sd4521;
+          5'd14: difference = 16'sd8867;
+          5'd15: difference = 16'sd12873;
+          5'd16: difference = 16'sd16384;
+          5'd17: difference = 16'sd19265;
+          5'd18: difference = 16'sd21407;
+          5'd19: difference = 16'sd22725;
+          5'd20: difference = 16'sd23170;
+          5'd21: difference = 16'sd22725;
+          5'd22: difference = 16'sd21407;
+          5'd23: difference = 16'sd19265;
+          5'd24: difference = 16'sd16384;
+          5'd25: difference = 16'sd12873;
+          5'd26: difference = 16'sd8867;
+          5'd27: difference = 16'sd4521;
+          5'd28: difference = 16'sd0;
+          5'd29: difference = -16'sd4521;
+          5'd30: difference = -16'sd8867;
+          5'd31: difference = -16'sd12873;
         endcase
       end
     end
@@ -423,6 +869,80 @@ module dbe_twiddle_rom #(
           5'd31: sine = -17'sd6393;
         endcase
       end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 17'sd32768;
+          5'd1: sum = 17'sd38531;
+          5'd2: sum = 17'sd42814;
+          5'd3: sum = 17'sd45451;
+          5'd4: sum = 17'sd46340;
+          5'd5: sum = 17'sd45451;
+          5'd6: sum = 17'sd42814;
+          5'd7: sum = 17'sd38531;
+          5'd8: sum = 17'sd32768;
+          5'd9: sum = 17'sd25745;
+          5'd10: sum = 17'sd17734;
+          5'd11: sum = 17'sd9041;
+          5'd12: sum = 17'sd0;
+          5'd13: sum = -17'sd9041;
+          5'd14: sum = -17'sd17734;
+          5'd15: sum = -17'sd25745;
+          5'd16: sum = -17'sd32768;
+          5'd17: sum = -17'sd38531;
+          5'd18: sum = -17'sd42814;
+          5'd19: sum = -17'sd45451;
+          5'd20: sum = -17'sd46340;
+          5'd21: sum = -17'sd45451;
+          5'd22: sum = -17'sd42814;
+          5'd23: sum = -17'sd38531;
+          5'd24: sum = -17'sd32768;
+          5'd25: sum = -17'sd25745;
+          5'd26: sum = -17'sd17734;
+          5'd27: sum = -17'sd9041;
+          5'd28: sum = 17'sd0;
+          5'd29: sum = 17'sd9041;
+          5'd30: sum = 17'sd17734;
+          5'd31: sum = 17'sd25745;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -17'sd32768;
+          5'd1: difference = -17'sd25745;
+          5'd2: difference = -17'sd17734;
+          5'd3: difference = -17'sd9041;
+          5'd4: difference = 17'sd0;
+          5'd5: difference = 17'sd9041;
+          5'd6: difference = 17'sd17734;
+          5'd7: difference = 17'sd25745;
+          5'd8: difference = 17'sd32768;
+          5'd9: difference = 17'sd38531;
+          5'd10: difference = 17'sd42814;
+          5'd11: difference = 17'sd45451;
+          5'd12: difference = 17'sd46340;
+          5'd13: difference = 17'sd45451;
+          5'd14: difference = 17'sd42814;
+          5'd15: difference = 17'sd38531;
+          5'd16: difference = 17'sd32768;
+          5'd17: difference = 17'sd25745;
+          5'd18: difference = 17'sd17734;
+          5'd19: difference = 17'sd9041;
+          5'd20: difference = 17'sd0;
+          5'd21: difference = -17'sd9041;
+          5'd22: difference = -17'sd17734;
+          5'd23: difference = -17'sd25745;
+          5'd24: difference = -17'sd32768;
+          5'd25: difference = -17'sd38531;
+          5'd26: difference = -17'sd42814;
+          5'd27: difference = -17'sd45451;
+          5'd28: difference = -17'sd46340;
+          5'd29: difference = -17'sd45451;
+          5'd30: difference = -17'sd42814;
+          5'd31: difference = -17'sd38531;
+        endcase
+      end
     end else begin : g_direct
       always_comb begin
         case (exponent)
@@ -458,6 +978,80 @@ module dbe_twiddle_rom #(
           5'd29: sine = 17'sd18205;
           5'd30: sine = 17'sd12540;
           5'd31: sine = 17'sd6393;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 17'sd32768;
+          5'd1: sum = 17'sd25745;
+          5'd2: sum = 17'sd17734;
+          5'd3: sum = 17'sd9041;
+          5'd4: sum = 17'sd0;
+          5'd5: sum = -17'sd9041;
+          5'd6: sum = -17'sd17734;
+          5'd7: sum = -17'sd25745;
+          5'd8: sum = -17'sd32768;
+          5'd9: sum = -17'sd38531;
+          5'd10: sum = -17'sd42814;
+          5'd11: sum = -17'sd45451;
+          5'd12: sum = -17'sd46340;
+          5'd13: sum = -17'sd45451;
+          5'd14: sum = -17'sd42814;
+          5'd15: sum = -17'sd38531;
+          5'd16: sum = -17'sd32768;
+          5'd17: sum = -17'sd25745;
+          5'd18: sum = -17'sd17734;
+          5'd19: sum = -17'sd9041;
+          5'd20: sum = 17'sd0;
+          5'd21: sum = 17'sd9041;
+          5'd22: sum = 17'sd17734;
+          5'd23: sum = 17'sd25745;
+          5'd24: sum = 17'sd32768;
+          5'd25: sum = 17'sd38531;
+          5'd26: sum = 17'sd42814;
+          5'd27: sum = 17'sd45451;
+          5'd28: sum = 17'sd46340;
+          5'd29: sum = 17'sd45451;
+          5'd30: sum = 17'sd42814;
+          5'd31: sum = 17'sd38531;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -17'sd32768;
+          5'd1: difference = -17'sd38531;
+          5'd2: difference = -17'sd42814;
+          5'd3: difference = -17'sd45451;
+          5'd4: difference = -17'sd46340;
+          5'd5: difference = -17'sd45451;
+          5'd6: difference = -17'sd42814;
+          5'd7: difference = -17'sd38531;
+          5'd8: difference = -17'sd32768;
+          5'd9: difference = -17'sd25745;
+          5'd10: difference = -17'sd17734;
+          5'd11: difference = -17'sd9041;
+          5'd12: difference = 17'sd0;
+          5'd13: difference = 17'sd9041;
+          5'd14: difference = 17'sd17734;
+          5'd15: difference = 17'sd25745;
+          5'd16: difference = 17'sd32768;
+          5'd17: difference = 17'sd38531;
+          5'd18: difference = 17'sd42814;
+          5'd19: difference = 17'sd45451;
+          5'd20: difference = 17'sd46340;
+          5'd21: difference = 17'sd45451;
+          5'd22: difference = 17'sd42814;
+          5'd23: difference = 17'sd38531;
+          5'd24: difference = 17'sd32768;
+          5'd25: difference = 17'sd25745;
+          5'd26: difference = 17'sd17734;
+          5'd27: difference = 17'sd9041;
+          5'd28: difference = 17'sd0;
+          5'd29: difference = -17'sd9041;
+          5'd30: difference = -17'sd17734;
+          5'd31: difference = -17'sd25745;
         endcase
       end
     end
@@ -536,6 +1130,80 @@ module dbe_twiddle_rom #(
           5'd31: sine = -18'sd12785;
         endcase
       end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 18'sd65536;
+          5'd1: sum = 18'sd77062;
+          5'd2: sum = 18'sd85627;
+          5'd3: sum = 18'sd90901;
+          5'd4: sum = 18'sd92682;
+          5'd5: sum = 18'sd90901;
+          5'd6: sum = 18'sd85627;
+          5'd7: sum = 18'sd77062;
+          5'd8: sum = 18'sd65536;
+          5'd9: sum = 18'sd51492;
+          5'd10: sum = 18'sd35467;
+          5'd11: sum = 18'sd18081;
+          5'd12: sum = 18'sd0;
+          5'd13: sum = -18'sd18081;
+          5'd14: sum = -18'sd35467;
+          5'd15: sum = -18'sd51492;
+          5'd16: sum = -18'sd65536;
+          5'd17: sum = -18'sd77062;
+          5'd18: sum = -18'sd85627;
+          5'd19: sum = -18'sd90901;
+          5'd20: sum = -18'sd92682;
+          5'd21: sum = -18'sd90901;
+          5'd22: sum = -18'sd85627;
+          5'd23: sum = -18'sd77062;
+          5'd24: sum = -18'sd65536;
+          5'd25: sum = -18'sd51492;
+          5'd26: sum = -18'sd35467;
+          5'd27: sum = -18'sd18081;
+          5'd28: sum = 18'sd0;
+          5'd29: sum = 18'sd18081;
+          5'd30: sum = 18'sd35467;
+          5'd31: sum = 18'sd51492;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -18'sd65536;
+          5'd1: difference = -18'sd51492;
+          5'd2: difference = -18'sd35467;
+          5'd3: difference = -18'sd18081;
+          5'd4: difference = 18'sd0;
+          5'd5: difference = 18'sd18081;
+          5'd6: difference = 18'sd35467;
+          5'd7: difference = 18'sd51492;
+          5'd8: difference = 18'sd65536;
+          5'd9: difference = 18'sd77062;
+          5'd10: difference = 18'sd85627;
+          5'd11: difference = 18'sd90901;
+          5'd12: difference = 18'sd92682;
+          5'd13: difference = 18'sd90901;
+          5'd14: difference = 18'sd85627;
+          5'd15: difference = 18'sd77062;
+          5'd16: difference = 18'sd65536;
+          5'd17: difference = 18'sd51492;
+          5'd18: difference = 18'sd35467;
+          5'd19: difference = 18'sd18081;
+          5'd20: difference = 18'sd0;
+          5'd21: difference = -18'sd18081;
+          5'd22: difference = -18'sd35467;
+          5'd23: difference = -18'sd51492;
+          5'd24: difference = -18'sd65536;
+          5'd25: difference = -18'sd77062;
+          5'd26: difference = -18'sd85627;
+          5'd27: difference = -18'sd90901;
+          5'd28: difference = -18'sd92682;
+          5'd29: difference = -18'sd90901;
+          5'd30: difference = -18'sd85627;
+          5'd31: difference = -18'sd77062;
+        endcase
+      end
     end else begin : g_direct
       always_comb begin
         case (exponent)
@@ -571,6 +1239,80 @@ module dbe_twiddle_rom #(
           5'd29: sine = 18'sd36410;
           5'd30: sine = 18'sd25080;
           5'd31: sine = 18'sd12785;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: sum = 18'sd65536;
+          5'd1: sum = 18'sd51492;
+          5'd2: sum = 18'sd35467;
+          5'd3: sum = 18'sd18081;
+          5'd4: sum = 18'sd0;
+          5'd5: sum = -18'sd18081;
+          5'd6: sum = -18'sd35467;
+          5'd7: sum = -18'sd51492;
+          5'd8: sum = -18'sd65536;
+          5'd9: sum = -18'sd77062;
+          5'd10: sum = -18'sd85627;
+          5'd11: sum = -18'sd90901;
+          5'd12: sum = -18'sd92682;
+          5'd13: sum = -18'sd90901;
+          5'd14: sum = -18'sd85627;
+          5'd15: sum = -18'sd77062;
+          5'd16: sum = -18'sd65536;
+          5'd17: sum = -18'sd51492;
+          5'd18: sum = -18'sd35467;
+          5'd19: sum = -18'sd18081;
+          5'd20: sum = 18'sd0;
+          5'd21: sum = 18'sd18081;
+          5'd22: sum = 18'sd35467;
+          5'd23: sum = 18'sd51492;
+          5'd24: sum = 18'sd65536;
+          5'd25: sum = 18'sd77062;
+          5'd26: sum = 18'sd85627;
+          5'd27: sum = 18'sd90901;
+          5'd28: sum = 18'sd92682;
+          5'd29: sum = 18'sd90901;
+          5'd30: sum = 18'sd85627;
+          5'd31: sum = 18'sd77062;
+        endcase
+      end
+
+      always_comb begin
+        case (exponent)
+          5'd0: difference = -18'sd65536;
+          5'd1: difference = -18'sd77062;
+          5'd2: difference = -18'sd85627;
+          5'd3: difference = -18'sd90901;
+          5'd4: difference = -18'sd92682;
+          5'd5: difference = -18'sd90901;
+          5'd6: difference = -18'sd85627;
+          5'd7: difference = -18'sd77062;
+          5'd8: difference = -18'sd65536;
+          5'd9: difference = -18'sd51492;
+          5'd10: difference = -18'sd35467;
+          5'd11: difference = -18'sd18081;
+          5'd12: difference = 18'sd0;
+          5'd13: difference = 18'sd18081;
+          5'd14: difference = 18'sd35467;
+          5'd15: difference = 18'sd51492;
+          5'd16: difference = 18'sd65536;
+          5'd17: difference = 18'sd77062;
+          5'd18: difference = 18'sd85627;
+          5'd19: difference = 18'sd90901;
+          5'd20: difference = 18'sd92682;
+          5'd21: difference = 18'sd90901;
+          5'd22: difference = 18'sd85627;
+          5'd23: difference = 18'sd77062;
+          5'd24: difference = 18'sd65536;
+          5'd25: difference = 18'sd51492;
+          5'd26: difference = 18'sd35467;
+          5'd27: difference = 18'sd18081;
+          5'd28: difference = 18'sd0;
+          5'd29: difference = -18'sd18081;
+          5'd30: difference = -18'sd35467;
+          5'd31: difference = -18'sd51492;
         endcase
       end
     end

@@ -264,7 +264,9 @@ module dbe_wiener #(
   logic signed [WY-1:0] y2_im;
   logic signed [WY-1:0] h2_re;
   logic signed [WY-1:0] h2_im;
-  logic signed [WY-1:0] h2_im_neg;
+  logic signed [WY:0]   y2_sum;
+  logic signed [WY:0]   h2_sum_neg;
+  logic signed [WY:0]   h2_difference;
 
   assign main_slot = word_main[word_odd];
   assign partner_slot = word_partner[word_odd];
@@ -279,36 +281,85 @@ module dbe_wiener #(
       y2_im <= WY'(bin_im) - WY'(partner_im);
       h2_re <= WY'(bin_im) + WY'(partner_im);
       h2_im <= WY'(partner_re) - WY'(bin_re);
-      h2_im_neg <= WY'(bin_re) - WY'(partner_re);
+      y2_sum <= (WY+1)'(bin_re) + (WY+1)'(partner_re) + (WY+1)'(bin_im) - (WY+1)'(partner_im);
+      h2_sum_neg <= (WY+1)'(bin_re) - (WY+1)'(partner_re) - (WY+1)'(bin_im) - (WY+1)'(partner_im);
+      h2_difference <= (WY+1)'(partner_re) - (WY+1)'(bin_re) - (WY+1)'(bin_im) - (WY+1)'(partner_im);
     end
   end
 
-  // Split products for Nr, Ni and D (index 0, 1, 2), two terms each
-  logic signed [WY-1:0]         multiplicand [3][2];
-  logic signed [WY-1:0]         multiplier [3][2];
-  logic signed [LOW_WIDTH-1:0]  product_low [3][2];
-  logic signed [HIGH_WIDTH-1:0] product_high [3][2];
+  // Three split products for N: k0 = H2r (Y2r + Y2i), k1 = -Y2r (H2r + H2i),
+  // k2 = Y2i (H2i - H2r), so that Nr = k0 + k2 and Ni = k0 + k1
+  logic signed [WY:0]             multiplicand [3];
+  logic signed [WY-1:0]           multiplier [3];
+  logic signed [LOW_WIDTH:0]      product_low [3];
+  logic signed [HIGH_WIDTH:0]     product_high [3];
 
-  assign multiplicand[0][0] = y2_re;
-  assign multiplier[0][0] = h2_re;
-  assign multiplicand[0][1] = y2_im;
-  assign multiplier[0][1] = h2_im;
-  assign multiplicand[1][0] = y2_im;
-  assign multiplier[1][0] = h2_re;
-  assign multiplicand[1][1] = y2_re;
-  assign multiplier[1][1] = h2_im_neg;
-  assign multiplicand[2][0] = h2_re;
-  assign multiplier[2][0] = h2_re;
-  assign multiplicand[2][1] = h2_im;
-  assign multiplier[2][1] = h2_im;
+  assign multiplicand[0] = y2_sum;
+  assign multiplier[0] = h2_re;
+  assign multiplicand[1] = h2_sum_neg;
+  assign multiplier[1] = y2_re;
+  assign multiplicand[2] = h2_difference;
+  assign multiplier[2] = y2_im;
 
   always_ff @(posedge gated_clk) begin
     if (en) begin
-      for (int sum = 0; sum < 3; sum++) begin
-        for (int term = 0; term < 2; term++) begin
-          product_low[sum][term] <= multiplicand[sum][term] * $signed({1'b0, multiplier[sum][term][HL-1:0]});
-          product_high[sum][term] <= multiplicand[sum][term] * $signed(multiplier[sum][term][WY-1:HL]);
-        end
+      for (int k = 0; k < 3; k++) begin
+        product_low[k] <= multiplicand[k] * $signed({1'b0, multiplier[k][HL-1:0]});
+        product_high[k] <= multiplicand[k] * $signed(multiplier[k][WY-1:HL]);
+      end
+    end
+  end
+
+  // Squares for D: with h = hh 2**HL + hl, h**2 = {hh**2, hl**2} + hl hh 2**(HL+1)
+  logic signed [WY-1:0]       square_in [2];
+  logic [2*WY-1:0]            square_outer [2];
+  logic signed [WY:0]         square_cross [2];
+  logic [2*HL-1:0]            square_low [2];
+  logic [2*(WY-HL)-1:0]       square_high [2];
+  logic [2*HL-1:0]            low_row [2][HL];
+  logic [2*(WY-HL)-1:0]       high_row [2][WY-HL];
+
+  assign square_in[0] = h2_re;
+  assign square_in[1] = h2_im;
+
+  // Row 0 holds the bits squared, row j the pairs (i, j), i < j, at weight 2**(i+j+1)
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      for (int j = 0; j < HL; j++) begin
+        low_row[part][j] = '0;
+        for (int i = 0; i < j; i++)
+          low_row[part][j][i+j+1] = square_in[part][i] & square_in[part][j];
+      end
+      for (int i = 0; i < HL; i++)
+        low_row[part][0][2*i] = square_in[part][i];
+      square_low[part] = '0;
+      for (int j = 0; j < HL; j++)
+        square_low[part] = square_low[part] + low_row[part][j];
+    end
+  end
+
+  // The top bit weighs -2**(WY-HL-1), so its row subtracts
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      for (int j = 0; j < WY - HL; j++) begin
+        high_row[part][j] = '0;
+        for (int i = 0; i < j; i++)
+          high_row[part][j][i+j+1] = square_in[part][HL+i] & square_in[part][HL+j];
+      end
+      for (int i = 0; i < WY - HL; i++)
+        high_row[part][0][2*i] = square_in[part][HL+i];
+      square_high[part] = '0;
+      for (int j = 0; j < WY - HL - 1; j++)
+        square_high[part] = square_high[part] + high_row[part][j];
+      square_high[part] = square_high[part] - high_row[part][WY-HL-1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (en) begin
+      for (int part = 0; part < 2; part++) begin
+        square_outer[part] <= {square_high[part], square_low[part]};
+        square_cross[part] <= $signed(square_in[part][WY-1:HL]) * $signed({1'b0, square_in[part][HL-1:0]});
       end
     end
   end
@@ -326,11 +377,19 @@ module dbe_wiener #(
 
   always_comb begin
     for (int sum = 0; sum < 3; sum++) begin
-      term[sum][0] = WN'(product_low[sum][0]);
-      term[sum][1] = WN'(product_low[sum][1]);
-      term[sum][2] = WN'(product_high[sum][0]) << HL;
-      term[sum][3] = WN'(product_high[sum][1]) << HL;
-      term[sum][4] = sum == 2 ? k_scaled : '0;
+      if (sum < 2) begin
+        term[sum][0] = WN'(product_low[0]);
+        term[sum][1] = WN'(product_low[2-sum]);
+        term[sum][2] = WN'(product_high[0]) << HL;
+        term[sum][3] = WN'(product_high[2-sum]) << HL;
+        term[sum][4] = '0;
+      end else begin
+        term[sum][0] = WN'(square_outer[0]);
+        term[sum][1] = WN'(square_outer[1]);
+        term[sum][2] = WN'(square_cross[0]) << (HL + 1);
+        term[sum][3] = WN'(square_cross[1]) << (HL + 1);
+        term[sum][4] = k_scaled;
+      end
       chunk_low[sum] = '0;
       chunk_high[sum] = '0;
       for (int i = 0; i < 5; i++) begin

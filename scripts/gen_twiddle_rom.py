@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Generate rtl/dbe_twiddle_rom.sv, the FFT twiddle coefficient table."""
+"""Generate rtl/dbe_twiddle_rom.sv, the FFT twiddle coefficient table.
+
+Besides c(e) and s(e) the table gives c + s and s - c for the three-product
+multiplier of stage T3 (s is -s(e) when CONJUGATE is set)."""
 
 import math
 import pathlib
@@ -15,6 +18,13 @@ def cosine(e, w):
 
 def sine(e, w):
     return math.floor(-math.sin(2 * math.pi * e / 32) * 2 ** (w - 2) + 0.5)
+
+
+def eighth(w):
+    """c(4) as dbe_fft forms it for T2: the rounded integer root of 2**(2w-5)."""
+    square = 2 ** (2 * w - 5)
+    root = math.isqrt(square)
+    return root + 1 if square > root * root + root else root
 
 
 def literal(value, w):
@@ -45,22 +55,37 @@ def main():
         ") (",
         "  input  logic [4:0]          exponent,",
         "  output logic signed [W-1:0] cosine,",
-        "  output logic signed [W-1:0] sine",
+        "  output logic signed [W-1:0] sine,",
+        "  output logic signed [W-1:0] sum,",
+        "  output logic signed [W-1:0] difference",
         ");",
         "",
     ]
     for index, w in enumerate(WIDTHS):
         keyword = "if" if index == 0 else "end else if"
         lines.append(f"  {keyword} (W == {w}) begin : g_width_{w}")
+        if eighth(w) != cosine(4, w):
+            sys.exit(f"gen_twiddle_rom: c(4) at W={w} differs from the T2 constant")
         cos_values = [cosine(e, w) for e in EXPONENTS]
         sin_values = [sine(e, w) for e in EXPONENTS]
+        for c, v in zip(cos_values, sin_values):
+            if max(abs(c + v), abs(c - v)) >= 2 ** (w - 1):
+                sys.exit(f"gen_twiddle_rom: c + s or c - s does not fit {w} bits")
         conj_values = [-v for v in sin_values]
         table(lines, "cosine", cos_values, w, 4)
         lines.append("")
         lines.append("    if (CONJUGATE) begin : g_conjugate")
         table(lines, "sine", conj_values, w, 6)
+        lines.append("")
+        table(lines, "sum", [c + v for c, v in zip(cos_values, conj_values)], w, 6)
+        lines.append("")
+        table(lines, "difference", [v - c for c, v in zip(cos_values, conj_values)], w, 6)
         lines.append("    end else begin : g_direct")
         table(lines, "sine", sin_values, w, 6)
+        lines.append("")
+        table(lines, "sum", [c + v for c, v in zip(cos_values, sin_values)], w, 6)
+        lines.append("")
+        table(lines, "difference", [v - c for c, v in zip(cos_values, sin_values)], w, 6)
         lines.append("    end")
     lines.append("  end")
     lines.append("")
