@@ -12,7 +12,7 @@ Parameters
 ==============  =======  ==================================================
 Parameter       Default  Meaning
 ==============  =======  ==================================================
-``DATA_WIDTH``  16       datapath width of the FFT engines and Wiener unit
+``DATA_WIDTH``  14       datapath width of the FFT engines and Wiener unit
 ``NODE_ID``     8'h05    the engine's node number on the register ring
 ==============  =======  ==================================================
 

@@ -252,6 +252,18 @@ A word's first contribution is the one from tile ``(b, t)`` at tile position
 
 The output pixel is ``clamp(rnd(acc, 4), 0, 1023)``.
 
+A stripe with zero motion passes through within rounding. A flat stripe
+comes out exactly. A ramp (the bench's ``flat_ramp`` case) comes out within
+these bounds at the reset value of ``WIENER_K``, which also shrinks the
+residual by 1/65:
+
+===========  =====  =====  =====  =====  =====
+``W``        14     15     16     17     18
+===========  =====  =====  =====  =====  =====
+max (steps)  9      6      4      3      3
+rms (steps)  1.98   1.35   1.14   1.06   1.04
+===========  =====  =====  =====  =====  =====
+
 Memories
 --------
 

@@ -7,7 +7,7 @@ source, a trajectory source, an output consumer and a master on the
 register ring. It was written from the interface description and the
 specification, and it compares every output beat with the bit-exact
 reference model. The design is instantiated once, as ``dut``, with its
-default parameters (``DATA_WIDTH`` 16, ``NODE_ID`` 8'h05), together with the
+default parameters (``DATA_WIDTH`` 14, ``NODE_ID`` 8'h05), together with the
 simulation models of the three SRAM macros and the clock-gate cell in
 ``tb/models/``.
 
@@ -114,7 +114,7 @@ File          Contents
 ``pix.hex``   the input pixel beats of every stripe, 40 bits, leftmost pixel
               in bits 9:0
 ``traj.hex``  the trajectory samples, 64 bits as on ``traj_data``
-``out.hex``   the expected output beats at ``DATA_WIDTH`` 16
+``out.hex``   the expected output beats at ``DATA_WIDTH`` 14
 ============  ==============================================================
 
 Runs
@@ -137,8 +137,8 @@ Run              What it does and checks                                    Find
                  bound, and at least one such tile must exist.
 ``flat_ramp``    A flat stripe at 512 and a ramp, zero motion. Output       R1
                  equals the model; the flat stripe is within one step of
-                 its input and the ramp within four (the model's rounding
-                 bound at ``DATA_WIDTH`` 16).
+                 its input and the ramp within nine (the specification's
+                 bound at ``DATA_WIDTH`` 14).
 ``zero_motion``  A 48-row stripe with all samples zero.                     R2
 ``pauses``       The ``random_bins`` stripe with a pause after beats of     R3, R4
                  every word phase and 1,500-cycle pauses around stripe-ring
@@ -298,4 +298,4 @@ Not yet checked
   arrives before a read can return, so the bench checks only that
   ``STATUS`` never reads idle while the core is busy.
 * ``scan_in`` and ``scan_out``, and any mode other than ``func``.
-* Widths other than ``DATA_WIDTH`` 16 (the bench overrides no parameter).
+* Widths other than ``DATA_WIDTH`` 14 (the bench overrides no parameter).

@@ -10,7 +10,7 @@ from .dbe_model.packing import pack_beats, pack_samples
 from .dbe_model.stripe import CONFIG_FIELDS, process_stripe
 from .scenes import Scene, Trajectory, render, stripe_config
 
-BENCH_WIDTH = 16
+BENCH_WIDTH = 14
 ROOT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "bench"
 ANGLE_LIMIT = (1 << 19) - 1
 

@@ -1,6 +1,6 @@
 // Mesite-DBE motion-deblur engine
 module mesite_dbe #(
-  parameter int         DATA_WIDTH = 16,
+  parameter int         DATA_WIDTH = 14,
   parameter logic [7:0] NODE_ID    = 8'h05
 ) (
   input  logic        clk,

@@ -939,14 +939,14 @@ module mesite_dbe_tb;
   endtask
 
   // R1: a flat stripe comes out within one step of its input, a ramp
-  // within the model's rounding bound at DATA_WIDTH 16
+  // within the specification's pass-through bound at the default width
   task automatic run_flat_ramp();
     int s;
     load_case("flat_ramp", s);
     if (stripe_total - s != 2)
       fail("case flat_ramp must hold a flat and a ramp stripe");
     stripe_tolerance[s] = 1;
-    stripe_tolerance[s + 1] = 4;
+    stripe_tolerance[s + 1] = 9;
     open_sources(stripe_total - 1);
     poll_enable = 1'b1;
     run_stripes(s, stripe_total - 1, stripe_total - 1);
