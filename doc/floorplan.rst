@@ -1,0 +1,248 @@
+Mesite-DBE floorplan and clocking
+=================================
+
+``mesite_dbe`` is placed and routed as one flat block on ASAP7. Its 22
+SRAMs stand in five columns that follow the data flow from west to east,
+and the logic of each pipeline section fills the channel between the
+columns that it reads and writes. This page derives the core, the columns,
+the pins, the power grid and the layer rules, and tells you how the flow
+builds them.
+
+Building the floorplan
+----------------------
+
+You build the floorplan with ``make floorplan`` and the placed design with
+``make place``. Each stage is an OpenROAD script in ``flow/`` that reads the
+previous stage's database from ``build/flow/`` and writes its own:
+
+==================  ====================  ===================================
+Script              Database              Contents
+==================  ====================  ===================================
+synthesis (ORFS)    ``synth.v``           mapped netlist, flat
+``floorplan.tcl``   ``floorplan.odb``     die, rows, macros, keep-outs,
+                                          taps, pins
+``scan.tcl``        ``scan.odb``          plain flops swapped for scan flops
+``pdn.tcl``         ``pdn.odb``           power grid
+``rules.tcl``       ``rules.odb``         reserved M7 tracks, padding list
+``place.tcl``       ``global.odb``        timing-driven global placement
+``scan.tcl``        ``chains.odb``        eight chains stitched by location
+``place.tcl``       ``placed.odb``        port buffers, repair, legal
+                                          placement, reports
+==================  ====================  ===================================
+
+Make reruns a stage only when the content of one of its inputs changes:
+each stage has a stamp that holds the hashes of its scripts, the
+constraints, the flow settings and the previous database. The checks in
+``scripts/check_floorplan.py`` (``make check``) hold the placed design to
+the targets below.
+
+Core size
+---------
+
+The core is sized from the synthesized netlist so that standard cells and
+macros cover 50% of it, with a width of about 1.6 times its height. The
+latest synthesis of the full RTL (115,847 cells) gave these areas:
+
+=========================  ==========
+Item                       Area (um2)
+=========================  ==========
+standard cells             14,537
+20 x fakeram_256x64        14,045
+1 x fakeram7_64x256         1,556
+1 x fakeram7_128x64           361
+total                      30,499
+=========================  ==========
+
+At 50% the core is 61,000 um2. At 1.6:1 that gives 312.1 um by 195.5 um
+(724 rows of 0.27 um, rounded to an even count). A column of four
+fakeram_256x64 is 168.0 um high, so the core must be at least 168.5 um
+high. At this size that bound does not bind. Should the logic shrink by
+more than a fifth, the height stays at 168.5 um and the core gets
+narrower than 1.6:1.
+
+The die adds 1.08 um on each side for the pins, so it is 314.2 um by
+197.6 um.
+
+Columns and channels
+--------------------
+
+Every macro pin lies on one vertical edge (M4, west at orientation R0), so
+each column faces the channel whose logic uses it, and columns that serve
+different channels stand back to back:
+
+============================  =========  ===========  =======================
+Column                        Macros     Orientation  Faces
+============================  =========  ===========  =======================
+stripe                        4 x 256x64  R0 (pins     channel 1 (pixel input,
+                                          west)        fetch)
+forward transpose             4 x 256x64  MY (pins     channel 2 (forward FFT)
+                                          east)
+spectrum                      4 x 256x64  R0           channel 2 (forward FFT,
+                                                       Wiener unit)
+inverse transpose             4 x 256x64  MY           channel 3 (inverse FFT)
+accumulator                   4 x 256x64  R0           channel 3 (overlap-add,
+                                                       pixel output)
+kernel, trajectory            64x256,     MY (pins     channel 1 (rasterizer,
+                              128x64      east)        fetch)
+============================  =========  ===========  =======================
+
+Each column is 16.72 um wide, so the five take 83.6 um and the channels
+share the other 228.5 um. They keep the proportions of the plan (55, 75 and
+55 um at a 270 um core), which gives channel 1 67.9 um, channel 2 92.6 um
+and channel 3 67.9 um. The accumulator column stands on the core's east
+edge. The flow finds each macro by its instance path in the netlist
+(``u_front.u_pix_in``, ``u_fwd``, ``u_spectrum``, ``u_inv``, ``u_ola``) and
+stops when a column does not get exactly four.
+
+The columns stand against the core's top edge, and the 27.5 um of rows
+under them join the three channels along the south side. The fetch to
+forward FFT stream and the Wiener to inverse FFT stream cross a column
+pair there or over the macros on M5 and M6, which the macros leave free.
+
+The kernel buffer stands in the south-west corner of channel 1 and the
+trajectory buffer on top of it, 2 um apart, both mirrored so that their
+pins face the channel's logic to the east.
+
+Keep-outs, halos and taps
+-------------------------
+
+==========================  =======  ===========================================
+Item                        Size     Reason
+==========================  =======  ===========================================
+pin-edge keep-out           3.0 um   pin access to 140 to 520 pins on M4, and
+                                     room for the hold buffers on SRAM inputs
+row halo beside a macro     3.0 um   rows end where the keep-out begins
+row halo above and below    1.0 um   rows stop short of the macro
+tap spacing in a row        25 um    every cell within 30 um of a tap in both
+                                     wells
+==========================  =======  ===========================================
+
+The keep-out on the pin edge is a hard placement blockage, and the rows
+are cut to the same 3 um, so no end cap lands inside it. Every macro edge
+that faces a channel is a pin edge, so the wider cut costs no rows. The tap
+cell doubles as the end cap, so a short row beside a macro has a tap at
+each end.
+
+Pins
+----
+
+==================================  =====  =====  ==========================
+Ports                               Edge   Layer  Span
+==================================  =====  =====  ==========================
+``pix_in_*``                        west   M4     above the trajectory
+                                                  buffer, 2 um apart
+``pix_out_*``                       east   M6     middle half of the edge
+``traj_*``                          south  M5     under channel 1, east of
+                                                  the kernel buffer
+ring, clocks, resets, test, scan    south  M5     under channel 2, clocks in
+                                                  the middle
+==================================  =====  =====  ==========================
+
+The accumulator column blocks M1 to M4 along the east edge, so the pixel
+output pins are on M6 and their wires cross the column above the macros.
+Every pin sits on a track of its layer. The trajectory pins keep clear of
+the kernel buffer, because the legalizer moves a cell at most 27 um and a
+port buffer under the buffer's 33 um width finds no row.
+
+Reserved M7 tracks
+------------------
+
+The SoC routes its own buses over the block on every third M7 track,
+counted from the die's first track (x = 0.016 um, pitch 0.064 um). The
+reserved tracks therefore stand at x = 0.016 + 0.192 k um. ``rules.tcl``
+rebuilds the M7 track grid from the kit's with only the two free tracks of
+each group of three, and puts a routing blockage one wire wide (0.032 um)
+on every reserved track over the whole die height. A wire of the block on
+a neighbouring track then keeps the layer's spacing of 0.032 um to the
+SoC's wire, and nothing of the block touches a reserved track. The power
+grid is built before the blockages, because pdngen drops a strap that
+stands beside a blockage. ``rules.tcl`` then fails the stage if any supply
+shape or via comes within 0.048 um of a reserved track's centre (half a
+wire width plus the spacing), which is where the SoC's wire needs its
+room.
+
+Clocking
+--------
+
+``clk`` (943 ps) and ``ring_clk`` (5 ns) enter at the south edge under
+channel 2. The clock tree's trunk, from the root to the last buffer level,
+runs on M5 and M6, and only the leaf nets and pin access use lower layers.
+Placement already estimates clock wires on M5 (19 ohm/um in place of the
+platform's averaged 51 ohm/um). The SRAMs' clock pins join the register
+tree.
+
+The timing of the functional mode (``constraints/func.sdc``) holds
+``test_mode`` and ``scan_en`` at 0, and the shift mode
+(``constraints/shift.sdc``) holds both at 1 and runs both clocks at 10 ns.
+The two clocks are asynchronous: each crossing between them is bounded
+by one core cycle with ``set_max_delay -ignore_clock_latency`` and has no
+hold check. Port budgets count from the mean clock arrival at the
+registers.
+
+Scan
+----
+
+After the floorplan, every DFFHQN flop becomes the SDFH scan flop of the
+same drive and threshold (both have CLK, D and QN), with its SE pin on
+``scan_en``. After global placement the scan flops are stitched into eight
+chains by location: the flops on ``clk`` are cut into seven strips from
+west to east (chains 0 to 6, within one flop of each other in length), and
+the flops on ``ring_clk`` form chain 7. Each
+chain climbs the west half of its strip and comes down the east half, so
+that both ends are near the south edge, where ``scan_in`` and
+``scan_out`` are. No chain ends on the first stage of a synchronizer. The
+SDFH flop has only QN, so each chain inverts at every stage.
+
+Power grid
+----------
+
+============  ==========================  =========  =========
+Layer         Use                         Width      Pitch
+============  ==========================  =========  =========
+M1, M2        rails on the rows           0.018 um   0.54 um
+M7            straps on free tracks       0.032 um   5.376 um
+M8            mesh                        1.6 um     5.4 um
+M9            mesh, fed by the SoC        1.6 um     5.0 um
+============  ==========================  =========  =========
+
+The pitch is that of one net: VDD and VSS alternate. The rails rise to the
+M7 straps through via stacks at every crossing, the SRAMs' M4 supply pins
+connect to the M7 straps above them, and M7, M8 and M9 are joined at every
+crossing (M8 to M9 with a cut pitch of 0.114 um, which the deck needs).
+M5 and M6 carry only the small pads of these stacks and stay free for the
+clock trunks.
+
+The SoC feeds each rail from points on its M9 straps spaced at most 50 um
+apart (28 points a rail on this core). ``scripts/power_sources.py`` writes
+them into the sign-off configuration from the power grid, and the
+floorplan check fails when a point no longer lies on a strap of its net.
+
+The static drop is budgeted at 3% of 0.7 V (21 mV) per rail. The power is
+an estimate until the workload run gives the real one: 55 mW for the SRAMs
+at the specification's active figures and about 150 mW for 116,000 cells
+at 1.06 GHz, so 0.29 A a rail over 0.061 mm2 (4.8 uA/um2).
+
+==========================================  ==================  =======
+Part                                        Basis               Drop
+==========================================  ==================  =======
+M8 and M9 mesh around a feed point          10.4 mA a point,    7.0 mV
+                                            1.25 ohm/sq
+M7 strap between M8 straps                  5.4 um at 12.5      1.2 mV
+                                            ohm/um
+via stack M2 to M7                          66 ohm, 14 uA       0.9 mV
+M1 and M2 rails between M7 straps           5.4 um at 28 ohm/um 0.3 mV
+total                                                           9.4 mV
+==========================================  ==================  =======
+
+The mesh term uses a point source in a sheet: each M9 and M8 strap covers
+32% and 30% of its layer for one net, so the 0.4 ohm/sq of the metal acts
+as about 1.25 ohm/sq, and the drop from a point that serves a 50 um square
+is the current over 2 pi times that sheet resistance times ln(50/1.6).
+The total, 1.3% of the supply, leaves a factor of two for the hot spots
+around the multipliers and for a power above the estimate.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7, less the reserved M7 tracks. M8 and M9 carry
+only the supply mesh. The clock trunk uses M5 and M6.

@@ -1,0 +1,67 @@
+# Power grid
+
+source flow/setup.tcl
+require_file $build/scan.odb
+read_db $build/scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Connect the supply pins
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# Rails on M1 and M2 rise through via stacks to narrow M7 straps, which sit
+# on the free M7 tracks between the reserved ones (the die's first track and
+# every third after it). M8 and M9 form the mesh that the SoC feeds every
+# 50 um. The M7 pitch is 28 times the reserved tracks' pitch, so every strap
+# keeps the same place between them. The grid is built before the reserved
+# tracks are blocked, because pdngen drops straps beside a blockage.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set m7 [[ord::get_db_tech] findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] m7_origin m7_count m7_step
+set m7_track [expr {$m7_step / double($dbu)}]
+set m7_first [expr {$m7_origin / double($dbu)}]
+set m7_pitch [expr {3 * $m7_track}]
+set m7_strap_pitch [expr {28 * $m7_pitch}]
+set m7_width 0.032
+
+# Put the VDD strap's centre on the first free track after a reserved one
+# pdngen measures the offset from the core's edge to the strap's centre.
+set first_free [expr {$m7_first + $m7_track}]
+while {$first_free - $m7_width / 2 < $core_left + 1.0} {
+  set first_free [expr {$first_free + $m7_pitch}]
+}
+set m7_offset [expr {$first_free - $core_left}]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_strap_pitch \
+  -spacing [expr {$m7_pitch - $m7_width}] -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -spacing 1.1 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.0 -spacing 0.9 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the M8 to M9 cuts
+# pdngen's default array breaks the deck's spacing there.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Reach the SRAM pins
+# The macros' supply pins run across them on M4, under the M7 straps.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M7}
+
+pdngen
+
+# Check the grid
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning -dont_require_terminals
+}
+
+save_stage pdn
