@@ -26,7 +26,7 @@ STAGE  := scripts/stamp.sh
 RUN    := scripts/run_stage.sh
 COMMON := flow/setup.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: all synth floorplan place global early early-global check check-global power-sources bench-signoff lockdesign test clean-flow FORCE
+.PHONY: all synth floorplan place global early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
 all: place
 
 # Synthesis
@@ -107,10 +107,14 @@ bench-signoff:
 lockdesign:
 	signoff run $(CONFIG) --only lock,design --out build/signoff/lockdesign
 
+# Bench and mutants together, as CI runs them
+function-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
 # What CI runs
 test:
 	python3 -m pytest -q tests/cases
-	$(MAKE) bench-signoff
+	$(MAKE) function-signoff
 	$(MAKE) global
 	$(MAKE) early-global
 	$(MAKE) check-global

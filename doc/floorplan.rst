@@ -70,9 +70,9 @@ Every macro pin lies on one vertical edge (M4, west at orientation R0), so
 each column faces the channel whose logic uses it, and columns that serve
 different channels stand back to back:
 
-============================  =========  ===========  =======================
-Column                        Macros     Orientation  Faces
-============================  =========  ===========  =======================
+============================  ==========  ===========  =======================
+Column                        Macros      Orientation  Faces
+============================  ==========  ===========  =======================
 stripe                        4 x 256x64  R0 (pins     channel 1 (pixel input,
                                           west)        fetch)
 forward transpose             4 x 256x64  MY (pins     channel 2 (forward FFT)
@@ -84,7 +84,7 @@ accumulator                   4 x 256x64  R0           channel 3 (overlap-add,
                                                        pixel output)
 kernel, trajectory            64x256,     MY (pins     channel 1 (rasterizer,
                               128x64      east)        fetch)
-============================  =========  ===========  =======================
+============================  ==========  ===========  =======================
 
 Each column is 16.72 um wide, so the five take 83.6 um and the channels
 share the other 228.5 um. They keep the proportions of the plan (55, 75 and
@@ -222,17 +222,17 @@ an estimate until the workload run gives the real one: 55 mW for the SRAMs
 at the specification's active figures and about 150 mW for 116,000 cells
 at 1.06 GHz, so 0.29 A a rail over 0.061 mm2 (4.8 uA/um2).
 
-==========================================  ==================  =======
-Part                                        Basis               Drop
-==========================================  ==================  =======
-M8 and M9 mesh around a feed point          10.4 mA a point,    7.0 mV
+==========================================  ===================  =======
+Part                                        Basis                Drop
+==========================================  ===================  =======
+M8 and M9 mesh around a feed point          10.4 mA a point,     7.0 mV
                                             1.25 ohm/sq
-M7 strap between M8 straps                  5.4 um at 12.5      1.2 mV
+M7 strap between M8 straps                  5.4 um at 12.5       1.2 mV
                                             ohm/um
-via stack M2 to M7                          66 ohm, 14 uA       0.9 mV
-M1 and M2 rails between M7 straps           5.4 um at 28 ohm/um 0.3 mV
-total                                                           9.4 mV
-==========================================  ==================  =======
+via stack M2 to M7                          66 ohm, 14 uA        0.9 mV
+M1 and M2 rails between M7 straps           5.4 um at 28 ohm/um  0.3 mV
+total                                                            9.4 mV
+==========================================  ===================  =======
 
 The mesh term uses a point source in a sheet: each M9 and M8 strap covers
 32% and 30% of its layer for one net, so the 0.4 ohm/sq of the metal acts

@@ -23,37 +23,37 @@ Ports
 Overlap-add (``dbe_ola``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-==================  ===  =====  ==============================================
-Port                Dir  Bits   Meaning
-==================  ===  =====  ==============================================
-``clk``             in   1      core clock
-``rst``             in   1      synchronous reset
-``scan_en``         in   1      clock-gate test enable
-``desc_valid``      in   1      push one tile descriptor (from the fetch)
-``desc_band``       in   8      band ``b`` of the tile
-``desc_index``      in   3      tile ``t`` within the band
-``desc_mean``       in   16     tile mean ``m4``, unsigned
-``desc_first_band`` in   1      ``b = 0``
-``desc_last_band``  in   1      ``b = NB-1``
-``in_valid``        in   1      sample valid (from ``dbe_inv``)
-``in_first``        in   1      first sample of a tile
-``in_re``           in   ``W``  deconvolved sample ``z``
-``inv_en``          out  1      inverse path enable, a register
-``inv_en_next``     out  1      value of ``inv_en`` in the next cycle
-``tile_done``       out  1      the tile's last accumulator write is in this
-                                cycle
-``tile_done_band``  out  8      band of that tile
-``tile_done_index`` out  3      index of that tile
-``band_ready``      out  1      a band's finished rows may be read
-``band_row``        out  5      first accumulator row of those rows
-``band_last``       out  1      32 rows instead of 16
-``acc_rd_req``      in   1      pixel output asks to read a word
-``out_row``         in   5      accumulator row of that word
-``out_word``        in   5      word within the row
-``out_pending``     in   32     rows finished and not yet fully read
-``acc_rd_grant``    out  1      the read is issued in this cycle
-``acc_rd_data``     out  64     the word, in the cycle after the grant only
-==================  ===  =====  ==============================================
+===================  ===  =====  ==============================================
+Port                 Dir  Bits   Meaning
+===================  ===  =====  ==============================================
+``clk``              in   1      core clock
+``rst``              in   1      synchronous reset
+``scan_en``          in   1      clock-gate test enable
+``desc_valid``       in   1      push one tile descriptor (from the fetch)
+``desc_band``        in   8      band ``b`` of the tile
+``desc_index``       in   3      tile ``t`` within the band
+``desc_mean``        in   16     tile mean ``m4``, unsigned
+``desc_first_band``  in   1      ``b = 0``
+``desc_last_band``   in   1      ``b = NB-1``
+``in_valid``         in   1      sample valid (from ``dbe_inv``)
+``in_first``         in   1      first sample of a tile
+``in_re``            in   ``W``  deconvolved sample ``z``
+``inv_en``           out  1      inverse path enable, a register
+``inv_en_next``      out  1      value of ``inv_en`` in the next cycle
+``tile_done``        out  1      the tile's last accumulator write is in this
+                                 cycle
+``tile_done_band``   out  8      band of that tile
+``tile_done_index``  out  3      index of that tile
+``band_ready``       out  1      a band's finished rows may be read
+``band_row``         out  5      first accumulator row of those rows
+``band_last``        out  1      32 rows instead of 16
+``acc_rd_req``       in   1      pixel output asks to read a word
+``out_row``          in   5      accumulator row of that word
+``out_word``         in   5      word within the row
+``out_pending``      in   32     rows finished and not yet fully read
+``acc_rd_grant``     out  1      the read is issued in this cycle
+``acc_rd_data``      out  64     the word, in the cycle after the grant only
+===================  ===  =====  ==============================================
 
 =================  =========  ==================================================
 Parameter          Default    Meaning
@@ -173,15 +173,15 @@ cycle of that tile row.
 Without a stall, with the lanes of a word arriving in cycles 0 to 3, the
 overlap-add uses the row's macro as follows:
 
-=====================  ==================  =================================
-Cycle (mod 4)          Overlap-add         Pixel output
-=====================  ==================  =================================
-0                      write of a word     blocked
-1                      read of the next    blocked
+=====================  ===================  =================================
+Cycle (mod 4)          Overlap-add          Pixel output
+=====================  ===================  =================================
+0                      write of a word      blocked
+1                      read of the next     blocked
                        word (none on a
                        first contribution)
-2, 3                   free                may read
-=====================  ==================  =================================
+2, 3                   free                 may read
+=====================  ===================  =================================
 
 The read of a word is issued 14 cycles after its lane 3 arrives (cycle 17
 for lanes in cycles 0 to 3), and the write 3 cycles later (cycle 20). Under

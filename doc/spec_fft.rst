@@ -27,25 +27,25 @@ frame start. The forward engine applies the stages in the order below; the
 inverse engine applies them in reverse order (B5 first, span 1) with conjugate
 twiddles.
 
-=========  ============================  ==========================  ======
-Stage      Operation                     Registers                   Cycles
-=========  ============================  ==========================  ======
-input      register the port             one                              1
-B1         span 16 butterfly             16-entry feedback line,         17
+=========  ============================  ===========================  ======
+Stage      Operation                     Registers                    Cycles
+=========  ============================  ===========================  ======
+input      register the port             one                               1
+B1         span 16 butterfly             16-entry feedback line,          17
                                          output register
-T1         rotate by -j when p4 p3       output register                  1
-B2         span 8 butterfly              8-entry line, output             9
-T2         multiply by 1, W8, -j, W8^3   exponent, operands,              4
+T1         rotate by -j when p4 p3       output register                   1
+B2         span 8 butterfly              8-entry line, output              9
+T2         multiply by 1, W8, -j, W8^3   exponent, operands,               4
                                          rounded product, saturated
                                          result, output
-B3         span 4 butterfly              4-entry line, output             5
-T3         multiply                      coefficients and operands,       4
+B3         span 4 butterfly              4-entry line, output              5
+T3         multiply                      coefficients and operands,        4
                                          products, half sums, output
-B4         span 2 butterfly              2-entry line, output             3
-T4         rotate by -j when p1 p0       output register                  1
-B5         span 1 butterfly              1-entry line, output             2
-total                                                                    47
-=========  ============================  ==========================  ======
+B4         span 2 butterfly              2-entry line, output              3
+T4         rotate by -j when p1 p0       output register                   1
+B5         span 1 butterfly              1-entry line, output              2
+total                                                                     47
+=========  ============================  ===========================  ======
 
 The engine latency is therefore 47 cycles in both directions: a sample on the
 input port in cycle ``t`` leaves the output port in cycle ``t + 47`` at the

@@ -124,59 +124,59 @@ Each run is selected by ``+test=NAME``; ``+seed=N`` changes its random
 choices (the default seed is derived from the name). ``+cases=DIR`` reads
 the case data from another folder.
 
-===============  =========================================================  ==========
-Run              What it does and checks                                    Findings
-===============  =========================================================  ==========
-``workload``     One 96-row stripe (five bands) at full rate, consumer      R10
+===============  ==========================================================  ==========
+Run              What it does and checks                                     Findings
+===============  ==========================================================  ==========
+``workload``     One 96-row stripe (five bands) at full rate, consumer       R10
                  always ready. Prints both figures and holds every tile to
                  the latency bound. Its activity is the one used for power.
-``stalls``       Random gaps on both inputs and random back-pressure, then  R6, S3
+``stalls``       Random gaps on both inputs and random back-pressure, then   R6, S3
                  a 6,000-cycle stall inside band 0's output, then one beat
                  every third cycle, and a 3,000-cycle stall near the end.
                  Tiles accepted after the first stall are held to the
                  bound, and at least one such tile must exist.
-``flat_ramp``    A flat stripe at 512 and a ramp, zero motion. Output       R1
+``flat_ramp``    A flat stripe at 512 and a ramp, zero motion. Output        R1
                  equals the model; the flat stripe is within one step of
                  its input and the ramp within nine (the specification's
                  bound at ``DATA_WIDTH`` 14).
-``zero_motion``  A 48-row stripe with all samples zero.                     R2
-``pauses``       The ``random_bins`` stripe with a pause after beats of     R3, R4
+``zero_motion``  A 48-row stripe with all samples zero.                      R2
+``pauses``       The ``random_bins`` stripe with a pause after beats of      R3, R4
                  every word phase and 1,500-cycle pauses around stripe-ring
                  words 341, 682 and 1023, then the 96-row workload stripe
                  with long pauses at the same words in the ring's second
                  lap, where a lost merge would overwrite rows that a later
                  band still reads.
-``worst``        Checkerboard, impulse and largest-motion stripes, back to  R11
+``worst``        Checkerboard, impulse and largest-motion stripes, back to   R11
                  back.
-``short``        A 32-row stripe alone, then a 32-row and a 48-row stripe   R7, R8
+``short``        A 32-row stripe alone, then a 32-row and a 48-row stripe    R7, R8
                  back to back, with the last five rows of the 48-row stripe
                  fed at one beat per 41 cycles. Every beat is counted.
-``core_reset``   A core reset alone at a random cycle in which a pixel      R9, S1, S5
+``core_reset``   A core reset alone at a random cycle in which a pixel       R9, S1, S5
                  beat is taken, with both sources still valid. A ``START``
                  written during the reset must be cancelled: after the
                  release both sources offer the next stripe's first beat
                  for 3,000 cycles and nothing may be taken. Then ``START``
                  and the second stripe runs whole and is compared.
-``ring_reset``   A ring reset alone in mid-stripe. ``STATUS`` read in the   L1, S4
+``ring_reset``   A ring reset alone in mid-stripe. ``STATUS`` read in the    L1, S4
                  first cycle out of reset must show ``NOT_VALID`` or
                  ``BUSY`` (never idle), later ``BUSY`` without
                  ``NOT_VALID``, and the registers their defaults. A second
                  ring reset is released during a write to ``WIENER_K``,
                  which must be neither answered nor take effect. The stripe
                  still completes and matches.
-``both_resets``  Both resets together at their minimum lengths (32 and 8    S1
+``both_resets``  Both resets together at their minimum lengths (32 and 8     S1
                  cycles) from a random point of a stripe. An ``ID`` read in
                  the first ring cycle out of reset must be answered, and
                  sources valid from the first core cycle out of reset must
                  be refused until ``START``. The stripe then runs whole.
-``traj_order``   Two samples of one center row swapped in index. Mid-       S2
-                 stripe, every configuration register is written with
-                 other values and ``START`` is written again. The stripe
-                 must still match the model; ``STATUS`` then shows
+``traj_order``   Two samples of one center row swapped in index. In the     S2
+                 middle of the stripe, every configuration register is
+                 written with other values and ``START`` is written again.
+                 The stripe must still match the model; ``STATUS`` then shows
                  ``TRAJ_ORDER`` and ``START_IGNORED``, the registers read
                  back the new values, and both bits clear with the next
                  stripe's ``START``.
-``regs``         Reset values of every register, write and read back of     S2
+``regs``         Reset values of every register, write and read back of      S2
                  every configuration field, writes to read-only registers
                  acknowledged and ignored, ERROR for six unknown addresses,
                  eight packets for other nodes passed on, a packet cut
@@ -184,7 +184,7 @@ Run              What it does and checks                                    Find
                  advancing and never ahead of the bench's count, then a
                  32-row stripe with ``STATUS`` reading ``DONE`` alone at
                  the end.
-===============  =========================================================  ==========
+===============  ==========================================================  ==========
 
 Findings R5 (two accesses to one macro in a cycle) and L3 (the kit model
 ORing writes) are covered in every run by the assertion in each SRAM

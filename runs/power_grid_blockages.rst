@@ -23,14 +23,14 @@ tracks from the kit's M7 track grid and builds the grid first, and
 ``rules.tcl`` then blocks the reserved tracks and fails if any supply
 shape or via touches one.
 
-=================================  ==========  ===========
-Item                               Before      After
-=================================  ==========  ===========
-M7 straps (stand-in die)           over the    104
+=================================  ===========  ===========
+Item                               Before       After
+=================================  ===========  ===========
+M7 straps (stand-in die)           over the     104
                                    macros only
-pdngen                             PDN-0179    clean
-supply shapes on reserved M7       not built   0
-=================================  ==========  ===========
+pdngen                             PDN-0179     clean
+supply shapes on reserved M7       not built    0
+=================================  ===========  ===========
 
 Strap position
 --------------
