@@ -169,7 +169,7 @@ Run              What it does and checks                                     Fin
                  the first ring cycle out of reset must be answered, and
                  sources valid from the first core cycle out of reset must
                  be refused until ``START``. The stripe then runs whole.
-``traj_order``   Two samples of one center row swapped in index. In the     S2
+``traj_order``   Two samples of one center row swapped in index. In the      S2
                  middle of the stripe, every configuration register is
                  written with other values and ``START`` is written again.
                  The stripe must still match the model; ``STATUS`` then shows
