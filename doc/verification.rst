@@ -172,10 +172,10 @@ Run              What it does and checks                                     Fin
 ``traj_order``   Two samples of one center row swapped in index. In the      S2
                  middle of the stripe, every configuration register is
                  written with other values and ``START`` is written again.
-                 The stripe must still match the model; ``STATUS`` then shows
-                 ``TRAJ_ORDER`` and ``START_IGNORED``, the registers read
-                 back the new values, and both bits clear with the next
-                 stripe's ``START``.
+                 The stripe must still match the model. ``STATUS`` then
+                 shows ``TRAJ_ORDER`` and ``START_IGNORED``, the registers
+                 read back the new values, and both bits clear with the
+                 next stripe's ``START``.
 ``regs``         Reset values of every register, write and read back of      S2
                  every configuration field, writes to read-only registers
                  acknowledged and ignored, ERROR for six unknown addresses,
