@@ -26,6 +26,10 @@ Run    Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold    Overflow  D
 6      same        placed, scan_en and   -31.3     -2.2      no      0.10      no     52.6% utilization,
                    ties repaired, 7                                                   118,948 cells
                    slew misses of 3 ps
+7      RTL at      placed, checks pass   -27.9     -1.07     no      0.10      no     core 296.9 x 186.3,
+       width 14,                                                                      52.4% utilization,
+       93,050                                                                         94,787 cells
+       cells
 =====  ==========  ====================  ========  ========  ======  ========  =====  ==================
 
 Records:
@@ -36,7 +40,8 @@ Records:
 * ``first_placement.rst``: bounded setup repair, trajectory pins beside the
   kernel buffer, rows cut at the pin keep-out, and the buffer tree on
   ``scan_en`` (runs 2 to 6).
+* ``width14_placement.rst``: the pipelined RTL at ``DATA_WIDTH`` 14 (run 7).
 
-``placement.png`` shows the placed design of run 6 (macros in blue with
+``placement.png`` shows the placed design of run 7 (macros in blue with
 their pin edge in red, cell density in green). It is drawn by
 ``scripts/draw_layout.py`` from the database.

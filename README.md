@@ -21,19 +21,26 @@ commit whose files produced them.
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
-| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | cfe1be6 | met |
-| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | cfe1be6 | met |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% / 70% mutants | 12 of 12 runs; coverage passes; 26 of 30 and 18 of 20 mutants | cda9653 | met |
-| Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 to +4.63 dB at widths 14 to 18 | 524c2e3 | met |
-| Standard cells | about 50,000 placed | 115,420 synthesized | cfe1be6 | open |
-| Setup at SS, 943 ps | WNS 0 | -5 ps at ideal clocks after synthesis; placed figure in `runs/` | cfe1be6 | open |
-| Hold at SS and FF | 0 | not run (no clock tree) | | open |
+| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | 78e2b48 | met |
+| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | 78e2b48 | met |
+| Bench and mutants | every run passes; 85% of 30 and 70% of 20 control mutants caught | 12 of 12 runs; 26 of 30 and 18 of 20 (coverage passed at 9dcb7c2) | 78e2b48 | met |
+| Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 dB at width 14, +4.63 dB at 16 | 524c2e3 | met |
+| Standard cells | about 50,000 placed | 93,050 synthesized, 94,787 placed, at `DATA_WIDTH` 14 | 78e2b48 | open |
+| Setup at SS, 943 ps | no negative slack | WNS -27.9 ps, TNS -1.07 ns after placement (ideal clocks) | 78e2b48 | open |
+| Hold at SS and FF | no negative slack | not run (no clock tree) | | open |
 | Clock skew and insertion | 80 ps, 350 ps | not run | | open |
-| SLVT share | at most 35% | 14% after synthesis | cfe1be6 | open until routed |
-| Starting utilization, aspect | 50%, about 1.6:1 | see `runs/README.rst` | | met at floorplan |
-| Static IR drop | 3% per rail | not run | | open |
-| Rules report (trunk layers, padding, reserved M7) | all zero | not run | | open |
+| SLVT share | at most 35% of instances | 10.0% after placement | 78e2b48 | met so far |
+| Starting utilization, aspect | 50%, about 1.6:1 | 50.0%, core 296.9 x 186.3 um (1.59) | 78e2b48 | met |
+| Static IR drop | 3% per rail | not run (analytic estimate 1.3%) | | open |
+| Rules report (trunk below M5, padding, reserved M7) | all zero | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
+
+What is closed: the specification, the reference model, the full RTL, the
+testbench with its twelve runs, mutants, the constraints, and the flow
+through detailed placement with `signoff --early` passing on the placed
+database. What is open: the instance count, which stays near twice the
+plan at every width, the last 28 ps of setup at placement, and everything
+from the clock tree on. `signoff/pending` lists each open sign-off item.
 
 ## Using the repository
 
@@ -46,7 +53,7 @@ the test command:
     make test
 
 It runs the model's tests, `signoff run signoff/mesite_dbe.toml --only
-lock,design,bench`, the flow through global placement, `signoff run
+lock,design,bench,mutants`, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and scan check.
 
 | Command | What it does |
