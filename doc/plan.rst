@@ -388,11 +388,11 @@ rasterizer (trajectory last)           356
 acceptance lead and fetch              111
 row and column pass                  2,048
 forward path latency                    49
-Wiener start (launch and phase)         51
+Wiener start (launch and phase)         52
 inverse passes                       2,048
 inverse path latency                    49
 overlap-add                             17
-total                                4,729
+total                                4,730
 ==================================  ======
 
 The rasterizer's time overlaps the trajectory's acceptance lead, so the

@@ -304,10 +304,13 @@ before, within the 384 cycles of the trajectory acceptance lead.
 The rasterizer's flops run on a clock gated by ``dbe_clock_gate``. It is
 enabled while a tile is being built, when one can start, at
 ``stripe_start`` and in reset, and it stops for the cycle in which a
-finished row waits for a fetch read. Below it, each stored displacement,
-each kernel coefficient and each group of operand registers has a gate of
-its own, so no register of these banks needs a load multiplexer. The kernel
-buffer macro stays on ``clk``.
+finished row waits for a fetch read. Each stored displacement, each kernel
+coefficient and each group of operand registers also has a gate of its own,
+so no register of these banks needs a load multiplexer. These gates take
+``clk`` directly, not the rasterizer's gated clock, and their enables
+include the rasterizer's enable, so every register sits behind exactly one
+clock gate and the clock tree stays shallow. The kernel buffer macro stays
+on ``clk``.
 
 Kernel-buffer cycles
 ^^^^^^^^^^^^^^^^^^^^

@@ -49,8 +49,8 @@ Operation
 
 You start a tile with a one-cycle ``go`` and the half in ``go_half``, once
 the tile's last spectrum word is written. The unit then waits for an enabled
-cycle in which ``inv_phase`` is 12 and ``inv_ready`` is high, and launches
-the tile there. Its first sample leaves 20 enabled cycles later, when the
+cycle in which ``inv_phase`` is 11 and ``inv_ready`` is high, and launches
+the tile there. Its first sample leaves 21 enabled cycles later, when the
 inverse engine's phase is 0, and the remaining 1,023 samples follow on
 consecutive enabled cycles. Slot ``r`` (0 to 31) carries ``k1 =
 bitrev5(r)``, and position ``q`` within it carries ``k2 = bitrev5(q)``.
@@ -94,7 +94,7 @@ Port               Dir   Bits   Meaning
 =================  ====  =====  =============================================
 
 ``cfg_k`` is used in stage 5 of every sample, so it must stay constant while
-the unit is busy. ``inv_ready`` is sampled in the launch cycle, 20 enabled
+the unit is busy. ``inv_ready`` is sampled in the launch cycle, 21 enabled
 cycles before the first sample reaches the inverse engine.
 
 Timing
@@ -103,17 +103,17 @@ Timing
 =====================================  ============================
 Interval                               Enabled cycles
 =====================================  ============================
-launch to ``out_first``                20
-read data on ``spec_rd_data``          18
+launch to ``out_first``                21
+read data on ``spec_rd_data``          19
 to its first sample
-``go`` to ``out_first``, unit idle     20 to 51 (``inv_ready`` high)
+``go`` to ``out_first``, unit idle     21 to 52 (``inv_ready`` high)
 first to last sample of a tile         1,023
 =====================================  ============================
 
 The launch waits for the phase, so from an idle unit ``go`` to
-``out_first`` is 20 cycles plus 0 to 31 cycles of alignment, and longer
-while ``inv_ready`` is low. A Wiener start of 24 cycles or less therefore
-needs ``go`` in one of the four enabled cycles up to phase 12.
+``out_first`` is 21 cycles plus 0 to 31 cycles of alignment, and longer
+while ``inv_ready`` is low. A Wiener start of 25 cycles or less therefore
+needs ``go`` in one of the four enabled cycles up to phase 11.
 
 Read schedule
 -------------
@@ -172,52 +172,65 @@ Stage  Name                Registered result
 2      word                four samples, partner slots aligned (4 x 32 bits)
 3      separate            ``Y2``, ``H2`` (17 bits), ``Y2r + Y2i``,
                            ``-(H2r + H2i)``, ``H2i - H2r`` (18 bits)
-4      products            6 partial products of ``N`` (18 x 8 and 18 x 9),
+4      digits              12 digit products of ``N`` (18 x 4 and 18 x 5),
                            and for each part of ``H2`` the squares of its
                            halves and their cross product
-5      chunks              ``Nr``, ``Ni``, ``D`` bits 16:0 with carries,
+5      products            6 partial products of ``N`` (18 x 8 and 18 x 9)
+                           as digit pairs, ``D`` bits 16:0 with carries,
                            bits 34:17 without
-6      sums                ``Nr``, ``Ni``, ``D`` (35 bits)
-7      leading one         ``e`` and the leading-zero count of ``D``
+6      chunks              ``Nr``, ``Ni`` bits 16:0 with carries, bits 34:17
+                           without, and ``D`` (35 bits)
+7      sums                ``Nr``, ``Ni`` (35 bits), ``e`` and the
+                           leading-zero count of ``D``
 8      normalize           ``m`` (16 bits)
 9      seed                ``r0`` from the 256-entry table
 10     mantissa product    ``m r0`` as two 16 x 8 products
 11     delta               ``delta = 2**31 - m r0`` (24 bits)
-12     correction          ``r0 delta`` as two 16 x 12 products
-13     carry               carry into bit 31 of ``r0 delta``, bits 39:31
-14     reciprocal          ``r1`` (16 bits)
-15     final products      ``N r1`` as four partial products per part
+12     correction digits   ``r0 delta`` as four 16 x 6 products
+13     correction          ``r0 delta`` bits 27:12 of the low half, and the
+                           high half (28 bits)
+14     carry               carry into bit 31 of ``r0 delta``, and ``r0``
+                           plus bits 39:31 (16 bits)
+15     final digits        ``N r1`` as eight digit products per part
+                           (18 x 4 and 17 x 4, the carry added to the
+                           lowest)
+16     final products      ``N r1`` as four partial products per part
                            (18 x 8 and 17 x 8)
-16     final chunks        ``N r1`` bits 19:8 and 31:20, each with its
+17     final chunks        ``N r1`` bits 19:8 and 31:20, each with its
                            carry, bits 50:32 without
-17     final sum           ``P = N r1`` (51 bits)
-18     shift               ``P >>> (15 + e - E)`` (44 bits)
-19     round               ``X``, rounded and saturated (16 bits)
+18     final sum           ``P = N r1`` (51 bits)
+19     shift               ``P >>> (15 + e - E)`` (44 bits)
+20     round               ``X``, rounded and saturated (16 bits)
 =====  ==================  ===================================================
 
 ``N`` uses three products instead of four: ``k0 = H2r (Y2r + Y2i)``, ``k1 =
 -Y2r (H2r + H2i)`` and ``k2 = Y2i (H2i - H2r)`` give ``Nr = k0 + k2`` and
 ``Ni = k0 + k1``. Stage 3 forms the three sums from the four memory samples
-directly, and each product is split at the same bit of its 17-bit factor as
-before.
+directly. Each product is split at bit 8 of its 17-bit factor, and each half
+again into two digits (bits 3:0, 7:4, 11:8 and the signed bits 16:12), so
+stage 4 forms four small products and stage 5 adds them in pairs.
 
 ``D`` uses squarers. With ``h = hh 2**8 + hl`` (``hl`` the low 8 bits,
 unsigned, and ``hh`` the signed high 9 bits; ``WY/2`` and ``WY - WY/2`` bits
 at other widths), ``h**2 = hh**2 2**16 + hl**2 + hl hh 2**9``. The two
 squares do not overlap, so stage 4 registers them side by side as one term
 and the cross product as the other, and stage 5 adds them like the products
-of ``N``. A squarer adds each pair of bits once at twice its weight, and the
+of ``N``. ``D`` skips the digit stage, so it is complete one stage before
+``N``. A squarer adds each pair of bits once at twice its weight, and the
 pairs with the sign bit of ``hh`` subtract. ``D`` is exact, so it is the
 same as before.
 
-``N`` waits in stages 7 to 14 and ``e`` in stages 8 to 17. Each multiplier
+``N`` waits in stages 8 to 14 and ``e`` in stages 7 to 18. Each multiplier
 of 16 x 16 bits or more is split into partial products in one stage and
 added in the next two, and no addition has operands wider than 24 bits at
-``W = 16``. Stage 16 adds the four products in 12-bit chunks, because one
-26-bit chunk was the slowest path of the unit; stage 17 adds the lower
+``W = 16``. The products of ``N``, ``r0 delta`` and ``N r1`` are formed from
+digits of 4 to 6 bits in one stage and added in pairs in the next, because a
+whole 18 x 9 or 17 x 12 product in one stage left too little setup slack at
+the slow corner. Stage 17 adds the four products in 12-bit chunks, because
+one 26-bit chunk was the slowest path of the unit; stage 18 adds the lower
 chunk's carry into the middle chunk and that carry with the middle chunk's
-own into the high chunk. At ``W = 18`` the chunks of stages 5 and 6 grow to 19 and 20
-bits and the high chunk of stage 16 to 23 bits.
+own into the high chunk. At ``W = 18`` the chunks of the sums of ``N`` and
+``D`` grow to 19 and 20 bits and the high chunk of stage 17 to 23 bits.
 
 Reciprocal
 ^^^^^^^^^^
@@ -226,14 +239,20 @@ The Newton step is computed from ``delta = 2**31 - t``, so ``v = 2**31 +
 delta`` and ``(r0 v) >> 31 = r0 + floor(r0 delta / 2**31)``. Over all
 32,768 mantissas ``delta`` stays within plus and minus ``2**22`` and ``r1``
 stays between 32,768 and 65,535, so 24 bits of ``t`` suffice and the limit
-of 65,535 never applies. Stage 12 splits ``delta`` into its low 12 bits and
-its signed high 12 bits, and stage 13 keeps only the carry of the low
-product into bit 31.
+of 65,535 never applies. Stage 12 multiplies ``r0`` by the four 6-bit
+digits of ``delta`` (the top one signed), and stage 13 adds them into the
+product with the low 12 bits of ``delta`` and the one with its signed high
+12 bits. Stage 14 keeps only the carry of the low product into bit 31 and
+adds bits 39:31 to ``r0`` in parallel, so ``r1`` is that sum plus the carry.
+Stage 15 multiplies ``N`` by the 4-bit digits of that sum and, when the
+carry is set, adds ``N`` once more to the product of the lowest digit,
+instead of spending a stage on ``r1`` itself. This is exact because ``r1``
+never exceeds 65,535.
 
 Rounding
 ^^^^^^^^
 
-With ``s = 16 + e - E``, stage 18 forms ``q = P >>> (s - 1)`` and stage 19
+With ``s = 16 + e - E``, stage 19 forms ``q = P >>> (s - 1)`` and stage 20
 gives ``rnd(P, s) = (q + 1) >> 1``. The result saturates to the largest
 value when ``q >= 2**W - 1`` and to the smallest when ``q <= -2**W - 2``.
 When ``D`` is 0, ``H2`` is 0 and so is ``N``, so ``X`` is 0 without a

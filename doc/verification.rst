@@ -245,9 +245,11 @@ survived the twelve runs. What was found and done:
 ``dbe_inv``: bit 2 of ``phase`` inverted in ``phase + 5'd1``
    The counter then runs 0, 5, 2, 7, 4, 1, 6, 3, 8, 13, ... It still has
    period 32 and reads 12 in exactly the cycles in which the true count
-   does. ``phase`` feeds only the Wiener unit's launch at phase 12 (and an
-   assertion at 0), so every launch and every output are unchanged. No
-   test can catch it.
+   does. ``phase`` fed only the Wiener unit's launch at phase 12 (and an
+   assertion at 0), so every launch and every output were unchanged, and no
+   test could catch it. The launch is now at phase 11, which the mutated
+   counter does not read in the cycles of the true count. The ``mutants``
+   section has not been run again since that change.
 
 ``dbe_pix_in``: ``ready_next`` stuck at 0 in a cycle with a transfer
    ``pix_in_ready`` drops after every beat, so the port runs at half rate.

@@ -15,8 +15,8 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # Threshold voltages
-# LVT comes first, so flops and clock buffers are LVT. RVT stays in because
-# the clock gate wrapper instantiates ICGx1_ASAP7_75t_R.
+# LVT comes first, so flops and clock buffers are LVT. RVT stays in for the
+# repair's threshold swaps on paths with slack to spare.
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # Synthesis

@@ -66,7 +66,9 @@ module dbe_raster #(
 
   logic write_wait;
 
-  // Stop every flop while a finished row waits for the kernel buffer
+  // Stop every flop while a finished row waits for the kernel buffer. The
+  // gates of the register banks below also take clk and AND their enables
+  // with this one, so no register sits behind two gates in series.
   assign clock_enable = rst | stripe_start | start | (busy & ~write_wait);
 
   dbe_clock_gate u_gate (
@@ -116,8 +118,8 @@ module dbe_raster #(
   logic offset_clk;
 
   dbe_clock_gate u_offset_gate (
-    .clk       (gated_clk),
-    .enable    (start),
+    .clk       (clk),
+    .enable    (clock_enable & start),
     .scan_en   (scan_en),
     .gated_clk (offset_clk)
   );
@@ -174,8 +176,8 @@ module dbe_raster #(
   logic sample_clk;
 
   dbe_clock_gate u_sample_gate (
-    .clk       (gated_clk),
-    .enable    (read_wait),
+    .clk       (clk),
+    .enable    (clock_enable & read_wait),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
@@ -299,8 +301,8 @@ module dbe_raster #(
   logic [15:0]        focal_low;
 
   dbe_clock_gate u_focal_gate (
-    .clk       (gated_clk),
-    .enable    (m3_valid & m3_focal),
+    .clk       (clk),
+    .enable    (clock_enable & m3_valid & m3_focal),
     .scan_en   (scan_en),
     .gated_clk (focal_clk)
   );
@@ -359,15 +361,15 @@ module dbe_raster #(
     logic y_clk;
 
     dbe_clock_gate u_x_gate (
-      .clk       (gated_clk),
-      .enable    (c_valid & ~c_dy & (c_sample == 4'(j))),
+      .clk       (clk),
+      .enable    (clock_enable & c_valid & ~c_dy & (c_sample == 4'(j))),
       .scan_en   (scan_en),
       .gated_clk (x_clk)
     );
 
     dbe_clock_gate u_y_gate (
-      .clk       (gated_clk),
-      .enable    (c_valid & c_dy & (c_sample == 4'(j))),
+      .clk       (clk),
+      .enable    (clock_enable & c_valid & c_dy & (c_sample == 4'(j))),
       .scan_en   (scan_en),
       .gated_clk (y_clk)
     );
@@ -399,15 +401,15 @@ module dbe_raster #(
   logic        project_done;
 
   dbe_clock_gate u_sum_x_gate (
-    .clk       (gated_clk),
-    .enable    (start | (c_valid & ~c_dy)),
+    .clk       (clk),
+    .enable    (clock_enable & (start | (c_valid & ~c_dy))),
     .scan_en   (scan_en),
     .gated_clk (sum_x_clk)
   );
 
   dbe_clock_gate u_sum_y_gate (
-    .clk       (gated_clk),
-    .enable    (start | (c_valid & c_dy)),
+    .clk       (clk),
+    .enable    (clock_enable & (start | (c_valid & c_dy))),
     .scan_en   (scan_en),
     .gated_clk (sum_y_clk)
   );
@@ -447,8 +449,8 @@ module dbe_raster #(
   logic               mean_clk;
 
   dbe_clock_gate u_mean_gate (
-    .clk       (gated_clk),
-    .enable    (project_done),
+    .clk       (clk),
+    .enable    (clock_enable & project_done),
     .scan_en   (scan_en),
     .gated_clk (mean_clk)
   );
@@ -658,8 +660,8 @@ module dbe_raster #(
     assign addend = left ? {5'd0, z5_left} : (right ? {5'd0, z5_right} : 16'd0);
 
     dbe_clock_gate u_coef_gate (
-      .clk       (gated_clk),
-      .enable    (z5_valid & (left | right | row_start)),
+      .clk       (clk),
+      .enable    (clock_enable & z5_valid & (left | right | row_start)),
       .scan_en   (scan_en),
       .gated_clk (coef_clk)
     );

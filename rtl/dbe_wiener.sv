@@ -32,13 +32,15 @@ module dbe_wiener #(
   localparam int WY = W + 1;
   localparam int WN = 2 * W + 3;
   localparam int HL = WY / 2;
+  localparam int LH = HL / 2;
+  localparam int HH = (WY - HL) / 2;
   localparam int LOW_WIDTH = WY + HL;
   localparam int HIGH_WIDTH = 2 * WY - HL;
   localparam int CL = W + 1;
   localparam int NL = W + 2;
   localparam int PW = WN + 16;
   localparam int QW = PW - 15 + E;
-  localparam int STAGES = 20;
+  localparam int STAGES = 21;
   localparam logic [4:0] LAUNCH_PHASE = 5'((32 - STAGES % 32) % 32);
   localparam logic signed [QW-1:0] ROUND_HIGH = QW'(2 ** W - 1);
   localparam logic signed [QW-1:0] ROUND_LOW = QW'(-(2 ** W) - 2);
@@ -291,6 +293,10 @@ module dbe_wiener #(
   // k2 = Y2i (H2i - H2r), so that Nr = k0 + k2 and Ni = k0 + k1
   logic signed [WY:0]             multiplicand [3];
   logic signed [WY-1:0]           multiplier [3];
+  logic signed [WY+LH:0]          low_first [3];
+  logic signed [WY+HL-LH:0]       low_second [3];
+  logic signed [WY+HH:0]          high_first [3];
+  logic signed [2*WY-HL-HH:0]     high_second [3];
   logic signed [LOW_WIDTH:0]      product_low [3];
   logic signed [HIGH_WIDTH:0]     product_high [3];
 
@@ -301,11 +307,23 @@ module dbe_wiener #(
   assign multiplicand[2] = h2_difference;
   assign multiplier[2] = y2_im;
 
+  // Form each product from two digits of its factor, then add the digit pairs
   always_ff @(posedge gated_clk) begin
     if (en) begin
       for (int k = 0; k < 3; k++) begin
-        product_low[k] <= multiplicand[k] * $signed({1'b0, multiplier[k][HL-1:0]});
-        product_high[k] <= multiplicand[k] * $signed(multiplier[k][WY-1:HL]);
+        low_first[k] <= multiplicand[k] * $signed({1'b0, multiplier[k][LH-1:0]});
+        low_second[k] <= multiplicand[k] * $signed({1'b0, multiplier[k][HL-1:LH]});
+        high_first[k] <= multiplicand[k] * $signed({1'b0, multiplier[k][HL+HH-1:HL]});
+        high_second[k] <= multiplicand[k] * $signed(multiplier[k][WY-1:HL+HH]);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (en) begin
+      for (int k = 0; k < 3; k++) begin
+        product_low[k] <= (LOW_WIDTH+1)'(low_first[k]) + ((LOW_WIDTH+1)'(low_second[k]) <<< LH);
+        product_high[k] <= (HIGH_WIDTH+1)'(high_first[k]) + ((HIGH_WIDTH+1)'(high_second[k]) <<< HH);
       end
     end
   end
@@ -364,7 +382,8 @@ module dbe_wiener #(
     end
   end
 
-  // Add the low and high chunks of the terms
+  // Add the low and high chunks of the terms. The sums of N take the products
+  // of the digit stage, so they run one stage behind the sum of D.
   logic [WN-1:0]     k_scaled;
   logic [WN-1:0]     term [3][5];
   logic [CL+2:0]     chunk_low [3];
@@ -423,14 +442,14 @@ module dbe_wiener #(
   end
 
   // Carry N to the final product
-  logic signed [WN-1:0] delay_re [7:14];
-  logic signed [WN-1:0] delay_im [7:14];
+  logic signed [WN-1:0] delay_re [8:14];
+  logic signed [WN-1:0] delay_im [8:14];
 
   always_ff @(posedge gated_clk) begin
     if (en) begin
-      delay_re[7] <= n_re;
-      delay_im[7] <= n_im;
-      for (int stage = 8; stage <= 14; stage++) begin
+      delay_re[8] <= n_re;
+      delay_im[8] <= n_im;
+      for (int stage = 9; stage <= 14; stage++) begin
         delay_re[stage] <= delay_re[stage-1];
         delay_im[stage] <= delay_im[stage-1];
       end
@@ -439,14 +458,14 @@ module dbe_wiener #(
 
   // Carry the exponent to the final shift
   logic [5:0] d_exponent;
-  logic [5:0] delay_exponent [7:17];
+  logic [5:0] delay_exponent [7:18];
 
   assign d_exponent = leading_one(64'(d_value));
 
   always_ff @(posedge gated_clk) begin
     if (en) begin
       delay_exponent[7] <= d_exponent;
-      for (int stage = 8; stage <= 17; stage++)
+      for (int stage = 8; stage <= 18; stage++)
         delay_exponent[stage] <= delay_exponent[stage-1];
     end
   end
@@ -505,59 +524,92 @@ module dbe_wiener #(
       delta <= 24'd0 - t_low - {t_high, 8'd0};
   end
 
-  // Multiply r0 by delta in two halves
+  // Multiply r0 by delta in 6-bit digits
+  logic [21:0]        correction_part [3];
+  logic signed [22:0] correction_top_part;
+
+  always_ff @(posedge gated_clk) begin
+    if (en) begin
+      for (int digit = 0; digit < 3; digit++)
+        correction_part[digit] <= seed[11] * delta[6*digit +: 6];
+      correction_top_part <= $signed({1'b0, seed[11]}) * $signed(delta[23:18]);
+    end
+  end
+
+  // Add the digit pairs into the low and high halves of r0 delta
   logic [27:0]        correction_full;
   logic [15:0]        correction_low;
   logic signed [27:0] correction_high;
 
-  assign correction_full = seed[11] * delta[11:0];
+  assign correction_full = 28'(correction_part[0]) + (28'(correction_part[1]) << 6);
 
   always_ff @(posedge gated_clk) begin
     if (en) begin
       correction_low <= correction_full[27:12];
-      correction_high <= $signed({1'b0, seed[11]}) * $signed(delta[23:12]);
+      correction_high <= 28'(correction_part[2]) + (28'(correction_top_part) <<< 6);
     end
   end
 
-  // Keep only the carry into bit 31 of r0 delta
-  logic              correction_carry;
-  logic signed [8:0] correction_top;
-  logic [19:0]       carry_sum;
+  // Keep only the carry into bit 31 of r0 delta, and add the bits above it to r0
+  logic        correction_carry;
+  logic [15:0] reciprocal_base;
+  logic [19:0] carry_sum;
 
   assign carry_sum = 20'(correction_high[18:0]) + 20'(correction_low);
 
   always_ff @(posedge gated_clk) begin
     if (en) begin
       correction_carry <= carry_sum[19];
-      correction_top <= correction_high[27:19];
+      reciprocal_base <= seed[13] + 16'($signed(correction_high[27:19]));
     end
   end
 
-  // Finish r1 = r0 + (r0 delta >> 31); it never exceeds 65535
-  logic [15:0] reciprocal;
-
-  always_ff @(posedge gated_clk) begin
-    if (en)
-      reciprocal <= seed[13] + 16'(correction_top) + 16'(correction_carry);
-  end
-
-  // Split products of N r1 for both parts (index 0 real, 1 imaginary)
-  logic signed [WN-1:0]  final_n [2];
-  logic [NL+7:0]         final_ll [2];
-  logic [NL+7:0]         final_lh [2];
-  logic signed [WN-NL+8:0] final_hl [2];
-  logic signed [WN-NL+8:0] final_hh [2];
+  // Multiply N by r1 = reciprocal_base + correction_carry in 4-bit digits of
+  // reciprocal_base. The carry adds N once more to the lowest digit's product,
+  // which is exact because r1 itself never exceeds 65535.
+  logic signed [WN-1:0]    final_n [2];
+  logic [NL-1:0]           carry_low [2];
+  logic signed [WN-NL-1:0] carry_high [2];
+  logic [NL+3:0]           final_low_part [2][4];
+  logic signed [WN-NL+4:0] final_high_part [2][4];
 
   assign final_n[0] = delay_re[14];
   assign final_n[1] = delay_im[14];
 
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      carry_low[part] = correction_carry ? final_n[part][NL-1:0] : '0;
+      carry_high[part] = correction_carry ? final_n[part][WN-1:NL] : '0;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (en) begin
       for (int part = 0; part < 2; part++) begin
-        final_ll[part] <= final_n[part][NL-1:0] * reciprocal[7:0];
-        final_lh[part] <= final_n[part][NL-1:0] * reciprocal[15:8];
-        final_hl[part] <= $signed(final_n[part][WN-1:NL]) * $signed({1'b0, reciprocal[7:0]});
-        final_hh[part] <= $signed(final_n[part][WN-1:NL]) * $signed({1'b0, reciprocal[15:8]});
+        final_low_part[part][0] <= final_n[part][NL-1:0] * reciprocal_base[3:0] + carry_low[part];
+        final_high_part[part][0] <= $signed(final_n[part][WN-1:NL]) * $signed({1'b0, reciprocal_base[3:0]})
+                                    + carry_high[part];
+        for (int digit = 1; digit < 4; digit++) begin
+          final_low_part[part][digit] <= final_n[part][NL-1:0] * reciprocal_base[4*digit +: 4];
+          final_high_part[part][digit] <= $signed(final_n[part][WN-1:NL]) * $signed({1'b0, reciprocal_base[4*digit +: 4]});
+        end
+      end
+    end
+  end
+
+  // Add the digit pairs into four partial products per part (index 0 real, 1 imaginary)
+  logic [NL+7:0]           final_ll [2];
+  logic [NL+7:0]           final_lh [2];
+  logic signed [WN-NL+8:0] final_hl [2];
+  logic signed [WN-NL+8:0] final_hh [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (en) begin
+      for (int part = 0; part < 2; part++) begin
+        final_ll[part] <= (NL+8)'(final_low_part[part][0]) + ((NL+8)'(final_low_part[part][1]) << 4);
+        final_lh[part] <= (NL+8)'(final_low_part[part][2]) + ((NL+8)'(final_low_part[part][3]) << 4);
+        final_hl[part] <= (WN-NL+9)'(final_high_part[part][0]) + ((WN-NL+9)'(final_high_part[part][1]) <<< 4);
+        final_hh[part] <= (WN-NL+9)'(final_high_part[part][2]) + ((WN-NL+9)'(final_high_part[part][3]) <<< 4);
       end
     end
   end
@@ -633,7 +685,7 @@ module dbe_wiener #(
   always_ff @(posedge gated_clk) begin
     if (en) begin
       for (int part = 0; part < 2; part++)
-        quotient[part] <= QW'(product_aligned[part] >>> delay_exponent[17]);
+        quotient[part] <= QW'(product_aligned[part] >>> delay_exponent[18]);
     end
   end
 

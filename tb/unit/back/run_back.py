@@ -30,7 +30,7 @@ SOURCES = [
     "rtl/dbe_sram_256x64.sv",
     "rtl/dbe_clock_gate.sv",
     "tb/models/fakeram_256x64.sv",
-    "tb/models/ICGx1_ASAP7_75t_R.sv",
+    "tb/models/ICGx2_ASAP7_75t_L.sv",
     "tb/unit/back/tb_back.sv",
 ]
 

@@ -12,7 +12,7 @@ for bench in tb_ctrl tb_sched; do
   echo "== building $bench"
   case $bench in
     tb_ctrl) sources="$root/rtl/dbe_sync.sv $root/rtl/dbe_reset_sync.sv $root/rtl/dbe_clock_gate.sv
-                      $root/tb/models/ICGx1_ASAP7_75t_R.sv $root/rtl/dbe_ring_if.sv $root/rtl/dbe_regs.sv
+                      $root/tb/models/ICGx2_ASAP7_75t_L.sv $root/rtl/dbe_ring_if.sv $root/rtl/dbe_regs.sv
                       $root/rtl/dbe_cdc.sv $root/rtl/dbe_sched.sv" ;;
     tb_sched) sources="$root/rtl/dbe_sched.sv" ;;
   esac

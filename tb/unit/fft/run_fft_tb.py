@@ -18,7 +18,7 @@ SOURCES = [
     "rtl/dbe_fwd.sv",
     "rtl/dbe_inv.sv",
     "tb/models/fakeram_256x64.sv",
-    "tb/models/ICGx1_ASAP7_75t_R.sv",
+    "tb/models/ICGx2_ASAP7_75t_L.sv",
     "tb/unit/fft/tb_fft.sv",
 ]
 

@@ -4,7 +4,7 @@
 module tb_wiener;
 
   parameter int W = 16;
-  localparam int LATENCY = 20;
+  localparam int LATENCY = 21;
   localparam int MAX_CASES = 32;
 
   logic         clk = 1'b0;

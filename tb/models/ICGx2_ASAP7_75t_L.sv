@@ -1,5 +1,5 @@
 // Simulation model of the kit's integrated clock gate
-module ICGx1_ASAP7_75t_R (
+module ICGx2_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
