@@ -24,9 +24,10 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/mesite_dbe/base
 
 STAGE  := scripts/stamp.sh
 RUN    := scripts/run_stage.sh
-COMMON := flow/setup.tcl flow/config.mk constraints/func.sdc
+COMMON := flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: all synth floorplan place global early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
+.PHONY: signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report
+.PHONY: all synth floorplan place global cts resized grouted routed eco early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
 all: place
 
 # Synthesis
@@ -53,7 +54,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 $(BUILD)/scan.stamp: $(BUILD)/floorplan.odb FORCE
 	@$(STAGE) $@ $< flow/scan.tcl $(COMMON)
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
-	SCAN_STEP=replace $(RUN) flow/scan.tcl $(BUILD)/logs/scan.log
+	$(RUN) flow/scan.tcl $(BUILD)/logs/scan.log
 
 $(BUILD)/pdn.stamp: $(BUILD)/scan.odb FORCE
 	@$(STAGE) $@ $< flow/pdn.tcl $(COMMON)
@@ -66,23 +67,59 @@ $(BUILD)/rules.odb: $(BUILD)/rules.stamp
 	$(RUN) flow/rules.tcl $(BUILD)/logs/rules.log
 
 $(BUILD)/global.stamp: $(BUILD)/rules.odb FORCE
-	@$(STAGE) $@ $< flow/place.tcl $(COMMON)
+	@$(STAGE) $@ $< flow/global.tcl $(COMMON)
 $(BUILD)/global.odb: $(BUILD)/global.stamp
-	PLACE_STEP=global $(RUN) flow/place.tcl $(BUILD)/logs/global.log
+	$(RUN) flow/global.tcl $(BUILD)/logs/global.log
 
 $(BUILD)/chains.stamp: $(BUILD)/global.odb FORCE
-	@$(STAGE) $@ $< flow/scan.tcl $(COMMON)
+	@$(STAGE) $@ $< flow/chains.tcl $(COMMON)
 $(BUILD)/chains.odb: $(BUILD)/chains.stamp
-	SCAN_STEP=stitch $(RUN) flow/scan.tcl $(BUILD)/logs/chains.log
+	$(RUN) flow/chains.tcl $(BUILD)/logs/chains.log
 
 $(BUILD)/placed.stamp: $(BUILD)/chains.odb FORCE
 	@$(STAGE) $@ $< flow/place.tcl $(COMMON)
 $(BUILD)/placed.odb: $(BUILD)/placed.stamp
-	PLACE_STEP=detail $(RUN) flow/place.tcl $(BUILD)/logs/placed.log
+	$(RUN) flow/place.tcl $(BUILD)/logs/placed.log
+
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb FORCE
+	@$(STAGE) $@ $< flow/cts.tcl $(COMMON)
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(RUN) flow/cts.tcl $(BUILD)/logs/cts.log
+
+$(BUILD)/resized.stamp: $(BUILD)/cts.odb FORCE
+	@$(STAGE) $@ $< flow/resize.tcl $(COMMON)
+$(BUILD)/resized.odb: $(BUILD)/resized.stamp
+	$(RUN) flow/resize.tcl $(BUILD)/logs/resized.log
+
+$(BUILD)/grouted.stamp: $(BUILD)/resized.odb FORCE
+	@$(STAGE) $@ $< flow/groute.tcl flow/clock_nets.tcl $(COMMON)
+$(BUILD)/grouted.odb: $(BUILD)/grouted.stamp
+	$(RUN) flow/groute.tcl $(BUILD)/logs/grouted.log
+
+$(BUILD)/routed.stamp: $(BUILD)/grouted.odb FORCE
+	@$(STAGE) $@ $< flow/droute.tcl $(COMMON)
+$(BUILD)/routed.odb: $(BUILD)/routed.stamp
+	$(RUN) flow/droute.tcl $(BUILD)/logs/routed.log
+
+$(BUILD)/routed.spef: $(BUILD)/routed.odb flow/extract.tcl
+	EXTRACT_STAGE=routed $(RUN) flow/extract.tcl $(BUILD)/logs/routed_extract.log
+
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb $(BUILD)/routed.spef FORCE
+	@$(STAGE) $@ $< $(BUILD)/routed.spef flow/eco.tcl $(COMMON)
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	$(RUN) flow/eco.tcl $(BUILD)/logs/eco.log
+
+$(BUILD)/eco.spef: $(BUILD)/eco.odb flow/extract.tcl
+	EXTRACT_STAGE=eco $(RUN) flow/extract.tcl $(BUILD)/logs/eco_extract.log
 
 floorplan: $(BUILD)/rules.odb
 global: $(BUILD)/chains.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+resized: $(BUILD)/resized.odb
+grouted: $(BUILD)/grouted.odb
+routed: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.spef
 
 # Supply feed points of the sign-off configuration
 power-sources: $(BUILD)/rules.odb
@@ -100,6 +137,43 @@ early: $(BUILD)/placed.odb
 
 early-global: $(BUILD)/chains.odb
 	signoff run $(CONFIG) --early $(BUILD)/chains.odb
+
+# Layout rules, clock tree and floorplan targets
+rules-report: $(BUILD)/final.odb
+	openroad -python -exit scripts/rules_report.py $(BUILD)/final.odb
+
+rules-report-placed: $(BUILD)/cts.odb
+	openroad -python -exit scripts/rules_report.py $(BUILD)/cts.odb --before-routing
+
+clock-report: $(BUILD)/eco.spef
+	CLOCK_DB=$(BUILD)/eco.odb CLOCK_SPEF_SLOW=$(BUILD)/eco.spef CLOCK_SPEF_FAST=$(BUILD)/eco.spef openroad -no_init -exit scripts/clock_report.tcl
+
+clock-report-cts: $(BUILD)/cts.odb
+	CLOCK_DB=$(BUILD)/cts.odb openroad -no_init -exit scripts/clock_report.tcl
+
+target-report: $(BUILD)/placed.odb
+	openroad -python -exit scripts/target_report.py $(BUILD)/placed.odb
+
+# Scan shift and four-state reset runs on the final netlist
+gate-checks: scan-shift reset-xcheck
+
+scan-shift: $(BUILD)/final.v
+	python3 scripts/scan_shift.py $< --work build/gate/scan
+
+reset-xcheck: $(BUILD)/final.v
+	python3 scripts/reset_xcheck.py $< --work build/gate/reset
+
+# Full sign-off: the flow to GDS and views, the command, then the own checks
+# Every check runs even when an earlier one fails, and any failure fails the
+# target.
+signoff: views
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) rules-report || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) target-report || status=1; \
+	$(MAKE) gate-checks || status=1; \
+	exit $$status
 
 bench-signoff:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -121,3 +195,7 @@ test:
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/orfs $(BUILD)/logs
+	rm -rf $(BUILD)/final.* $(BUILD)/views_model.sdc build/views
+
+# Finishing and hand-off views
+include flow/views.mk

@@ -1,18 +1,8 @@
-# Placement
+# Detailed placement
 
 source flow/setup.tcl
-set step $::env(PLACE_STEP)
-if {$step eq "global"} {
-  set input rules
-  set output global
-} elseif {$step eq "detail"} {
-  set input chains
-  set output placed
-} else {
-  error "place: PLACE_STEP is global or detail, not $step"
-}
-require_file $build/$input.odb
-read_db $build/$input.odb
+require_file $build/chains.odb
+read_db $build/chains.odb
 source $build/rules_session.tcl
 set block [ord::get_db_block]
 
@@ -26,15 +16,6 @@ set_routing_layers -signal M2-M7 -clock M2-[lindex $clock_trunk_layers 1]
 # Read the constraints
 read_sdc constraints/func.sdc
 
-if {$step eq "global"} {
-  # Place globally, driven by timing
-  global_placement -timing_driven -density 0.60
-  estimate_parasitics -placement
-  report_worst_slack -max -digits 1
-  save_stage global
-  exit
-}
-
 # Stop on an unconstrained endpoint
 # check_setup also covers inputs without a delay, unclocked registers and
 # loops. Scan inputs drive nothing until the chains are stitched, so the
@@ -47,9 +28,10 @@ puts "place: check_setup is clean"
 # Buffer the ports and repair
 # The test controls are free while the ports are buffered and the nets
 # repaired: under case analysis, buffer_ports and repair_design skip them,
-# and scan_en drives every scan flop.
+# and scan_en drives every scan flop. The port buffer is named, because the
+# resizer's own choice was a delay cell (HB3xp67, 108 ps) on pix_out_valid.
 unset_case_analysis [get_ports {test_mode scan_en}]
-buffer_ports
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement

@@ -1,44 +1,6 @@
-# Scan insertion
+# Scan flop replacement
 
 source flow/setup.tcl
-set step $::env(SCAN_STEP)
-set chain_count 8
-set ring_chain 7
-
-# Find the clock port behind a clock pin
-# The trace passes buffers, inverters and clock gates; clocks are still ideal
-# nets here, so it ends at a port within a few steps.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next ""
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && $pin in {A CLK}} {
-        set next [$iterm getNet]
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set net $next
-  }
-  return ""
-}
 
 proc inst_pin {inst name} {
   set iterm [$inst findITerm $name]
@@ -48,185 +10,51 @@ proc inst_pin {inst name} {
   return $iterm
 }
 
-if {$step eq "replace"} {
-  require_file $build/floorplan.odb
-  read_db $build/floorplan.odb
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-
-  # Swap plain flops for scan flops
-  # The flow's scan_replace fails on ASAP7. DFFHQN and SDFH share CLK, D and
-  # QN, so each flop is rebuilt on the scan master with the same name and
-  # connections, and its scan enable joins the scan_en port.
-  set scan_enable [[$block findBTerm scan_en] getNet]
-  if {$scan_enable eq "NULL"} {
-    set scan_enable [odb::dbNet_create $block scan_en]
-    [$block findBTerm scan_en] connect $scan_enable
-  }
-  set swapped 0
-  set kept {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master -> edge drive vt]} {
-      if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
-        lappend kept "[$inst getName] ($master)"
-      }
-      continue
-    }
-    set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
-    set name [$inst getName]
-    set nets {}
-    foreach pin {CLK D QN} {
-      dict set nets $pin [[inst_pin $inst $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set scan_inst [odb::dbInst_create $block $scan_master $name]
-    dict for {pin net} $nets {
-      if {$net ne "NULL"} {
-        [inst_pin $scan_inst $pin] connect $net
-      }
-    }
-    [inst_pin $scan_inst SE] connect $scan_enable
-    incr swapped
-  }
-  puts "scan: $swapped flops replaced by scan flops"
-  foreach entry $kept {
-    puts "scan: left out $entry"
-  }
-  if {$swapped == 0} {
-    error "scan: no flop was replaced"
-  }
-  save_stage scan
-  exit
-}
-
-if {$step ne "stitch"} {
-  error "scan: SCAN_STEP is replace or stitch, not $step"
-}
-
-# Stitch the chains by location
-require_file $build/global.odb
-read_db $build/global.odb
+require_file $build/floorplan.odb
+read_db $build/floorplan.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# Sort the scan flops by clock
-set core_flops {}
-set ring_flops {}
+# Swap plain flops for scan flops
+# The flow's scan_replace fails on ASAP7. DFFHQN and SDFH share CLK, D and
+# QN, so each flop is rebuilt on the scan master with the same name and
+# connections, and its scan enable joins the scan_en port.
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+set swapped 0
+set kept {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set root [clock_root [[inst_pin $inst CLK] getNet]]
-  switch $root {
-    clk      { lappend core_flops $inst }
-    ring_clk { lappend ring_flops $inst }
-    default  { error "scan: [$inst getName] has no clock port behind it" }
-  }
-}
-puts "scan: [llength $core_flops] flops on clk, [llength $ring_flops] on ring_clk"
-
-# Order a set of flops up one half and down the other
-# The chain starts and ends near the south edge, where its ports are.
-proc order_strip {flops} {
-  set by_x [lsort -real -index 1 [lmap inst $flops {
-    set box [$inst getBBox]
-    list $inst [$box xMin] [$box yMin]
-  }]]
-  set half [expr {[llength $by_x] / 2}]
-  set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
-  return [lmap entry [concat $up $down] {lindex $entry 0}]
-}
-
-# Cut the core flops into seven strips from west to east
-set chains {}
-set sorted [lsort -real -index 1 [lmap inst $core_flops {list $inst [[$inst getBBox] xMin]}]]
-set start 0
-for {set chain 0} {$chain < $ring_chain} {incr chain} {
-  set length [expr {[llength $sorted] / $ring_chain + ($chain < [llength $sorted] % $ring_chain)}]
-  set strip [lrange $sorted $start [expr {$start + $length - 1}]]
-  lappend chains [order_strip [lmap entry $strip {lindex $entry 0}]]
-  incr start $length
-}
-lappend chains [order_strip $ring_flops]
-
-# Keep synchronizer first stages off the chain ends
-# A chain that ends on a first stage would carry a foreign signal to a port.
-proc is_first_stage {inst} {
-  return [string match -nocase *sync*stage1* [$inst getName]]
-}
-
-set index 0
-foreach flops $chains {
-  set last [expr {[llength $flops] - 1}]
-  if {$last < 1} {
-    error "scan: chain $index has fewer than two flops"
-  }
-  set position $last
-  while {$position > 0 && [is_first_stage [lindex $flops $position]]} {
-    incr position -1
-  }
-  if {$position != $last} {
-    set end [lindex $flops $position]
-    set flops [lreplace $flops $position $position]
-    lappend flops $end
-  }
-  if {[is_first_stage [lindex $flops end]]} {
-    error "scan: chain $index can only end on a synchronizer's first stage"
-  }
-  lset chains $index $flops
-  incr index
-}
-
-# Connect a chain: port to SI, QN to the next SI, last QN to the port
-proc find_port {block name} {
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "scan: no port $name"
-  }
-  return $bterm
-}
-
-set index 0
-foreach flops $chains {
-  set scan_in [find_port $block "scan_in\[$index\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in_$index"]
-    $scan_in connect $net
-  }
-  foreach inst $flops {
-    set si [inst_pin $inst SI]
-    if {[$si getNet] ne "NULL"} {
-      $si disconnect
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master -> edge drive vt]} {
+    if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+      lappend kept "[$inst getName] ($master)"
     }
-    $si connect $net
-    set net [[inst_pin $inst QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_chain_${index}_[llength $flops]"]
-      [inst_pin $inst QN] connect $net
+    continue
+  }
+  set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[inst_pin $inst $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [inst_pin $scan_inst $pin] connect $net
     }
   }
-
-  # Take scan_out off its tie cell
-  set scan_out [find_port $block "scan_out\[$index\]"]
-  set old [$scan_out getNet]
-  if {$old ne "NULL"} {
-    $scan_out disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
-  }
-  $scan_out connect $net
-  puts [format "scan: chain %d, %d flops, %s to %s" $index [llength $flops] \
-    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-  incr index
+  [inst_pin $scan_inst SE] connect $scan_enable
+  incr swapped
 }
-
-save_stage chains
+puts "scan: $swapped flops replaced by scan flops"
+foreach entry $kept {
+  puts "scan: left out $entry"
+}
+if {$swapped == 0} {
+  error "scan: no flop was replaced"
+}
+save_stage scan

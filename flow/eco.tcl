@@ -1,0 +1,85 @@
+# Timing ECO on the routed block
+
+source flow/setup.tcl
+require_file $build/routed.odb
+read_db $build/routed.odb
+source $build/rules_session.tcl
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Read the routed parasitics
+# They come from a session of their own, because extraction drops the
+# router's patches from the database that this stage writes back.
+require_file $build/routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/routed.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Record every net's pins and their places
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures $block]
+
+# Repair setup, then hold with the scan paths
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Legalize only what changed
+# Cells that the repair did not touch keep their places, so their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every changed net
+set after [net_signatures $block]
+set changed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental
+global_connect
+
+# Route the changed nets
+detailed_route \
+  -output_drc $build/eco_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+
+save_stage eco
