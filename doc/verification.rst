@@ -21,7 +21,9 @@ Clocks and resets
    point inside a clock period and released between edges, never close to
    one. The bench models each reset's two-stage synchronizer, so a domain
    counts as in reset from the second edge after its pin falls to the
-   second edge after it rises.
+   second edge after it rises. ``test_mode`` is 0 except in the second half
+   of ``both_resets``, where each reset follows its pin and so does the
+   bench's model.
 
 Pixel and trajectory sources
    Each source walks the case data as one continuous stream, across stripe
@@ -117,6 +119,13 @@ File          Contents
 ``out.hex``   the expected output beats at ``DATA_WIDTH`` 14
 ============  ==============================================================
 
+The ``flat_ramp`` run also builds two stripes of its own, of 1,072 and 32
+rows, from the flat stripe of its case: the same pixels, the same samples
+of center row 0 for every center row, and the same expected words. The
+reference model gives 512 for every pixel of a flat stripe at zero motion
+whatever its length (it was run at 1,056 and 1,072 rows), so the flat
+stripe's words serve. The generator has no case longer than 96 rows.
+
 Runs
 ----
 
@@ -135,10 +144,14 @@ Run              What it does and checks                                     Fin
                  every third cycle, and a 3,000-cycle stall near the end.
                  Tiles accepted after the first stall are held to the
                  bound, and at least one such tile must exist.
-``flat_ramp``    A flat stripe at 512 and a ramp, zero motion. Output        R1
-                 equals the model; the flat stripe is within one step of
-                 its input and the ramp within nine (the specification's
-                 bound at ``DATA_WIDTH`` 14).
+``flat_ramp``    A flat stripe at 512 and a ramp, zero motion, then flat     R1
+                 stripes of 1,072 rows (66 bands) and 32 rows. Output
+                 equals the model; the flat stripes are within one step
+                 of their input and the ramp within nine (the
+                 specification's bound at ``DATA_WIDTH`` 14). The long
+                 stripe takes the trajectory input's center-row count
+                 past 64 and its kernel hold past row 8. The short one
+                 catches a sample or beat taken beyond the long one.
 ``zero_motion``  A 48-row stripe with all samples zero.                      R2
 ``pauses``       The ``random_bins`` stripe with a pause after beats of      R3, R4
                  every word phase and 1,500-cycle pauses around stripe-ring
@@ -169,6 +182,12 @@ Run              What it does and checks                                     Fin
                  the first ring cycle out of reset must be answered, and
                  sources valid from the first core cycle out of reset must
                  be refused until ``START``. The stripe then runs whole.
+                 Then ``test_mode`` is raised and both resets are applied
+                 again: the core ports and ``ring_out_valid`` must be low
+                 as soon as the pins fall, ``NOT_VALID`` must clear, and
+                 the stripe runs whole once more, with
+                 ``CYCLE_COUNT`` starting two counts earlier because no
+                 synchronizer delays the release.
 ``traj_order``   Two samples of one center row swapped in index. In the      S2
                  middle of the stripe, every configuration register is
                  written with other values and ``START`` is written again.
@@ -207,23 +226,23 @@ The run prints its progress (each ``START``, each finished stripe and its
 largest tile latency) and ends with ``BENCH PASS`` or with the first
 ``BENCH FAIL`` and its reason.
 
-All twelve runs together take about 5 s of simulation on one core.
+All twelve runs together take about 10 s of simulation on one core, half
+of it in ``flat_ramp``.
 
 Results
 -------
 
-On the RTL of the commit that adds the revised numeric formats, with the
-default seeds (the first version was also run with seeds 1, 2, 3 and 7):
+On the RTL of the working tree of 2026-12-23, with the default seeds, as
+run by ``signoff`` (sections ``bench``, ``coverage`` and ``mutants``):
 
 ===============  ======  ===================================================
 Run              Result  Figures or cause
 ===============  ======  ===================================================
-``workload``     pass    ``tile_cycles`` 2048, ``tile_latency`` 4361 to 4365
+``workload``     pass    ``tile_cycles`` 2048, ``tile_latency`` 4363
 ``stalls``       pass    5 of 14 tiles accepted after the stall, all within
                          the bound
-``flat_ramp``    pass    after the change to ties-to-even rounding and
-                         the new scaling (before it, the ramp was up to
-                         62 steps from its input)
+``flat_ramp``    pass    462 tiles in the 1,072-row stripe, largest latency
+                         4355
 ``zero_motion``  pass
 ``pauses``       pass
 ``worst``        pass
@@ -231,42 +250,118 @@ Run              Result  Figures or cause
 ``core_reset``   pass
 ``ring_reset``   pass    the first ``STATUS`` read after the reset already
                          shows ``BUSY`` without ``NOT_VALID``
-``both_resets``  pass
+``both_resets``  pass    the stripe also passes in test mode
 ``traj_order``   pass
 ``regs``         pass
 ===============  ======  ===================================================
 
+The ramp of ``flat_ramp`` passes since the change to ties-to-even rounding
+and the new scaling. Before it, the ramp was up to 62 steps from its input.
+
+Coverage
+--------
+
+``signoff`` (section ``coverage``) merges the line and branch coverage of
+the twelve runs and counts each module once, however many instances it
+has. The bar is 90 % of each.
+
+=========================================  ================  ==============
+Bench and RTL                              Lines             Branches
+=========================================  ================  ==============
+previous bench, RTL before the Wiener      93.7 %            87.2 %
+unit was split, no exclusions              (2,052 of 2,190)  (881 of 1,010)
+this bench, working tree of 2026-12-23,    99.66 %           99.55 %
+exclusions below                           (2,051 of 2,058)  (880 of 884)
+=========================================  ================  ==============
+
+Two branches were reached by new tests: the kernel hold of the trajectory
+input, which starts at center row 7 (the 1,072-row stripe of
+``flat_ramp``), and the test-mode arm of the reset synchronizer (the second
+half of ``both_resets``). The rest of the old gap is code that no input at
+the ports reaches. It is excluded in the ``[coverage]`` table of the
+sign-off configuration, each entry with its reason:
+
+=====================  ======  ============================================
+Module and code        Points  Why no input reaches it
+=====================  ======  ============================================
+``dbe_twiddle_rom``,   112     The T3 stage reads the table at ``p[1:0]``
+16 of 32 entries of            times the bit-reversed ``p[4:2]`` of its
+each of 7 tables               stream position, which gives only 0 to 10,
+                               12, 14, 15, 18 and 21.
+``dbe_cdc``, else      12      Each register is on a gated clock whose
+arms of 4 registers;           enable is its condition or its reset, so
+``dbe_regs``, else     2       with ``scan_en`` low the clock has no edge
+arm of the                     in which the else arm could run.
+configuration bank
+``dbe_regs``,          1       ``config_write`` is high only for addresses
+``default`` of the             0x03 to 0x09, and each has its own item.
+configuration case
+``dbe_fetch``,         3       The windowed residual stays below
+saturation of the              ``2**(W-4)``, as derived in "Tile input" of
+real input                     *Numeric formats of the FFT path*.
+``dbe_pix_out``, the   3       Band ``b+1``'s last write goes to band
+one-entry band queue           ``b``'s row 15, word 31, which is written
+                               only after it has been read (*Overlap-add
+                               and pixel output*, "No unread word is
+                               overwritten"), so ``band_ready`` never comes
+                               while a range is being read.
+``dbe_sched``, a tile  1       ``pix_allow`` admits a completing beat only
+whose pixels arrive            when its band's 16th sample is in or its
+before its samples             kernel is built (*Control, registers and
+                               resets*, "Rules").
+=====================  ======  ============================================
+
+Four branch points stay uncovered and are not excluded, because suitable
+inputs reach them: both arms of the 17-bit clamp of the overlap-add
+contribution, and both saturations of the Wiener unit's result. The clamp
+acts only for a contribution beyond 4,096 pixels, and the result saturates
+only with a large filter gain on a strong bin. *Numeric formats of the FFT
+path* ("Inverse engine headroom") reports saturation in the model's scenes
+only at a ``WIENER_K`` well below the default, and no case of the generator
+uses one.
+
 Mutants
 -------
 
-``signoff`` (section ``mutants``) drew its mutants from the RTL; five
-survived the twelve runs. What was found and done:
+``signoff`` (section ``mutants``) draws 30 mutants over all modules and 20
+more in control logic, and runs every run of the bench against each.
+
+============================  ===========  ==============  ============
+Bench and RTL                 All          Control logic   Time (2 jobs)
+============================  ===========  ==============  ============
+previous bench, RTL before    27 of 30     18 of 20        733 s
+the Wiener unit was split
+this bench, working tree of   29 of 30     19 of 20        851 s
+2026-12-23
+============================  ===========  ==============  ============
+
+Three survivors of the first run are caught now:
 
 ``dbe_inv``: bit 2 of ``phase`` inverted in ``phase + 5'd1``
-   The counter then runs 0, 5, 2, 7, 4, 1, 6, 3, 8, 13, ... It still has
-   period 32 and reads 12 in exactly the cycles in which the true count
-   does. ``phase`` fed only the Wiener unit's launch at phase 12 (and an
-   assertion at 0), so every launch and every output were unchanged, and no
-   test could catch it. The launch is now at phase 11, which the mutated
-   counter does not read in the cycles of the true count. The ``mutants``
-   section has not been run again since that change.
+   The counter then runs 0, 5, 2, 7, 4, 1, 6, 3, 8, 13, ... and still
+   reads 12 in exactly the cycles of the true count. Since the Wiener
+   unit's launch moved to phase 11, which the mutated counter does not
+   read in those cycles, ``regs`` catches it with no change to the bench.
 
-``dbe_pix_in``: ``ready_next`` stuck at 0 in a cycle with a transfer
-   ``pix_in_ready`` drops after every beat, so the port runs at half rate.
-   The tiles pace a stripe far below that, so outputs and latencies stayed
-   within the checks. Caught now by the full-rate check above, at beat 1 of
-   the first stripe of every run.
+``dbe_reset_sync``: ``rst_pin`` stuck at 1 in ``test_mode ? rst_pin : rst_synced``
+   The core stays in reset while ``test_mode`` is 1. ``both_resets`` now
+   runs a stripe in test mode and fails on ``NOT_VALID``, which never
+   clears.
+
+``dbe_traj_in``: bit 6 of ``head_row`` stuck at 0
+   The center-row count wraps from 63 to 0, so the input never sees its
+   last sample and takes the next stripe's first. The 1,072-row stripe of
+   ``flat_ramp`` and the short stripe after it catch it.
+
+Two survivors remain. No functional test at the ports can catch them, and
+neither module is put on the ``[mutants]`` keep list, because a keep
+entry removes every mutant of its module from the draw:
 
 ``dbe_fetch``: ``streaming`` stuck at 1 for ``s0_first``
    ``s0_first`` then also clears in cycles without streaming. It differs
    only while ``s0_valid`` is low (``streaming`` and ``s0_valid`` rise and
    fall together), and the flag travels with its valid bit and is used only
-   with it. No test can catch it.
-
-``dbe_reset_sync``: ``rst_pin`` stuck at 1 in ``test_mode ? rst_pin : rst_synced``
-   The core stays in reset while ``test_mode`` is 1. The runs are
-   functional and the bench ties ``test_mode`` to 0, where the mutant
-   changes nothing. Only a test in shift mode would see it.
+   with it.
 
 ``dbe_pix_in``: ``next_row < 13'd48`` inverted in ``next_row_free``
    This drops the row-release hold for the beat after a transfer, but the
@@ -276,28 +371,121 @@ survived the twelve runs. What was found and done:
    started. The fetch of tile ``(g-3, 6)``, which releases rows ``16(g-3)``
    to ``16(g-3) + 15``, ends long before tile ``(g-2, 0)`` starts, since a
    fetch takes 1,024 cycles and tiles start 2,048 apart. No source, however
-   fast, reaches the hold (the full-rate runs already offer a beat every
-   cycle), and a copy of the RTL with a monitor on the hold found no cycle
-   in the twelve runs in which it held ``pix_in_ready`` low. No test at the
-   ports can catch it.
+   fast, reaches the hold. A copy of the RTL with a monitor on the hold
+   found no cycle in which it held ``pix_in_ready`` low, and the mutant
+   also survives the 66 bands of the long stripe.
 
-The bench gained only the full-rate check. With it all twelve runs pass on
-the RTL and take 5.0 s together (each 0.2 to 0.7 s). A new ``signoff``
-mutants run catches 26 of 30 overall and 18 of 20 in control logic. Its
-survivors are the four above that no test can catch and two new draws, not
-yet answered: bit 11 of a multiplier operand stuck at 0 in the inverse
-engine (``dbe_fft``), and bit 6 of the trajectory input's center-row
-counter stuck at 0 (``dbe_traj_in``), which needs a stripe of more than 64
-bands, far beyond the bench's cases.
+Each new test was also run by hand against a copy of the RTL with the
+mutant written in, and failed there: ``flat_ramp`` when the short
+stripe's first sample was taken, and ``both_resets`` on ``NOT_VALID``.
+
+Resets in each cycle of a crossing
+----------------------------------
+
+The control unit bench ``tb_ctrl`` (``tb/unit/ctrl/run.sh``, seeds 1, 2
+and 3) joins the ring node, the register file, the crossing
+``dbe_cdc``, the scheduler and both reset synchronizers. Its last section
+sweeps a reset across each handshake of the crossing: the ``START`` request
+from the ring to the core with its acknowledge, and the status snapshot
+from the core to the ring with its acknowledge. A transfer lasts from the
+edge that raises the request to the edge at which the acknowledge is back
+to 0 at the requesting side.
+
+Each point of the sweep runs as follows:
+
+#. Both resets are asserted, the next rising edge of ``ring_clk`` is moved
+   to the phase of the point after a ``clk`` edge by stretching one low
+   phase, and both resets are released at fixed edges. Every point of a
+   phase therefore starts from the same state with the same relation of the
+   clocks, and the bench checks that its transfer launches at the same
+   time as in a run of that phase without a reset.
+#. ``STRIPE_ROWS`` and ``START`` are written. The ``START`` transfer is the
+   one that this write launches. The snapshot transfer is the second
+   snapshot request after the ``START`` handshake has completed, with the
+   stripe running.
+#. ``rst_n`` alone, ``ring_rst_n`` alone, or both from the same instant are
+   held low for exactly their minimum length at the pin (30.2 ns and 40 ns).
+   The pins fall halfway to the first core edge after the launch, or 300 ps
+   after the ``k``-th core edge, for every ``k`` up to the return of the
+   acknowledge.
+#. The recovery is checked, and a further ``START`` with another
+   ``STRIPE_ROWS`` must run.
+
+These checks apply to every point:
+
+=========================  ================================================
+Rule                       Check
+=========================  ================================================
+No transfer in reset       ``ring_out_valid`` is low in every ring cycle in
+                           reset, and ``stripe_start``, ``pix_allow``,
+                           ``traj_allow``, ``tile_go`` and ``wiener_go`` in
+                           every core cycle in reset.
+Ring reset                 ``STATUS`` reads 0x80 with every counter 0 in
+                           reset, the registers return to their defaults,
+                           and the first snapshot arrives within eight ring
+                           cycles of the release. The core keeps its stripe
+                           and its configuration, takes the ``START`` at most
+                           once, and ``STATUS`` shows whether it did.
+Core reset                 ``NOT_VALID`` is set and ``START`` refused while
+                           the ring side sees the core in reset. No
+                           ``START`` reaches the core after the release, the
+                           stripe is abandoned, ``STATUS`` reads 0 and the
+                           registers keep their values.
+Both resets                Registers at their defaults, ``STATUS`` 0 and no
+                           ``START`` after the release.
+Access after the release   A ``STATUS`` read whose byte 0 meets the first
+                           ring edge out of reset is answered with 0x80 or
+                           with the core's state.
+Handshakes complete        30 ring cycles after the release every ``START``
+                           handshake signal is low on both sides and
+                           ``NOT_VALID`` is clear. ``NOT_VALID`` falls only
+                           with a snapshot.
+Bundles held               Neither bundle is loaded between the receiver's
+                           first-stage sample of its request and the capture.
+Next ``START``             Accepted without ``START_IGNORED``, reaches the
+                           core once with the new ``STRIPE_ROWS``, and
+                           ``STATUS`` reads ``DONE`` alone at the end.
+=========================  ================================================
+
+The sweep uses twelve phases, 59 ps plus multiples of 431 ps up to
+4,800 ps after a core edge. On the working tree of 2026-12-23:
+
+===========  ==================  ===================  ========  ========
+Transfer     Length              Other side's next    Points    Failed
+                                 edge after launch
+===========  ==================  ===================  ========  ========
+``START``    25.0 ns, 27 or 28   request 28 to 890    978       0
+             core cycles         ps, acknowledge
+                                 2,224 to 3,086 ps
+snapshot     28.3 or 29.2 ns,    request 2,257 to     1,110     0
+             30 or 31 core       3,093 ps,
+             cycles              acknowledge 2 to
+                                 864 ps
+===========  ==================  ===================  ========  ========
+
+That is 2,088 points at each seed, 696 for each kind of reset, and all
+pass at seeds 1, 2 and 3. Each seed takes about 5 s. Both directions into
+the core are swept from just after a core edge to just before the next.
+Into the ring the times stay within one core period, because the core
+answers a fixed number of its own edges after a ring edge and the ring's
+phase moves only that remainder. A first stage that resolves late, which
+would add one cycle of its clock, is not modelled.
+
+The sweep was also seen to fail. With ``+core_reset_cycles=12`` 94 points
+fail, where an old ``START`` reaches the core after the release. With a copy
+of ``dbe_cdc`` that does not set ``NOT_VALID`` while the ring side sees the
+core in reset, 696 points fail.
 
 Not yet checked
 ---------------
 
-* A ring reset or a core reset in each cycle of a transfer between the
-  clocks (the ``START`` and configuration crossing, the status snapshot).
-  The resets land at random points only.
-* ``NOT_VALID`` itself: the first status snapshot after a ring reset
-  arrives before a read can return, so the bench checks only that
-  ``STATUS`` never reads idle while the core is busy.
-* ``scan_in`` and ``scan_out``, and any mode other than ``func``.
+* The reset sweep runs in the control unit bench, not at the top-level
+  ports, and it does not model a late-resolving synchronizer stage.
+* ``NOT_VALID`` at the top-level ports: the first status snapshot after a
+  ring reset arrives before a read can return, so ``mesite_dbe_tb`` checks
+  only that ``STATUS`` never reads idle while the core is busy. The unit
+  bench checks it in every ring cycle.
+* ``scan_in``, ``scan_out`` and shift with ``scan_en`` high. ``test_mode``
+  is 1 only in the second half of ``both_resets``.
 * Widths other than ``DATA_WIDTH`` 14 (the bench overrides no parameter).
+* The four saturation branches above.

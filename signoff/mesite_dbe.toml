@@ -87,3 +87,39 @@ reason = "status snapshot, held while its request is offered until the ring's sy
 mode = "func"
 sources.VDD = [["M9", 24.580, 25.515], ["M9", 24.580, 74.385], ["M9", 24.580, 123.255], ["M9", 24.580, 172.125], ["M9", 69.580, 25.515], ["M9", 69.580, 74.385], ["M9", 69.580, 123.255], ["M9", 69.580, 172.125], ["M9", 114.580, 25.515], ["M9", 114.580, 74.385], ["M9", 114.580, 123.255], ["M9", 114.580, 172.125], ["M9", 154.580, 25.515], ["M9", 154.580, 74.385], ["M9", 154.580, 123.255], ["M9", 154.580, 172.125], ["M9", 199.580, 25.515], ["M9", 199.580, 74.385], ["M9", 199.580, 123.255], ["M9", 199.580, 172.125], ["M9", 244.580, 25.515], ["M9", 244.580, 74.385], ["M9", 244.580, 123.255], ["M9", 244.580, 172.125], ["M9", 289.580, 25.515], ["M9", 289.580, 74.385], ["M9", 289.580, 123.255], ["M9", 289.580, 172.125]]
 sources.VSS = [["M9", 22.080, 25.515], ["M9", 22.080, 74.385], ["M9", 22.080, 123.255], ["M9", 22.080, 172.125], ["M9", 67.080, 25.515], ["M9", 67.080, 74.385], ["M9", 67.080, 123.255], ["M9", 67.080, 172.125], ["M9", 112.080, 25.515], ["M9", 112.080, 74.385], ["M9", 112.080, 123.255], ["M9", 112.080, 172.125], ["M9", 157.080, 25.515], ["M9", 157.080, 74.385], ["M9", 157.080, 123.255], ["M9", 157.080, 172.125], ["M9", 202.080, 25.515], ["M9", 202.080, 74.385], ["M9", 202.080, 123.255], ["M9", 202.080, 172.125], ["M9", 247.080, 25.515], ["M9", 247.080, 74.385], ["M9", 247.080, 123.255], ["M9", 247.080, 172.125], ["M9", 292.080, 25.515], ["M9", 292.080, 74.385], ["M9", 292.080, 123.255], ["M9", 292.080, 172.125]]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "dbe_twiddle_rom"
+text = ["5'd11:", "5'd13:", "5'd16:", "5'd17:", "5'd19:", "5'd20:", "5'd22:", "5'd23:", "5'd24:", "5'd25:", "5'd26:", "5'd27:", "5'd28:", "5'd29:", "5'd30:", "5'd31:"]
+reason = "the T3 stage of both engines reads the table at p[1:0] times the bit-reversed p[4:2] of its stream position, which gives only 0 to 10, 12, 14, 15, 18 and 21; the generator writes all 32 entries of the table"
+
+[[coverage.exclude]]
+module = "dbe_cdc"
+text = ["end else if (snap_capture) begin", "if (start_request) begin", "end else if (config_load) begin", "if (snap_launch) begin"]
+reason = "register on a gated clock whose enable is this condition or the reset, so with scan_en low the clock has no edge in which the else arm could run; it runs only while scan_en holds the gate open in shift mode"
+
+[[coverage.exclude]]
+module = "dbe_regs"
+text = ["end else if (config_write) begin"]
+reason = "register on a gated clock whose enable is config_write or the reset, so with scan_en low the clock has no edge in which the else arm could run; it runs only while scan_en holds the gate open in shift mode"
+
+[[coverage.exclude]]
+module = "dbe_regs"
+text = ["default: ;"]
+reason = "config_write is high only for addresses 0x03 to 0x09, and each of them has its own case item"
+
+[[coverage.exclude]]
+module = "dbe_fetch"
+text = ["if (real_sum > $signed(24'((1 << (W - 1)) - 1)))", "else if (real_sum < -$signed(24'(1 << (W - 1))))"]
+reason = "the windowed residual stays below 2**(W-4) in magnitude for every 10-bit tile and window (Numeric formats of the FFT path, section Tile input), so the saturation to W bits never acts"
+
+[[coverage.exclude]]
+module = "dbe_pix_out"
+text = ["if (range_over && queue_valid) begin", "end else if (band_ready) begin"]
+reason = "band b+1's last accumulator write goes to band b's row 15, word 31, which the overlap-add writes only after the pixel output has read it (Overlap-add and pixel output, section No unread word is overwritten), so band_ready never comes while a range is being read and the one-entry queue stays empty"
+
+[[coverage.exclude]]
+module = "dbe_sched"
+text = ["end else if (slot_wait[slot] && traj_fire_q && traj_count == slot_band[slot]) begin"]
+reason = "pix_allow admits a tile's completing pixel beat only when its kernel is built or its band's 16th sample is in (Control, registers and resets, section Rules), so the sample always comes first and slot_wait never rises"

@@ -30,10 +30,10 @@ module mesite_dbe_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam int LATENCY_LIMIT     = 4800;
 
-  localparam int MAX_BEATS   = 8192;
-  localparam int MAX_SAMPLES = 1024;
+  localparam int MAX_BEATS   = 40960;
+  localparam int MAX_SAMPLES = 2048;
   localparam int MAX_STRIPES = 16;
-  localparam int MAX_TILES   = 64;
+  localparam int MAX_TILES   = 512;
   localparam int RING_SLOTS  = 16;
 
   // Design under test
@@ -55,6 +55,7 @@ module mesite_dbe_tb;
   logic [7:0]  ring_out_data;
   logic        ring_out_valid;
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   mesite_dbe dut (
     .clk            (clk),
@@ -74,7 +75,7 @@ module mesite_dbe_tb;
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
@@ -160,10 +161,16 @@ module mesite_dbe_tb;
   // after it rises.
   // The design's state is unknown until the pins' reset has passed its
   // synchronizer, so the output checks start only after that.
+  // In test mode the design takes each reset straight from its pin.
   logic [1:0] core_reset_sync = 2'b00;
   logic [1:0] ring_reset_sync = 2'b00;
+  logic       core_in_reset;
+  logic       ring_in_reset;
   bit         core_judged = 1'b0;
   bit         ring_judged = 1'b0;
+
+  assign core_in_reset = test_mode ? ~rst_n : core_reset_sync[1];
+  assign ring_in_reset = test_mode ? ~ring_rst_n : ring_reset_sync[1];
 
   always @(posedge clk) begin
     core_reset_sync <= {core_reset_sync[0], ~rst_n};
@@ -296,7 +303,7 @@ module mesite_dbe_tb;
 
   // Check port state in reset
   always @(posedge clk)
-    if (core_reset_sync[1]) begin
+    if (core_in_reset) begin
       if (pix_in_ready)
         fail("pix_in_ready high while the core is in reset");
       if (traj_ready)
@@ -318,7 +325,7 @@ module mesite_dbe_tb;
     end
 
     if (pix_in_valid && pix_in_ready) begin
-      if (core_reset_sync[1])
+      if (core_in_reset)
         fail($sformatf("pixel beat %0d accepted in reset", pix_next));
       if (pix_next >= pix_allowed)
         fail($sformatf("pixel beat %0d accepted before START or beyond the stripe", pix_next));
@@ -350,7 +357,7 @@ module mesite_dbe_tb;
   // Trajectory source and checker
   always @(posedge clk) begin
     if (traj_valid && traj_ready) begin
-      if (core_reset_sync[1])
+      if (core_in_reset)
         fail($sformatf("trajectory sample %0d accepted in reset", traj_next));
       if (traj_next >= traj_allowed)
         fail($sformatf("trajectory sample %0d accepted before START or beyond the stripe", traj_next));
@@ -384,7 +391,7 @@ module mesite_dbe_tb;
   logic [39:0] out_held_data = '0;
 
   always @(posedge clk) begin
-    if (out_held && core_judged && !core_reset_sync[1] && rst_n) begin
+    if (out_held && core_judged && !core_in_reset && rst_n) begin
       if (!pix_out_valid)
         fail($sformatf("pix_out_valid dropped without a transfer at output beat %0d", out_next));
       else if (pix_out_data !== out_held_data)
@@ -394,7 +401,7 @@ module mesite_dbe_tb;
     if (pix_out_valid && pix_out_ready && core_judged) begin
       int s;
       int k;
-      if (core_reset_sync[1])
+      if (core_in_reset)
         fail("output beat sent in reset");
       if (out_next >= out_allowed)
         fail($sformatf("extra output beat %h (output index %0d)", pix_out_data, out_next));
@@ -476,7 +483,7 @@ module mesite_dbe_tb;
     // Check the byte that the design took at the previous edge
     // A reset that reached the node since then blanks the byte and the rest
     // of its packet.
-    if (sent_valid && ring_reset_sync[1]) begin
+    if (sent_valid && ring_in_reset) begin
       sent_tainted = 1'b1;
       if (tx_active && tx_slot == sent_slot)
         tx_tainted = 1'b1;
@@ -526,7 +533,7 @@ module mesite_dbe_tb;
     if (ring_in_valid) begin
       sent_slot = tx_slot;
       sent_index = tx_index - 1;
-      if (ring_reset_sync[1])
+      if (ring_in_reset)
         tx_tainted = 1'b1;
       sent_tainted = tx_tainted;
       if (sent_index == 6 && request_arm[tx_slot] && !tx_tainted)
@@ -710,7 +717,7 @@ module mesite_dbe_tb;
 
   // Leave the ring domain: the node answers from the second edge on
   task automatic wait_ring_out_of_reset();
-    wait (!ring_reset_sync[1]);
+    wait (!ring_in_reset);
   endtask
 
   // Stripe steps
@@ -938,6 +945,36 @@ module mesite_dbe_tb;
       fail("no tile was accepted after the output stall, so the latency bound went unchecked");
   endtask
 
+  // Append a stripe of the given rows that repeats the content, samples
+  // and expected output of a flat stripe already loaded
+  // The model gives the same constant output for a flat stripe at zero
+  // motion at every length, so the words of the loaded stripe serve.
+  task automatic append_flat_stripe(int flat, int rows);
+    int s;
+    int samples;
+    s = stripe_total;
+    samples = (rows / 16 - 1) * 16;
+    if (s >= MAX_STRIPES || pix_total + rows * 32 >= MAX_BEATS || traj_total + samples >= MAX_SAMPLES)
+      fail($sformatf("no room for a flat stripe of %0d rows", rows));
+    stripe_rows[s] = rows;
+    stripe_cfg[s] = stripe_cfg[flat];
+    stripe_cfg[s][0] = rows;
+    stripe_pix[s] = pix_total;
+    stripe_traj[s] = traj_total;
+    stripe_tolerance[s] = stripe_tolerance[flat];
+    stripe_case[s] = {stripe_case[flat], " long"};
+    for (int i = 0; i < rows * 32; i++) begin
+      pix_mem[pix_total + i] = pix_mem[stripe_pix[flat] + i % (stripe_rows[flat] * 32)];
+      out_mem[pix_total + i] = out_mem[stripe_pix[flat] + i % (stripe_rows[flat] * 32)];
+    end
+    for (int i = 0; i < samples; i++)
+      traj_mem[traj_total + i] = traj_mem[stripe_traj[flat] + i % 16];
+    pix_total += rows * 32;
+    traj_total += samples;
+    stripe_total++;
+    $display("flat stripe of %0d rows appended, %0d pixel beats, %0d samples", rows, rows * 32, samples);
+  endtask
+
   // R1: a flat stripe comes out within one step of its input, a ramp
   // within the specification's pass-through bound at the default width
   task automatic run_flat_ramp();
@@ -947,6 +984,12 @@ module mesite_dbe_tb;
       fail("case flat_ramp must hold a flat and a ramp stripe");
     stripe_tolerance[s] = 1;
     stripe_tolerance[s + 1] = 9;
+
+    // Run 66 bands of rows, so that the center-row count passes 64 and the
+    // trajectory input waits for kernels from row 8 on. A short stripe
+    // follows, so a sample or beat taken beyond the long stripe is caught.
+    append_flat_stripe(s, 1072);
+    append_flat_stripe(s, 32);
     open_sources(stripe_total - 1);
     poll_enable = 1'b1;
     run_stripes(s, stripe_total - 1, stripe_total - 1);
@@ -1121,7 +1164,7 @@ module mesite_dbe_tb;
     wait_reply(slot);
     if (!reply_lost[slot])
       fail("packet in progress at the ring reset release was answered");
-    if (ring_reset_sync[1])
+    if (ring_in_reset)
       fail("packet straddling the release ended inside the reset");
     ring_hold = 1'b0;
     reg_read(REG_WIENER_K, value);
@@ -1180,6 +1223,53 @@ module mesite_dbe_tb;
     start_stripe(s);
     finish_stripe(s);
     check_latency(s, 0, 1'b1);
+
+    // Apply both resets again in test mode, where each follows its pin
+    // The core then leaves reset as rst_n rises, two edges before the
+    // synchronized release, so the origin of CYCLE_COUNT moves back by two.
+    $display("both resets in test mode at core cycle %0d", core_cycle());
+    wait_ring_idle();
+    test_mode = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    restart_sources(s);
+    fork
+      begin
+        assert_core_reset();
+        #(period_ns / 4.0);
+        if (pix_in_ready || traj_ready || pix_out_valid)
+          fail("core ports not refused at once by rst_n in test mode");
+        release_core_reset(CORE_RESET_CYCLES);
+        origin_edge = edge_count - 2;
+      end
+      begin
+        assert_ring_reset();
+        #1.0;
+        if (ring_out_valid)
+          fail("ring_out_valid not low at once by ring_rst_n in test mode");
+        release_ring_reset(RING_RESET_CYCLES);
+      end
+    join
+    ring_hold = 1'b0;
+
+    // Wait for the first snapshot, then run the stripe again
+    begin
+      logic [31:0] status;
+      int          reads;
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+      end while (status[STATUS_NOT_VALID] && reads < 50);
+      if (status[STATUS_NOT_VALID])
+        fail("NOT_VALID still set 50 reads after both resets in test mode");
+    end
+    set_watchdog(200000);
+    write_config(s);
+    wait_idle();
+    start_stripe(s);
+    finish_stripe(s);
+    check_latency(s, 0, 1'b1);
+    test_mode = 1'b0;
   endtask
 
   // S2: trajectory order, START while busy, a write mid-stripe

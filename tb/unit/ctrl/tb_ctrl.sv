@@ -21,9 +21,19 @@ module tb_ctrl;
     #472 clk = 1'b0;
   end
 
+  // Move the next rising edge of ring_clk to ring_align_ps after a core
+  // edge. The low phase is stretched, never shortened, so no ring cycle is
+  // faster than 5 ns.
+  int ring_align_ps = -1;
+
   always begin
     #2500 ring_clk = 1'b1;
     #2500 ring_clk = 1'b0;
+    if (ring_align_ps >= 0) begin
+      @(posedge clk);
+      #(329 + ring_align_ps);
+      ring_align_ps = -1;
+    end
   end
 
   // Ring ports
@@ -262,6 +272,82 @@ module tb_ctrl;
     end
   end
 
+  // Check the core outputs in reset
+  logic core_reset_previous = 1'b0;
+
+  always @(negedge clk) begin
+    if (core_reset_previous && rst && (stripe_start || pix_allow || traj_allow || tile_go || wiener_go)) begin
+      errors++;
+      $display("  FAIL core output high in reset (t=%0t)", $time);
+    end
+    core_reset_previous <= rst;
+  end
+
+  // Check STATUS against the resets on every ring cycle
+  // A ring reset clears the snapshot, so STATUS reads 0x80. The ring side
+  // sets NOT_VALID while it sees the core in reset, and only a snapshot
+  // clears it.
+  logic ring_reset_previous = 1'b0;
+  logic core_seen_previous = 1'b0;
+  logic capture_previous = 1'b0;
+  logic not_valid_previous = 1'b0;
+
+  always @(negedge ring_clk) begin
+    if (ring_reset_previous && (!status_not_valid || status_busy || status_done || status_traj_order
+        || status_tiles_done != 0 || status_cycle_count != 0 || status_last_tile_cycle != 0
+        || status_max_tile_latency != 0)) begin
+      errors++;
+      $display("  FAIL STATUS not 0x80 with cleared counters in ring reset (t=%0t)", $time);
+    end
+    if (core_seen_previous && !status_not_valid) begin
+      errors++;
+      $display("  FAIL NOT_VALID clear while the ring side sees the core in reset (t=%0t)", $time);
+    end
+    if (core_seen_previous && start_allowed) begin
+      errors++;
+      $display("  FAIL START allowed while the ring side sees the core in reset (t=%0t)", $time);
+    end
+    if (not_valid_previous && !status_not_valid && !capture_previous) begin
+      errors++;
+      $display("  FAIL NOT_VALID cleared without a snapshot (t=%0t)", $time);
+    end
+    ring_reset_previous <= ring_rst;
+    core_seen_previous  <= u_cdc.core_reset_ring;
+    capture_previous    <= u_cdc.snap_capture;
+    not_valid_previous  <= status_not_valid;
+  end
+
+  // Hold each bundle from its request to its capture
+  // The receiver acts on a request that its first stage sampled two of its
+  // edges earlier, so the bundle must not have been loaded since then. A
+  // capture enable in reset loads nothing, because the reset wins.
+  realtime snap_loaded_at = 0;
+  realtime start_loaded_at = 0;
+  realtime ring_edge_at [2] = '{0, 0};
+  realtime core_edge_at [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    if (u_cdc.config_load && !rst && start_loaded_at >= core_edge_at[1]) begin
+      errors++;
+      $display("  FAIL configuration bundle loaded after the core sampled its request (t=%0t)", $time);
+    end
+    if (u_cdc.snap_launch)
+      snap_loaded_at = $realtime;
+    core_edge_at[1] = core_edge_at[0];
+    core_edge_at[0] = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (u_cdc.snap_capture && !ring_rst && snap_loaded_at >= ring_edge_at[1]) begin
+      errors++;
+      $display("  FAIL status bundle loaded after the ring side sampled its request (t=%0t)", $time);
+    end
+    if (u_cdc.start_request)
+      start_loaded_at = $realtime;
+    ring_edge_at[1] = ring_edge_at[0];
+    ring_edge_at[0] = $realtime;
+  end
+
   // Collect packets leaving the node
   typedef byte unsigned packet_t [$];
   packet_t out_packets [$];
@@ -394,6 +480,244 @@ module tb_ctrl;
     repeat (RING_RESET_CYCLES) @(posedge ring_clk);
     #700 ring_rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets in each cycle of a crossing
+  // ------------------------------------------------------------------
+
+  localparam int SWEEP_PHASES = 12;
+  localparam int SWEEP_ROWS = 64;
+  localparam int NEXT_ROWS = 80;
+  localparam int CORE_PERIOD_PS = 943;
+  localparam int RING_PERIOD_PS = 5000;
+
+  typedef enum int {CORE_ALONE, RING_ALONE, BOTH_RESETS} reset_kind_t;
+  typedef enum int {START_TRANSFER, SNAPSHOT_TRANSFER} transfer_t;
+
+  int      core_reset_cycles = CORE_RESET_CYCLES;
+  realtime settled_at = 0;
+  realtime launched_at = 0;
+  int      sweep_points = 0;
+  int      sweep_failed_points = 0;
+  int      ring_edges = 0;
+  int      ring_released_edge = 0;
+  int      status_valid_edge = 0;
+
+  always @(posedge ring_clk) ring_edges++;
+  always @(negedge ring_rst) ring_released_edge = ring_edges;
+  always @(negedge status_not_valid) status_valid_edge = ring_edges;
+
+  function automatic string kind_name(input reset_kind_t kind);
+    return kind == CORE_ALONE ? "core reset" : kind == RING_ALONE ? "ring reset" : "both resets";
+  endfunction
+
+  function automatic string transfer_name(input transfer_t transfer);
+    return transfer == START_TRANSFER ? "START" : "snapshot";
+  endfunction
+
+  // Bring both domains to one state with ring_clk at a chosen phase
+  // Every point of a sweep then sees its transfer at the same time and
+  // the same clock relation as the reference.
+  task automatic settle(input int phase_ps);
+    @(posedge clk);
+    #300;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_align_ps = phase_ps;
+    wait (ring_align_ps < 0);
+    repeat (12) @(posedge ring_clk);
+    #700 ring_rst_n = 1'b1;
+    @(posedge clk);
+    #300 rst_n = 1'b1;
+    repeat (24) @(posedge ring_clk);
+    settled_at = $realtime;
+    check(!status_not_valid && !status_busy && !core_busy, "both domains idle after settling");
+  endtask
+
+  // Write START and wait for the edge that launches the transfer
+  task automatic launch(input transfer_t transfer);
+    write_ok(8'h03, SWEEP_ROWS);
+    fork
+      drive_bytes(make_packet(NODE, 8'h01, 1'b1, 32'h1), 7);
+    join_none
+    @(posedge u_cdc.start_req);
+    if (transfer == SNAPSHOT_TRANSFER) begin
+      @(negedge u_cdc.start_ack_ring);
+      repeat (2) @(posedge u_cdc.snap_req);
+    end
+    launched_at = $realtime;
+  endtask
+
+  // Hold each reset for exactly its minimum length at the pin
+  task automatic apply_reset(input reset_kind_t kind);
+    fork
+      if (kind != RING_ALONE) begin
+        rst_n = 1'b0;
+        #(core_reset_cycles * CORE_PERIOD_PS);
+        rst_n = 1'b1;
+      end
+      if (kind != CORE_ALONE) begin
+        ring_rst_n = 1'b0;
+        #(RING_RESET_CYCLES * RING_PERIOD_PS);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Run a transfer without reset and measure it
+  // first_edge is the time from the launch to the next core edge, length
+  // the time to the return of the acknowledge to idle. The two margins are
+  // the times from each side's launching edge to the other side's next edge.
+  task automatic measure_transfer(input int phase_ps, input transfer_t transfer, output realtime offset,
+                                  output realtime first_edge, output realtime length,
+                                  output realtime request_margin, output realtime acknowledge_margin);
+    logic [31:0] value;
+    realtime     mark;
+    stripe_cycles = 400;
+    settle(phase_ps);
+    launch(transfer);
+    offset = $realtime - settled_at;
+    fork
+      begin
+        @(posedge clk);
+        first_edge = $realtime - launched_at;
+      end
+      if (transfer == START_TRANSFER) begin
+        @(posedge u_cdc.start_ack);
+        mark = $realtime;
+        @(posedge ring_clk);
+        acknowledge_margin = $realtime - mark;
+        @(negedge u_cdc.start_ack_ring);
+      end else begin
+        @(posedge ring_clk);
+        request_margin = $realtime - launched_at;
+        @(posedge u_cdc.snap_ack);
+        mark = $realtime;
+        @(posedge clk);
+        acknowledge_margin = $realtime - mark;
+        @(negedge u_cdc.snap_ack_core);
+      end
+    join
+    length = $realtime - launched_at;
+    if (transfer == START_TRANSFER)
+      request_margin = first_edge;
+    wait_idle();
+    read_status(value);
+    check(value == 32'h2, $sformatf("reference %s at phase %0d ps: STATUS 0x%02x at the end, expected DONE",
+                                    transfer_name(transfer), phase_ps, value));
+  endtask
+
+  // Reset in one cycle of a transfer, then check the recovery
+  task automatic sweep_point(input int phase_ps, input transfer_t transfer, input reset_kind_t kind,
+                             input int cycle, input realtime offset, input realtime first_edge);
+    logic [31:0] value;
+    packet_t     reply;
+    int          starts_at_launch;
+    int          errors_before;
+    int          previous_starts;
+    bit          busy_after;
+    string       point;
+    point = $sformatf("%s at core cycle %0d of the %s transfer, phase %0d ps",
+                      kind_name(kind), cycle, transfer_name(transfer), phase_ps);
+    errors_before = errors;
+    stripe_cycles = 400;
+    settle(phase_ps);
+    launch(transfer);
+    check($realtime - settled_at == offset, {point, ": transfer launched at the reference time"});
+    starts_at_launch = starts_seen;
+
+    // Assert the reset in the chosen cycle
+    if (cycle == 0)
+      #(first_edge / 2);
+    else begin
+      repeat (cycle) @(posedge clk);
+      #300;
+    end
+    apply_reset(kind);
+    check(starts_seen - starts_at_launch <= 1, {point, ": the core started at most once"});
+    busy_after = (kind == RING_ALONE) && (transfer == SNAPSHOT_TRANSFER || starts_seen > starts_at_launch);
+    watch_release = 1'b1;
+    starts_after_release = 0;
+
+    // Read STATUS in the first ring cycle out of reset
+    if (kind != CORE_ALONE) begin
+      @(posedge ring_clk);
+      transact(make_packet(NODE, 8'h02, 1'b0, 32'h0), reply);
+      value = (reply.size() == 7) ? {reply[6], reply[5], reply[4], reply[3]} : 32'hx;
+      check(reply.size() == 7 && reply[2] == 8'h80, {point, ": first STATUS read after the release answered"});
+      check(value === 32'h80 || value === {31'h0, busy_after},
+            $sformatf("%s: first STATUS read after the release gives 0x%02x", point, value));
+    end
+
+    // Check that both handshakes settle and NOT_VALID clears
+    repeat (30) @(posedge ring_clk);
+    check(!u_cdc.start_req && !u_cdc.start_req_core && !u_cdc.start_ack && !u_cdc.start_ack_ring,
+          {point, ": START handshake idle after the release"});
+    check(!status_not_valid, {point, ": NOT_VALID clear 30 ring cycles after the release"});
+    if (kind == RING_ALONE)
+      check(status_valid_edge - ring_released_edge <= 8,
+            $sformatf("%s: first snapshot %0d ring cycles after the release", point,
+                      status_valid_edge - ring_released_edge));
+    check(core_busy == busy_after, $sformatf("%s: core busy %0d, expected %0d", point, core_busy, busy_after));
+    if (busy_after)
+      check(cfg[0] == SWEEP_ROWS, {point, ": core keeps the configuration of its stripe"});
+
+    // Read STATUS and a register
+    read_status(value);
+    check(value == {31'h0, busy_after}, $sformatf("%s: STATUS 0x%02x after the release", point, value));
+    expect_read(8'h03, kind == CORE_ALONE ? SWEEP_ROWS : 32'd48, {point, ": STRIPE_ROWS"});
+
+    // Run the next START
+    wait_idle();
+    read_status(value);
+    check(value == {30'h0, busy_after, 1'b0}, $sformatf("%s: STATUS 0x%02x before the next START", point, value));
+    check(starts_after_release == 0, {point, ": no START reached the core after the release"});
+    watch_release = 1'b0;
+    write_ok(8'h03, NEXT_ROWS);
+    previous_starts = starts_seen;
+    write_ok(8'h01, 32'h1);
+    read_status(value);
+    check(value[0] && !value[3], $sformatf("%s: next START accepted, STATUS 0x%02x", point, value));
+    repeat (40) @(posedge ring_clk);
+    check(starts_seen == previous_starts + 1 && last_cfg[0] == NEXT_ROWS, {point, ": next START reached the core"});
+    wait_idle();
+    read_status(value);
+    check(value == 32'h2, $sformatf("%s: STATUS 0x%02x after the next stripe", point, value));
+
+    sweep_points++;
+    if (errors != errors_before) begin
+      sweep_failed_points++;
+      $display("  FAIL point: %s", point);
+    end
+  endtask
+
+  task automatic reset_sweep;
+    realtime offset;
+    realtime first_edge;
+    realtime length;
+    realtime request_margin;
+    realtime acknowledge_margin;
+    int      points;
+    int      phase_ps;
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      phase_ps = 59 + 431 * phase;
+      for (int transfer = START_TRANSFER; transfer <= SNAPSHOT_TRANSFER; transfer++) begin
+        measure_transfer(phase_ps, transfer_t'(transfer), offset, first_edge, length, request_margin,
+                         acknowledge_margin);
+
+        // Count the core cycles from the launch to the return
+        points = 1;
+        while (first_edge + (points - 1) * CORE_PERIOD_PS + 300 < length)
+          points++;
+        $display("tb_ctrl: phase %0d ps, %s transfer of %0.0f ps (%0d core cycles), request sampled %0.0f ps and acknowledge %0.0f ps after launch",
+                 phase_ps, transfer_name(transfer_t'(transfer)), length, points, request_margin, acknowledge_margin);
+        for (int kind = CORE_ALONE; kind <= BOTH_RESETS; kind++)
+          for (int cycle = 0; cycle < points; cycle++)
+            sweep_point(phase_ps, transfer_t'(transfer), reset_kind_t'(kind), cycle, offset, first_edge);
+      end
+    end
+    $display("tb_ctrl: reset sweep, %0d points, %0d failed", sweep_points, sweep_failed_points);
   endtask
 
   // ------------------------------------------------------------------
@@ -694,6 +1018,10 @@ module tb_ctrl;
     check(value == 32'h0, $sformatf("STATUS after both resets 0x%08x", value));
     expect_read(8'h03, 32'd48, "STRIPE_ROWS default after both resets");
 
+    $display("tb_ctrl: resets in each cycle of the START and snapshot transfers");
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    reset_sweep();
+
     $display("tb_ctrl: %0d checks, %0d errors", checks, errors);
     if (errors == 0) $display("PASS tb_ctrl");
     else $display("FAIL tb_ctrl");
@@ -702,7 +1030,7 @@ module tb_ctrl;
 
   // Give up on a hang
   initial begin
-    #2_000_000_000;
+    #50_000_000_000;
     $display("FAIL tb_ctrl: time-out");
     $finish;
   end
