@@ -26,7 +26,7 @@ STAGE  := scripts/stamp.sh
 RUN    := scripts/run_stage.sh
 COMMON := flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report
+.PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report
 .PHONY: all synth floorplan place global cts resized grouted routed eco early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
 all: place
 
@@ -186,9 +186,15 @@ function-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 # What CI runs
+# The function checks and the flow share no files, so they run side by side.
 test:
+	$(MAKE) -j2 test-function test-flow
+
+test-function:
 	python3 -m pytest -q tests/cases
 	$(MAKE) function-signoff
+
+test-flow:
 	$(MAKE) global
 	$(MAKE) early-global
 	$(MAKE) check-global

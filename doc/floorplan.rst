@@ -11,9 +11,10 @@ builds them.
 Building the floorplan
 ----------------------
 
-You build the floorplan with ``make floorplan`` and the placed design with
-``make place``. Each stage is an OpenROAD script in ``flow/`` that reads the
-previous stage's database from ``build/flow/`` and writes its own:
+You build the floorplan with ``make floorplan``, the placed design with
+``make place`` and the finished block with ``make finish``. Each stage is
+an OpenROAD script in ``flow/`` that reads the previous stage's database
+from ``build/flow/`` and writes its own:
 
 ==================  ====================  ===================================
 Script              Database              Contents
@@ -24,10 +25,17 @@ synthesis (ORFS)    ``synth.v``           mapped netlist, flat
 ``scan.tcl``        ``scan.odb``          plain flops swapped for scan flops
 ``pdn.tcl``         ``pdn.odb``           power grid
 ``rules.tcl``       ``rules.odb``         reserved M7 tracks, padding list
-``place.tcl``       ``global.odb``        timing-driven global placement
-``scan.tcl``        ``chains.odb``        eight chains stitched by location
+``global.tcl``      ``global.odb``        timing-driven global placement
+``chains.tcl``      ``chains.odb``        eight chains stitched by location
 ``place.tcl``       ``placed.odb``        port buffers, repair, legal
                                           placement, reports
+``cts.tcl``         ``cts.odb``           clock trees, gate clones
+``resize.tcl``      ``resized.odb``       setup and hold repair on the tree
+``groute.tcl``      ``grouted.odb``       global routes, repair on them
+``droute.tcl``      ``routed.odb``        detailed routes
+``extract.tcl``     ``routed.spef``       extraction and timing report
+``eco.tcl``         ``eco.odb``           timing ECO on the routed block
+``finish.tcl``      ``final.odb``         fill, final DEF and netlist
 ==================  ====================  ===================================
 
 Make reruns a stage only when the content of one of its inputs changes:
@@ -41,27 +49,28 @@ Core size
 
 The core is sized from the synthesized netlist so that standard cells and
 macros cover 50% of it, with a width of about 1.6 times its height. The
-latest synthesis of the full RTL (115,847 cells) gave these areas:
+synthesis of commit 8620f24 (95,358 cells at ``DATA_WIDTH`` 14) gave these
+areas:
 
 =========================  ==========
 Item                       Area (um2)
 =========================  ==========
-standard cells             14,537
-20 x fakeram_256x64        14,045
-1 x fakeram7_64x256         1,556
-1 x fakeram7_128x64           361
-total                      30,499
+standard cells             11,981
+20 x fakeram_256x64        13,801
+1 x fakeram7_64x256         1,521
+1 x fakeram7_128x64           344
+total                      27,647
 =========================  ==========
 
-At 50% the core is 61,000 um2. At 1.6:1 that gives 312.1 um by 195.5 um
-(724 rows of 0.27 um, rounded to an even count). A column of four
-fakeram_256x64 is 168.0 um high, so the core must be at least 168.5 um
-high. At this size that bound does not bind. Should the logic shrink by
-more than a fifth, the height stays at 168.5 um and the core gets
-narrower than 1.6:1.
+The floorplan sizes the core at 298.8 um by 187.4 um (55,986 um2, 694 rows
+of 0.27 um), which puts the cells, taps and macros at 50.0% of it. A
+column of four fakeram_256x64 is 168.0 um high, so the core must be at
+least 168.5 um high. At this size that bound does not bind. Should the
+logic shrink by more than a tenth, the height stays at 168.5 um and the
+core gets narrower than 1.6:1.
 
-The die adds 1.08 um on each side for the pins, so it is 314.2 um by
-197.6 um.
+The die adds 1.08 um on each side for the pins, so it is 300.9 um by
+189.5 um.
 
 Columns and channels
 --------------------
@@ -87,14 +96,14 @@ kernel, trajectory            64x256,     MY (pins     channel 1 (rasterizer,
 ============================  ==========  ===========  =======================
 
 Each column is 16.72 um wide, so the five take 83.6 um and the channels
-share the other 228.5 um. They keep the proportions of the plan (55, 75 and
-55 um at a 270 um core), which gives channel 1 67.9 um, channel 2 92.6 um
-and channel 3 67.9 um. The accumulator column stands on the core's east
+share the other 215.2 um. They keep the proportions of the plan (55, 75 and
+55 um at a 270 um core), which gives channel 1 64.0 um, channel 2 87.2 um
+and channel 3 64.0 um. The accumulator column stands on the core's east
 edge. The flow finds each macro by its instance path in the netlist
 (``u_front.u_pix_in``, ``u_fwd``, ``u_spectrum``, ``u_inv``, ``u_ola``) and
 stops when a column does not get exactly four.
 
-The columns stand against the core's top edge, and the 27.5 um of rows
+The columns stand against the core's top edge, and the 19.4 um of rows
 under them join the three channels along the south side. The fetch to
 forward FFT stream and the Wiener to inverse FFT stream cross a column
 pair there or over the macros on M5 and M6, which the macros leave free.
@@ -165,11 +174,49 @@ Clocking
 --------
 
 ``clk`` (943 ps) and ``ring_clk`` (5 ns) enter at the south edge under
-channel 2. The clock tree's trunk, from the root to the last buffer level,
-runs on M5 and M6, and only the leaf nets and pin access use lower layers.
-Placement already estimates clock wires on M5 (19 ohm/um in place of the
-platform's averaged 51 ohm/um). The SRAMs' clock pins join the register
-tree.
+channel 2. ``flow/cts.tcl`` builds both trees by script, because the
+tool's clock tree synthesis gave separate trees to the clock gates, the
+ungated registers, each gated net and the SRAMs, padded the shallower ones
+with delay buffers and reached 299 to 465 ps of insertion delay at SS
+(166 ps of skew). Every register now sits behind the same three stages:
+
+==============  ==========================  ==================================
+Stage           Cells                       Placement
+==============  ==========================  ==================================
+H-tree          BUFx12f SLVT, 23 for clk    box centres, four levels to 16
+                                            taps over the leaf drivers' area
+group           BUFx12f SLVT                up to 8 leaf drivers within 30 um
+leaf driver     BUFx5 LVT, ICGx5 LVT, or    up to 20 registers within 30 um,
+                BUFx12f LVT for an SRAM     or beside the SRAM's clock pin
+==============  ==========================  ==================================
+
+Every clock gate takes the root clock directly in the RTL, so no register
+sits behind two gates. The flow clones each gate so that one copy drives
+each cluster of its registers. A clone keeps its gate's ENA and SE nets,
+so every register keeps its clock function. The ENA and SE nets of the
+clones get small trees of BUFx8 buffers (at most eight loads each), whose
+top buffer stands at the net's driver. ICGx5 has about the delay of the
+BUFx5 leaf buffer at 20 registers, so gated and ungated registers see the
+same depth. SLVT in the two upper stages takes about 40 ps off the
+insertion delay at SS. ``ring_clk`` has the same leaf and group stages
+under a single root buffer.
+
+The tool's tree would also have clocked the SRAMs apart from the registers
+that they exchange data with. Here each SRAM gets a BUFx12f beside its
+clock pin (25 fF, five times a leaf buffer's usual load) at the leaf
+drivers' depth. The trunk nets get a non-default rule with twice the
+spacing. Placement and the tree estimate clock wires on M5 (19 ohm/um in
+place of the platform's averaged 51 ohm/um).
+
+The trunk, from the root to the last buffer level, runs on M5 and M6, and
+only the leaf nets and pin access use lower layers. A leaf net is a clock
+net that drives at least one register or SRAM clock pin. Every other clock
+net, one that drives only clock gates included, is trunk. The global
+router gives every net of type CLOCK the clock layer range (M5 and M6), so
+``flow/groute.tcl`` marks the leaf nets as signals while it routes, and
+the detailed router follows the global guides. The rules report
+(*Mesite-DBE layout checks*) counts any trunk wire that still lands below
+M5 away from a pin.
 
 The timing of the functional mode (``constraints/func.sdc``) holds
 ``test_mode`` and ``scan_en`` at 0, and the shift mode
@@ -213,7 +260,7 @@ M5 and M6 carry only the small pads of these stacks and stay free for the
 clock trunks.
 
 The SoC feeds each rail from points on its M9 straps spaced at most 50 um
-apart (28 points a rail on this core). ``scripts/power_sources.py`` writes
+apart (24 points a rail on this core). ``scripts/power_sources.py`` writes
 them into the sign-off configuration from the power grid, and the
 floorplan check fails when a point no longer lies on a strap of its net.
 
@@ -241,8 +288,26 @@ is the current over 2 pi times that sheet resistance times ln(50/1.6).
 The total, 1.3% of the supply, leaves a factor of two for the hot spots
 around the multipliers and for a power above the estimate.
 
-Routing layers
---------------
+Routing
+-------
 
 Signals route on M2 to M7, less the reserved M7 tracks. M8 and M9 carry
-only the supply mesh. The clock trunk uses M5 and M6.
+only the supply mesh. The clock trunk uses M5 and M6. The global router
+keeps 30% of each layer's tracks for the detailed router's pin access.
+
+After the tree, ``flow/resize.tcl`` repairs setup at SS, then hold at SS
+and FF with the test controls free, so that the scan paths from each
+flop's output to the next flop's scan input get hold buffers too, and
+then recovers the setup that the hold buffers took. ``flow/groute.tcl``
+repeats the repair on the global routes, re-routing only the nets that it
+touches. The detailed router then needs about 34 GB at this size, so only
+one routing run fits on the machine at a time.
+
+The last violations are repaired by ``flow/eco.tcl`` on the routed
+database. It reads the parasitics that ``flow/extract.tcl`` wrote in a
+session of its own (extraction drops the router's patches from the
+database in memory), repairs setup and then hold, legalizes only the cells
+that changed, removes the wires of every net whose pins changed or moved
+and routes those nets again. ``flow/finish.tcl`` fills the rows with
+filler cells only, because decap cells in the one-site margins would
+break the padding rule.

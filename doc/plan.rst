@@ -464,4 +464,7 @@ The specification continues in these pages:
   tree and layer rules;
 * *Reference model* and *Verification*: the model, the testbench and its
   runs;
+* *Mesite-DBE layout checks*, *Gate-level checks* and *Mesite-DBE hand-off views*:
+  the project's own layout, clock, scan and reset checks and the files
+  that the flow hands to chip integration;
 * *Design review*: the faults found in the plan and their fixes.

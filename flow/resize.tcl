@@ -32,6 +32,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# Recover the setup that the hold buffers took
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -85,8 +85,8 @@ reason = "status snapshot, held while its request is offered until the ring's sy
 # below are written by scripts/power_sources.py from the power grid.
 [power]
 mode = "func"
-sources.VDD = [["M9", 24.580, 25.515], ["M9", 24.580, 74.385], ["M9", 24.580, 123.255], ["M9", 24.580, 172.125], ["M9", 69.580, 25.515], ["M9", 69.580, 74.385], ["M9", 69.580, 123.255], ["M9", 69.580, 172.125], ["M9", 114.580, 25.515], ["M9", 114.580, 74.385], ["M9", 114.580, 123.255], ["M9", 114.580, 172.125], ["M9", 154.580, 25.515], ["M9", 154.580, 74.385], ["M9", 154.580, 123.255], ["M9", 154.580, 172.125], ["M9", 199.580, 25.515], ["M9", 199.580, 74.385], ["M9", 199.580, 123.255], ["M9", 199.580, 172.125], ["M9", 244.580, 25.515], ["M9", 244.580, 74.385], ["M9", 244.580, 123.255], ["M9", 244.580, 172.125], ["M9", 289.580, 25.515], ["M9", 289.580, 74.385], ["M9", 289.580, 123.255], ["M9", 289.580, 172.125]]
-sources.VSS = [["M9", 22.080, 25.515], ["M9", 22.080, 74.385], ["M9", 22.080, 123.255], ["M9", 22.080, 172.125], ["M9", 67.080, 25.515], ["M9", 67.080, 74.385], ["M9", 67.080, 123.255], ["M9", 67.080, 172.125], ["M9", 112.080, 25.515], ["M9", 112.080, 74.385], ["M9", 112.080, 123.255], ["M9", 112.080, 172.125], ["M9", 157.080, 25.515], ["M9", 157.080, 74.385], ["M9", 157.080, 123.255], ["M9", 157.080, 172.125], ["M9", 202.080, 25.515], ["M9", 202.080, 74.385], ["M9", 202.080, 123.255], ["M9", 202.080, 172.125], ["M9", 247.080, 25.515], ["M9", 247.080, 74.385], ["M9", 247.080, 123.255], ["M9", 247.080, 172.125], ["M9", 292.080, 25.515], ["M9", 292.080, 74.385], ["M9", 292.080, 123.255], ["M9", 292.080, 172.125]]
+sources.VDD = [["M9", 24.580, 24.503], ["M9", 24.580, 71.347], ["M9", 24.580, 118.192], ["M9", 24.580, 165.037], ["M9", 74.580, 24.503], ["M9", 74.580, 71.347], ["M9", 74.580, 118.192], ["M9", 74.580, 165.037], ["M9", 124.580, 24.503], ["M9", 124.580, 71.347], ["M9", 124.580, 118.192], ["M9", 124.580, 165.037], ["M9", 174.580, 24.503], ["M9", 174.580, 71.347], ["M9", 174.580, 118.192], ["M9", 174.580, 165.037], ["M9", 224.580, 24.503], ["M9", 224.580, 71.347], ["M9", 224.580, 118.192], ["M9", 224.580, 165.037], ["M9", 274.580, 24.503], ["M9", 274.580, 71.347], ["M9", 274.580, 118.192], ["M9", 274.580, 165.037]]
+sources.VSS = [["M9", 27.080, 24.503], ["M9", 27.080, 71.347], ["M9", 27.080, 118.192], ["M9", 27.080, 165.037], ["M9", 77.080, 24.503], ["M9", 77.080, 71.347], ["M9", 77.080, 118.192], ["M9", 77.080, 165.037], ["M9", 127.080, 24.503], ["M9", 127.080, 71.347], ["M9", 127.080, 118.192], ["M9", 127.080, 165.037], ["M9", 177.080, 24.503], ["M9", 177.080, 71.347], ["M9", 177.080, 118.192], ["M9", 177.080, 165.037], ["M9", 227.080, 24.503], ["M9", 227.080, 71.347], ["M9", 227.080, 118.192], ["M9", 227.080, 165.037], ["M9", 277.080, 24.503], ["M9", 277.080, 71.347], ["M9", 277.080, 118.192], ["M9", 277.080, 165.037]]
 
 # Coverage exclusions
 [[coverage.exclude]]
