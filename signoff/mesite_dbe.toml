@@ -2,10 +2,14 @@ include = "signoff/mesite_dbe.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's folder; -D build=FOLDER judges a copy built elsewhere
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Modes
 [[mode]]
