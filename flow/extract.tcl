@@ -21,11 +21,6 @@ puts "extract: wrote $build/$name.spef"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-foreach corner {slow fast} {
-  puts "extract: $corner corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
-}
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -8,47 +8,47 @@ parasitics up to run 7, and with the clock tree from run 8. Hold is the
 worst of SS and FF with 8 ps of uncertainty. TNS sums the failing
 endpoints. DRC counts the detailed router's markers.
 
-===  ==========  ====================  ========  ========  =========  ========  =============  ===================
-Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC            Area
-===  ==========  ====================  ========  ========  =========  ========  =============  ===================
-1    stand-in,   power grid: PDN-0179  not run   not run   no         no        no             core 276.5 x 173.9
+===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
+Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC            Area
+===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
+1    stand-in,   power grid: PDN-0179  not run   not run   no           no        no             core 276.5 x 173.9
      65,540
      cells
-2    RTL,        global placement,     -314      not run   no         0.10      no             core 311.6 x 195.5,
-     117,641     then repair_timing                                                            cells +7.2%
+2    RTL,        global placement,     -314      not run   no           0.10      no             core 311.6 x 195.5,
+     117,641     then repair_timing                                                              cells +7.2%
      cells       stopped after 25 min
-3    same        detailed placement:   -149      -112.2    no         0.10      no             same
+3    same        detailed placement:   -149      -112.2    no           0.10      no             same
                  DPL-0036
-4    same        detailed placement    -148      -103.2    no         0.10      no             same
+4    same        detailed placement    -148      -103.2    no           0.10      no             same
                  legal, check:
                  DPL-0033 (end caps)
-5    RTL,        placed, checks pass,  -31.3     -2.2      no         0.10      no             core 312.1 x 195.5,
-     115,847     scan_en unbuffered                                                            52.5% utilization
+5    RTL,        placed, checks pass,  -31.3     -2.2      no           0.10      no             core 312.1 x 195.5,
+     115,847     scan_en unbuffered                                                              52.5% utilization
      cells       (max slew)
-6    same        placed, scan_en and   -31.3     -2.2      no         0.10      no             52.6% utilization,
-                 ties repaired, 7                                                              118,948 cells
+6    same        placed, scan_en and   -31.3     -2.2      no           0.10      no             52.6% utilization,
+                 ties repaired, 7                                                                118,948 cells
                  slew misses of 3 ps
-7    RTL at      placed, checks pass   -27.9     -1.07     no         0.10      no             core 296.9 x 186.3,
-     width 14,                                                                                 52.4% utilization,
-     93,050                                                                                    94,787 cells
+7    RTL at      placed, checks pass   -27.9     -1.07     no           0.10      no             core 296.9 x 186.3,
+     width 14,                                                                                   52.4% utilization,
+     93,050                                                                                      94,787 cells
      cells
-8    same        tool's clock tree,    -199.5    -13.95    -22.3      0         27,750         5,581 hold buffers
-                 global route;                                        (global)  after iter. 0
+8    same        tool's clock tree,    -199.5    -13.95    -22.3        0         27,750         5,581 hold buffers
+                 global route;                                          (global)  after iter. 0
                  stopped in
                  detailed route
-9    RTL of      placed, checks pass   -1.2      -0.001    no         0.10      no             core 298.8 x 187.4,
-     8620f24,                                                                                  52.0% utilization,
-     95,358                                                                                    93,898 cells
+9    RTL of      placed, checks pass   -1.2      -0.001    no           0.10      no             core 298.8 x 187.4,
+     8620f24,                                                                                    52.0% utilization,
+     95,358                                                                                      93,898 cells
      cells
-10   same        tool's clock tree,    -103.7    -4.00     -4.3       0         28,928         1,777 hold buffers
-                 global route;                                        (global)  after iter. 0
+10   same        tool's clock tree,    -103.7    -4.00     -4.3         0         28,928         1,777 hold buffers
+                 global route;                                          (global)  after iter. 0
                  stopped in
                  detailed route
-11   same,       global route          -26.7     -0.37     +1.0       0         13             97,849 cells,
-     scripted    repaired; detailed                                   (global)                 2,762 hold buffers
-     clock tree  route running
+11   same,       routed, filled,       +4.6      0         +1.1 (func)  0         12             97,849 cells,
+     scripted    GDS; sign-off                                          (global)                 2,762 hold buffers
+     clock tree  sections run
      (6d6cd72)
-===  ==========  ====================  ========  ========  =========  ========  =============  ===================
+===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
 
 Records:
 
@@ -64,7 +64,7 @@ Records:
 * ``first_full_pass.rst``: the first routed block and the sign-off
   sections run on it (run 11).
 
-``layout.png`` shows run 11 after global routing and ``placement.png`` the
+``layout.png`` shows run 11 after global routing (before fill) and ``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell
 density in green). Both are drawn by ``scripts/draw_layout.py`` from the
 database.

@@ -16,12 +16,12 @@ density in green), drawn by `scripts/draw_layout.py`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 11 (commit 6d6cd72) has been routed
-in detail. The sign-off command has run its logic, gate-level, placement,
-macro and grid sections on the same netlist and placement, finished from
-the global routes, and its DRC on that copy's GDS. `signoff/pending` lists
-each failing or unjudged item with its figure and cause. Figures name the
-commit whose files produced them.
+The design is **not signed off**. Run 11 (commit 6d6cd72) has been routed,
+filled and streamed to GDS, and every section of the sign-off command has
+run on it, in groups with `--only` rather than in one piece (the record
+*First pass to a routed block* in `runs/` lists them). `signoff/pending`
+lists each failing or unjudged item with its figure and cause. Figures
+name the commit whose files produced them.
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
@@ -30,16 +30,18 @@ commit whose files produced them.
 | Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | efbdb91 | met |
 | Mutants | 85% of 30 and 70% of 20 control mutants caught | 29 of 30, 19 of 20 | efbdb91 | met |
 | Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 dB at width 14, +4.63 dB at 16 | 524c2e3 | met |
-| Standard cells | about 50,000 placed | 95,358 synthesized, 93,898 placed, 97,849 after the clock tree and repair | 6d6cd72 | open |
-| Setup at SS, 943 ps | no negative slack | WNS -26.7 ps, TNS -0.37 ns after repair on the global routes; the routed block is being extracted | 6d6cd72 | open |
-| Hold at SS and FF | no negative slack | +1.0 ps after repair on the global routes, scan paths included | 6d6cd72 | met so far |
-| Clock skew, `clk` | at most 80 ps, SRAM pins included | 72.9 ps at SS, 57.0 ps at FF (global-route parasitics) | 6d6cd72 | met so far |
-| Clock insertion, `clk` | at most 350 ps | 320.8 ps at SS, 213.3 ps at FF (global-route parasitics) | 6d6cd72 | met so far |
+| Standard cells | about 50,000 placed | 95,358 synthesized, 93,898 placed, 97,849 routed (1.96 times the plan) | 6d6cd72 | open |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | 113 pins over the slew limit, worst 594 ps on one repair buffer's net | 6d6cd72 | open |
+| Power (workload) | reported | 156.3 mW, of which SRAMs 120.9 mW and clock 7.7 mW | 6d6cd72 | figure |
+| Setup at SS, 943 ps | no negative slack | +4.6 ps in func mode after routing (sign-off extraction); shift mode +7.29 ns | 6d6cd72 | met |
+| Hold at SS and FF | no negative slack | func +19.4 ps at SS, +1.1 ps at FF; shift -25.2 ps at FF on 4 scan input paths | 6d6cd72 | open |
+| Clock skew, `clk` | at most 80 ps, SRAM pins included | 71.6 ps at SS, 56.8 ps at FF (own report, routed and extracted); sign-off's figure 63.7 ps | 6d6cd72 | met |
+| Clock insertion, `clk` | at most 350 ps | 272.1 ps at SS, 185.4 ps at FF (own report, routed and extracted) | 6d6cd72 | met |
 | SLVT share | at most 35% of instances | 9.3% after placement | 8620f24 | met so far |
 | Starting utilization, aspect | 50%, about 1.6:1 | 50.3%, core 298.8 x 187.4 um (1.59) | 8620f24 | met |
-| Static IR drop | 3% per rail | not run on the routed block (analytic estimate 1.3%) | 6d6cd72 | open |
-| Rules report (trunk below M5, padding, reserved M7) | all zero | padding 0 and reserved-M7 shapes 0 before detailed routing; the trunk count needs the routed block | 6d6cd72 | open |
-| Router markers, DRC, LVS | clean | 13 router markers (M4 and M6 spacing) in the router's last iterations; 8 V7.M7.EN.1 markers on the power grid in the GDS streamed before detailed routing | 6d6cd72 | open |
+| Static IR drop | 3% per rail | 1.90% (13.3 mV) at 156.3 mW, fed every 50 um on M9 | 6d6cd72 | met |
+| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 708, padding 0, reserved M7 0 | 6d6cd72 | open |
+| Router markers, DRC, LVS | clean | LVS passes; DRC 2 V7.M7.EN.1 markers on the power grid at the die's top edge; router markers: see the pending list | 6d6cd72 | open |
 | Logic sign-off (equivalence, structure, crossings, gate-level bench) | pass | equiv, structure, crossings and gatesim pass; rtl open (782 array registers lose their names in synthesis) | 6d6cd72 | open |
 
 What is closed: the specification, the reference model, the RTL (frozen at
@@ -47,12 +49,14 @@ commit 8620f24, see below), the testbench with coverage and mutants, the
 constraints of both modes, and the flow from synthesis through the clock
 tree, routing, fill and GDS, with the project's own checks.
 What is open: the instance count (about twice the plan at
-every allowed width), the routed timing and the ECO, the router's last 13
+every allowed width), hold in shift mode on four scan input paths and one
+slewed net (the ECO stage exists but has not run), the router's last 12
 markers (M4 spacing where stacked macros abut, M6 spacing over the west
-columns), the power grid's V7 enclosure at the die's top edge, the `rtl`
-check (array registers unnamed by synthesis), IR drop and power on the
-routed block, and one `make signoff` from a clean checkout. CI takes about
-30 minutes against the aim of 20.
+columns), the power grid's V7 enclosure at the die's top edge, 708 clock
+trunk shapes below M5, the `rtl` check (array registers unnamed by
+synthesis), and one `make signoff` from a clean checkout, so `signoff run`
+has not yet run in one piece or with `--record`. CI took about 30 minutes
+at the last landing against the aim of 20.
 
 ### RTL freeze
 
