@@ -232,8 +232,9 @@ of it in ``flat_ramp``.
 Results
 -------
 
-On the RTL of the working tree of 2026-12-23, with the default seeds, as
-run by ``signoff`` (sections ``bench``, ``coverage`` and ``mutants``):
+On the RTL of commit 8620f24 and the bench of commit efbdb91, with the
+default seeds, as run by ``signoff`` (sections ``bench``, ``coverage`` and
+``mutants``):
 
 ===============  ======  ===================================================
 Run              Result  Figures or cause
@@ -270,7 +271,7 @@ Bench and RTL                              Lines             Branches
 =========================================  ================  ==============
 previous bench, RTL before the Wiener      93.7 %            87.2 %
 unit was split, no exclusions              (2,052 of 2,190)  (881 of 1,010)
-this bench, working tree of 2026-12-23,    99.66 %           99.55 %
+this bench (commit efbdb91),               99.66 %           99.55 %
 exclusions below                           (2,051 of 2,058)  (880 of 884)
 =========================================  ================  ==============
 
@@ -331,8 +332,7 @@ Bench and RTL                 All          Control logic   Time (2 jobs)
 ============================  ===========  ==============  ============
 previous bench, RTL before    27 of 30     18 of 20        733 s
 the Wiener unit was split
-this bench, working tree of   29 of 30     19 of 20        851 s
-2026-12-23
+this bench (commit efbdb91)   29 of 30     19 of 20        851 s
 ============================  ===========  ==============  ============
 
 Three survivors of the first run are caught now:
@@ -448,7 +448,7 @@ Next ``START``             Accepted without ``START_IGNORED``, reaches the
 =========================  ================================================
 
 The sweep uses twelve phases, 59 ps plus multiples of 431 ps up to
-4,800 ps after a core edge. On the working tree of 2026-12-23:
+4,800 ps after a core edge. At commit efbdb91:
 
 ===========  ==================  ===================  ========  ========
 Transfer     Length              Other side's next    Points    Failed

@@ -41,13 +41,15 @@ and then held 12 to 15 markers from the fifth iteration to the last (60):
    Viol/Layer          M4     M6
    Metal Spacing        6      7
 
-Six of them are M4 spacing at the corners where the macros of the stripe
-and accumulator columns abut (x = 65.07 and 283.14 um, y = 62.256, 104.256
-and 146.256 um). Those columns face west (orientation R0), and the M4
-shapes of two stacked macros meet at the shared edge. The other seven are
-M6 spacing over the stripe and forward-transpose columns near y = 175 um.
-The fix for the first kind is a gap of one row between stacked macros in
-the floorplan. The second kind was not diagnosed.
+The sign-off's own router check counts 12 markers on the routed block.
+Six are M4 spacing where the wire to an SRAM's ``rd_data[0]`` pin, at its
+top corner, meets the obstruction of the macro stacked on it, in the stripe
+and accumulator columns (x = 65.08 and 283.15 um, y = 62.28, 104.28 and
+146.28 um). Those columns face west (orientation R0) and their macros
+abut. A gap of one row between stacked macros clears them. The other six
+are M6 spacing between signal wires and the power grid's M4 to M7 via
+stacks over the stripe and forward-transpose columns (x = 66 to 89 um,
+y = 170 to 175 um). They were not diagnosed further.
 
 Sign-off sections
 -----------------
@@ -69,7 +71,8 @@ rtl                open: 782 array registers      global-route copy, same netlis
                    unnamed by synthesis
 placement, grid,   pass                           routed block
 macros, antenna
-routing            see the pending list           routed block
+routing            open: 12 markers (M4, M6       routed block
+                   spacing)
 power              pass, 156.3 mW (120.9 mW       routed block
                    macros, 7.7 mW clock)
 ir                 pass, 1.90% (13.3 mV)          routed block

@@ -41,7 +41,7 @@ name the commit whose files produced them.
 | Starting utilization, aspect | 50%, about 1.6:1 | 50.3%, core 298.8 x 187.4 um (1.59) | 8620f24 | met |
 | Static IR drop | 3% per rail | 1.90% (13.3 mV) at 156.3 mW, fed every 50 um on M9 | 6d6cd72 | met |
 | Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 708, padding 0, reserved M7 0 | 6d6cd72 | open |
-| Router markers, DRC, LVS | clean | LVS passes; DRC 2 V7.M7.EN.1 markers on the power grid at the die's top edge; router markers: see the pending list | 6d6cd72 | open |
+| Router markers, DRC, LVS | clean | LVS passes; DRC 2 V7.M7.EN.1 markers on the power grid at the die's top edge; 12 router markers (M4 and M6 spacing) | 6d6cd72 | open |
 | Logic sign-off (equivalence, structure, crossings, gate-level bench) | pass | equiv, structure, crossings and gatesim pass; rtl open (782 array registers lose their names in synthesis) | 6d6cd72 | open |
 
 What is closed: the specification, the reference model, the RTL (frozen at
