@@ -154,6 +154,15 @@ Findings
   The trunk nets' guides are on M5 and M6 only, so the router leaves them
   to get round a blockage. This is open.
 
+Views
+-----
+
+``make views`` built the ten files of the hand-off set in ``build/views``
+from the finished routed block: GDS, LEF abstract, Liberty at SS and FF
+(each written in its own session from the constraints without
+``set_driving_cell``), the netlists with and without supply pins, SPEF and
+the SDC of both modes. They were not read back by a top level.
+
 Not run
 -------
 

@@ -47,7 +47,9 @@ name the commit whose files produced them.
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
 constraints of both modes, and the flow from synthesis through the clock
-tree, routing, fill and GDS, with the project's own checks.
+tree, routing, fill and GDS, with the project's own checks. `make views`
+has built the hand-off set (GDS, LEF, Liberty at SS and FF, netlists, SPEF,
+SDC of both modes) from the routed block of run 11.
 What is open: the instance count (about twice the plan at
 every allowed width), hold in shift mode on four scan input paths and one
 slewed net (the ECO stage exists but has not run), the router's last 12
