@@ -156,7 +156,7 @@ The mode constraints are written by ``write_sdc`` after the committed
 constraints have been read on the final database, with both corners and
 their parasitics loaded. Each port budget then names the register clock pin
 whose arrival is nearest the mean at both corners (``-reference_pin``), and
-the files no longer source the sign-off helper that chooses that pin, so
+the files no longer source the sign-off SDC library that chooses that pin, so
 you can read them with the netlist in any OpenSTA session. ``write_sdc``
 drops comments, so the reason for each exception is in
 ``constraints/func.sdc`` and ``constraints/shift.sdc``. The step fails

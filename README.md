@@ -17,9 +17,11 @@ density in green), drawn by `scripts/draw_layout.py`.
 ## Targets and results
 
 The design is **not signed off**. Run 11 (commit 6d6cd72) has been routed,
-filled and streamed to GDS, and every section of the sign-off command has
-run on it, in groups with `--only` rather than in one piece (the record
-*First pass to a routed block* in `runs/` lists them). `signoff/pending`
+filled and streamed to GDS, and the sign-off command's sections have run on
+it in groups with `--only`, not in one piece: gatesim and rtl on the same
+netlist finished from the global routes, bench, coverage and mutants on
+the same RTL at commit efbdb91 (the record *First pass to a routed block*
+in `runs/` lists them). `signoff/pending`
 lists each failing or unjudged item with its figure and cause. Figures
 name the commit whose files produced them.
 
