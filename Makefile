@@ -165,10 +165,11 @@ reset-xcheck: $(BUILD)/final.v
 
 # Full sign-off: the flow to GDS and views, the command, then the own checks
 # Every check runs even when an earlier one fails, and any failure fails the
-# target.
+# target. SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 signoff: views
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) rules-report || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) target-report || status=1; \

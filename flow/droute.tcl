@@ -9,10 +9,14 @@ set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
 
 # Route in detail
 # The router follows the global guides, so the clock trunk stays on M5 and
-# M6 apart from the via stacks down to its pins.
+# M6 apart from the via stacks down to its pins. Run 11 reached 13 markers by
+# the 9th iteration and 12 after the 60th, half of the stage's 2.6 hours
+# going to the last 50: the router stops after 25, and the ECO stage and the
+# layout fixes deal with what is left.
 detailed_route \
   -output_drc $build/droute_drc.rpt \
   -drc_report_iter_step 10 \
+  -droute_end_iter 25 \
   -save_guide_updates \
   -verbose 1
 

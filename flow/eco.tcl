@@ -41,9 +41,10 @@ set before [net_signatures $block]
 # Repair setup, then hold with the scan paths
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
-unset_case_analysis [get_ports {test_mode scan_en}]
+free_shift_paths
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+hold_shift_paths
+repair_design
 
 # Legalize only what changed
 # Cells that the repair did not touch keep their places, so their wires stay.

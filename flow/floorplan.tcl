@@ -87,7 +87,11 @@ set aspect 1.6
 set site_width 0.054
 set row_height 0.27
 set macro_width 16.72
-set column_height [expr {4 * 42.0}]
+set macro_height 42.0
+# Stacked macros stand two rows apart: abutting, the router's wire to a
+# bottom-edge data pin met the obstruction of the macro below (M4 spacing).
+set macro_gap [expr {2 * $row_height}]
+set column_height [expr {4 * $macro_height + 3 * $macro_gap}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {max(sqrt($core_area / $aspect), $column_height + 2 * $row_height)}]
 set core_height [expr {2 * $row_height * ceil($core_height / (2 * $row_height))}]
@@ -129,9 +133,9 @@ dict set column_x accumulator [expr {$core_right - $macro_width}]
 set column_orient {stripe R0 forward_transpose MY spectrum R0 inverse_transpose MY accumulator R0}
 set column_bottom [expr {$core_bottom + $row_height * floor(($core_height - $column_height) / $row_height)}]
 dict for {column insts} $columns {
-  set y [expr {$column_bottom + $column_height}]
+  set y [expr {$column_bottom + $column_height + $macro_gap}]
   foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
-    set y [expr {$y - 42.0}]
+    set y [expr {$y - $macro_height - $macro_gap}]
     place_macro -macro_name [$inst getName] -location [list [dict get $column_x $column] $y] \
       -orientation [dict get $column_orient $column]
   }

@@ -31,9 +31,12 @@ report_tns -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
-unset_case_analysis [get_ports {test_mode scan_en}]
+free_shift_paths
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+hold_shift_paths
+# Hold buffers can load a net past the slew limit (one net of 117 loads
+# reached 490 ps in run 11): repair the slew once more.
+repair_design
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repaired.rpt

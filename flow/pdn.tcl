@@ -37,12 +37,27 @@ while {$first_free - $m7_width / 2 < $core_left + 1.0} {
 }
 set m7_offset [expr {$first_free - $core_left}]
 
+# Keep every M8 strap inside the core
+# The M8 straps alternate VDD and VSS every 2.7 um. pdngen starts a strap
+# wherever its centre falls inside the core, so at a fixed offset the top
+# strap could straddle the core's edge, where its M7 vias lose enclosure
+# (V7.M7.EN.1). The offset puts the last centre 1.8 um below the top edge.
+set core_height [expr {[$core dy] / double($dbu)}]
+set m8_width 1.6
+set m8_step 2.7
+set m8_offset [expr {fmod($core_height - 1.8, $m8_step)}]
+if {$m8_offset < 0.9} {
+  set m8_offset [expr {$m8_offset + $m8_step}]
+}
+puts [format "pdn: M8 offset %.3f um" $m8_offset]
+
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_strap_pitch \
   -spacing [expr {$m7_pitch - $m7_width}] -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -spacing 1.1 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {2 * $m8_step}] \
+  -spacing [expr {$m8_step - $m8_width}] -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.0 -spacing 0.9 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}

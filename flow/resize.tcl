@@ -25,15 +25,16 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 400
 report_worst_slack -max -digits 1
 
 # Repair hold at both corners, shift paths included
-# The test controls are freed so that the scan paths from each flop's output
-# to the next flop's scan input get hold buffers too. The SRAM inputs need
-# about 50 ps of hold at every corner.
-unset_case_analysis [get_ports {test_mode scan_en}]
+# The SRAM inputs need about 50 ps of hold at every corner.
+free_shift_paths
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+hold_shift_paths
 
 # Recover the setup that the hold buffers took
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
+
+# Repair the slew that the timing repairs left
+repair_design
 
 # Legalize
 detailed_placement

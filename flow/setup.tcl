@@ -31,3 +31,20 @@ proc save_stage {name} {
   file rename -force $build/$name.odb.tmp $build/$name.odb
   puts "saved $build/$name.odb"
 }
+
+# Free the shift paths for hold repair
+# The func SDC holds scan_en and test_mode at 0 and excludes the scan ports
+# from hold. Hold repair frees all three, so the chains from flop to flop and
+# from each scan_in port to its chain's first flop get hold buffers; the shift
+# SDC gives those ports the same minimum delays (0 at the clock's reference
+# pin) as the func SDC.
+proc free_shift_paths {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+}
+proc hold_shift_paths {} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
