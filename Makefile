@@ -34,7 +34,7 @@ all: place
 $(BUILD)/synth.stamp: FORCE
 	@mkdir -p $(BUILD)
 	@echo "$(DESIGN_SOURCES) $(DONT_USE_CELLS)" > $(BUILD)/synth.vars
-	@$(STAGE) $@ $(BUILD)/synth.vars $(DESIGN_SOURCES) flow/config.mk constraints/func.sdc
+	@$(STAGE) $@ $(BUILD)/synth.vars $(DESIGN_SOURCES) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(ORFS) clean_synth

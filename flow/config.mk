@@ -29,6 +29,7 @@ export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_MEMORY_MAX_BITS  = 4096
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
 
 # Timing corners for the later stages
 export CORNERS        = slow fast
