@@ -37,6 +37,10 @@ proc net_signatures {block} {
   return $signatures
 }
 set before [net_signatures $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair setup, then hold with the scan paths
 global_route -start_incremental
@@ -44,17 +48,24 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
 free_shift_paths
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 hold_shift_paths
-repair_design
+# No repair_design here: on the routed database it stops with RSZ-0074 (a
+# net whose global route reaches 1 of its 9 pins); slew is repaired after
+# global routing.
+report_check_types -max_slew -max_capacitance -violators
 
 # Legalize only what changed
-# Cells that the repair did not touch keep their places, so their wires stay.
+# Cells that the repair neither added nor resized keep their places, so
+# their wires stay; new and resized cells move to free sites.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco: [llength $locked] cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] free or fixed"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
