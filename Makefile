@@ -105,9 +105,10 @@ $(BUILD)/routed.spef: $(BUILD)/routed.odb flow/extract.tcl
 	EXTRACT_STAGE=routed $(RUN) flow/extract.tcl $(BUILD)/logs/routed_extract.log
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb $(BUILD)/routed.spef FORCE
-	@$(STAGE) $@ $< $(BUILD)/routed.spef flow/eco.tcl $(COMMON)
+	@$(STAGE) $@ $< $(BUILD)/routed.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh $(COMMON)
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(RUN) flow/eco.tcl $(BUILD)/logs/eco.log
+	scripts/eco_route.sh $(BUILD)
 
 $(BUILD)/eco.spef: $(BUILD)/eco.odb flow/extract.tcl
 	EXTRACT_STAGE=eco $(RUN) flow/extract.tcl $(BUILD)/logs/eco_extract.log

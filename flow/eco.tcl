@@ -37,8 +37,13 @@ proc net_signatures {block} {
   return $signatures
 }
 set before [net_signatures $block]
+proc inst_place {inst} {
+  return "[[$inst getMaster] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+}
+set places [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
+  dict set places [$inst getName] [inst_place $inst]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
@@ -72,6 +77,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Find the cells that the repair added, resized or moved
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [inst_place $inst]} {
+    lappend changed_insts $inst
+  }
+}
+puts "eco: [llength $changed_insts] cells added, resized or moved"
+foreach inst $changed_insts {
+  puts "eco: changed [$inst getName] [[$inst getMaster] getName]"
+}
+
 # Remove the wires of every changed net
 set after [net_signatures $block]
 set changed 0
@@ -88,10 +106,8 @@ puts "eco: $changed nets changed"
 global_route -end_incremental
 global_connect
 
-# Route the changed nets
-detailed_route \
-  -output_drc $build/eco_drc.rpt \
-  -save_guide_updates \
-  -verbose 1
-
-save_stage eco
+# Save the repaired block for the routing stage
+set out [open $build/eco_changes.txt w]
+puts $out $changed
+close $out
+save_stage eco_placed
