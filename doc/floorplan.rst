@@ -34,9 +34,18 @@ synthesis (ORFS)    ``synth.v``           mapped netlist, flat
 ``groute.tcl``      ``grouted.odb``       global routes, repair on them
 ``droute.tcl``      ``routed.odb``        detailed routes
 ``extract.tcl``     ``routed.spef``       extraction and timing report
-``eco.tcl``         ``eco.odb``           timing ECO on the routed block
+``eco.tcl``         ``eco_placed.odb``    timing ECO on the routed block:
+                                          repair, legalization
+``eco_route.tcl``   ``eco.odb``           routes of the changed nets
 ``finish.tcl``      ``final.odb``         fill, final DEF and netlist
 ==================  ====================  ===================================
+
+Synthesis runs the flow's own script with one hook,
+``flow/synth_canonicalize.tcl``, which maps the RTL's register arrays to
+word registers before any memory optimisation. Without it the flow merged
+each array that is read and written whole (the FFT delay lines, say) into
+one wide word, and 782 flops lost their RTL element names, which left
+signoff's ``rtl`` check without partners for them (run 11).
 
 Make reruns a stage only when the content of one of its inputs changes:
 each stage has a stamp that holds the hashes of its scripts, the
@@ -248,7 +257,7 @@ Layer         Use                         Width      Pitch
 ============  ==========================  =========  =========
 M1, M2        rails on the rows           0.018 um   0.54 um
 M7            straps on free tracks       0.032 um   5.376 um
-M8            mesh                        1.6 um     5.4 um
+M8            mesh, inside the core       1.6 um     5.4 um
 M9            mesh, fed by the SoC        1.6 um     5.0 um
 ============  ==========================  =========  =========
 
@@ -257,7 +266,10 @@ M7 straps through via stacks at every crossing, the SRAMs' M4 supply pins
 connect to the M7 straps above them, and M7, M8 and M9 are joined at every
 crossing (M8 to M9 with a cut pitch of 0.114 um, which the deck needs).
 M5 and M6 carry only the small pads of these stacks and stay free for the
-clock trunks.
+clock trunks. ``flow/pdn.tcl`` sets the M8 offset from the core's height so
+that the last strap's centre lies 1.8 um below the core's top edge: at a
+fixed offset of 1 um the top strap straddled the edge, and its vias to M7
+broke the deck's V7 enclosure rule (V7.M7.EN.1, run 11).
 
 The SoC feeds each rail from points on its M9 straps spaced at most 50 um
 apart (24 points a rail on this core). ``scripts/power_sources.py`` writes
@@ -296,18 +308,38 @@ only the supply mesh. The clock trunk uses M5 and M6. The global router
 keeps 30% of each layer's tracks for the detailed router's pin access.
 
 After the tree, ``flow/resize.tcl`` repairs setup at SS, then hold at SS
-and FF with the test controls free, so that the scan paths from each
-flop's output to the next flop's scan input get hold buffers too, and
-then recovers the setup that the hold buffers took. ``flow/groute.tcl``
-repeats the repair on the global routes, re-routing only the nets that it
-touches. The detailed router then needs about 34 GB at this size, so only
-one routing run fits on the machine at a time.
+and FF with the shift paths free (``free_shift_paths`` in
+``flow/setup.tcl``): ``scan_en`` and ``test_mode`` leave their case
+analysis and the scan ports lose the func SDC's hold exceptions, so the
+paths from each flop's output to the next flop's scan input, and from each
+``scan_in`` port to its chain's first flop, get hold buffers too. The
+shift SDC gives those ports the same minimum delays as the func SDC. The
+stage then recovers the setup that the hold buffers took and repairs the
+slew once more. ``flow/groute.tcl`` repeats the repair on the global
+routes, re-routing only the nets that it touches, and ends with a slew
+repair, since hold buffers on one net of 117 loads left 490 ps of slew in
+run 11. The detailed router then needs about 37 GB at this size, so only
+one routing run fits on the machine at a time. It stops after 25
+iterations: in run 11 it reached 13 markers by the 9th and 12 after the
+60th, and the last 50 iterations took half of its 2.6 hours.
+
+Stacked macros stand two rows (0.54 um) apart. Where they abutted, the
+router's wire to a bottom-edge data pin of an R0 macro met the obstruction
+of the macro below it (M4 spacing, 6 of run 11's 12 markers).
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed
 database. It reads the parasitics that ``flow/extract.tcl`` wrote in a
 session of its own (extraction drops the router's patches from the
-database in memory), repairs setup and then hold, legalizes only the cells
-that changed, removes the wires of every net whose pins changed or moved
-and routes those nets again. ``flow/finish.tcl`` fills the rows with
+database in memory), repairs setup and then hold with the shift paths
+free, legalizes only the cells that it added or resized (the others are
+locked), and removes the wires of every net whose pins changed or moved.
+``flow/eco_route.tcl`` routes those nets again in a session of its own,
+through ``scripts/eco_route.sh``: in a trial on run 11's routed block the
+router stopped with DRT-1231 (a pin without an access point) on a
+scan-enable pin that the ECO had not touched and that stood beside no
+changed cell, so the wrapper lists such a pin, removes its net's wires and
+runs the stage again, at most four times. ``repair_design`` does not run
+on the routed block: there it stopped with RSZ-0074 (a net whose global
+route reached 1 of its 9 pins). ``flow/finish.tcl`` fills the rows with
 filler cells only, because decap cells in the one-site margins would
 break the padding rule.

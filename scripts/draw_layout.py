@@ -1,4 +1,8 @@
-"""Layout picture."""
+"""Layout picture.
+
+Macros in blue with their pin edge in red, cell density in green, ports in
+yellow (filler cells left out) and, on a routed database, the clock wires on M5 and M6 in white.
+"""
 
 import struct
 import sys
@@ -12,6 +16,8 @@ CORE = (44, 44, 56)
 MACRO = (70, 110, 190)
 PIN_EDGE = (230, 80, 60)
 PORT = (250, 210, 60)
+TRUNK = (240, 240, 250)
+TRUNK_LAYERS = ("M5", "M6")
 
 
 def write_png(path, width, height, pixels):
@@ -56,7 +62,7 @@ def main():
     pixel_area = (1.0 / scale) ** 2
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or not inst.isPlaced():
+        if master.isBlock() or master.getType() == "CORE_SPACER" or not inst.isPlaced():
             continue
         box = inst.getBBox()
         x = min(width - 1, int((box.xMin() + box.xMax()) / 2 * scale))
@@ -76,6 +82,24 @@ def main():
         edge = box.xMin() if inst.getOrient() in ("R0", "MX") else box.xMax() - int(1 / scale)
         fill((edge, box.yMin(), edge + int(1 / scale), box.yMax()), PIN_EDGE)
 
+    # Draw the clock wires on the trunk layers, where the database is routed
+    trunk_segments = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.getSigType() != "CLOCK" or wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                if shape.isVia() or item.layer.getName() not in TRUNK_LAYERS:
+                    continue
+                fill((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), TRUNK)
+                trunk_segments += 1
+
     # Mark the ports
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
@@ -84,7 +108,7 @@ def main():
                 fill((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow), PORT)
 
     write_png(target, width, height, pixels)
-    print(f"draw_layout: wrote {target} ({width} x {height})")
+    print(f"draw_layout: wrote {target} ({width} x {height}), {trunk_segments} clock segments on {' and '.join(TRUNK_LAYERS)}")
 
 
 main()
