@@ -1,14 +1,19 @@
 """Layout picture.
 
-Macros in blue with their pin edge in red, cell density in green, ports in
-yellow (filler cells left out) and, on a routed database, the clock wires on M5 and M6 in white.
+Macros in blue with their pin edge in red, cell density in green (filler
+cells left out), ports in yellow and, on a routed database, the clock wires
+on M5 and M6 in white.
 """
 
+import os
 import struct
 import sys
 import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_shapes import path_shapes  # noqa: E402
 
 PIXELS_PER_UM = 2.0
 BACKGROUND = (24, 24, 32)
@@ -88,17 +93,11 @@ def main():
         wire = net.getWire()
         if net.getSigType() != "CLOCK" or wire is None:
             continue
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        item = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(item):
-                shape = item.shape
-                if shape.isVia() or item.layer.getName() not in TRUNK_LAYERS:
-                    continue
-                fill((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), TRUNK)
-                trunk_segments += 1
+        for layer, shape in path_shapes(wire):
+            if shape.isVia() or layer.getName() not in TRUNK_LAYERS:
+                continue
+            fill((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), TRUNK)
+            trunk_segments += 1
 
     # Mark the ports
     for bterm in block.getBTerms():

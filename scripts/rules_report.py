@@ -9,6 +9,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_shapes import path_shapes  # noqa: E402
+
 CLOCK_PORTS = ("clk", "ring_clk")
 TRUNK_LAYER = "M5"
 PIN_REACH_UM = 0.5
@@ -39,18 +42,12 @@ def inside(box, area):
 def wire_shapes(wire):
     # List each segment and via of a routed net as (layer, box, bottom layer of a via, via)
     shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                shapes.append((None, box_of(shape), via.getBottomLayer(), via))
-            else:
-                shapes.append((item.layer, box_of(shape), None, None))
+    for layer, shape in path_shapes(wire):
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            shapes.append((None, box_of(shape), via.getBottomLayer(), via))
+        else:
+            shapes.append((layer, box_of(shape), None, None))
     return shapes + wire_patches(wire)
 
 
