@@ -38,7 +38,9 @@ if {[file exists $build/eco_retry.txt]} {
 }
 
 # Route the changed nets
-# With nothing changed the routed block stands as it is.
+# With nothing changed the routed block stands as it is. Six iterations: the
+# markers that the main routing left stay whatever the ECO router does, and
+# each iteration over them costs minutes.
 set in [open $build/eco_changes.txt]
 set changed [string trim [read $in]]
 close $in
@@ -46,7 +48,7 @@ puts "eco_route: $changed changed nets, $retried nets for pin access"
 if {$changed + $retried > 0} {
   detailed_route \
     -output_drc $build/eco_drc.rpt \
-    -droute_end_iter 10 \
+    -droute_end_iter 6 \
     -save_guide_updates \
     -verbose 1
 }
