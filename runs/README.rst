@@ -48,6 +48,11 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
      scripted    GDS; sign-off                                          (global)                 2,762 hold buffers
      clock tree  sections run
      (6d6cd72)
+12   RTL of      routed, ECO, GDS,     +4.6      0          +4.8 (both  0         42             96,575 cells,
+     8620f24,    views; one full                            modes)      (global)                 2,501 hold buffers,
+     95,064      sign-off run                                                                    die 301.0 x 189.5
+     cells
+     (fcea08f)
 ===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
 
 Records:
@@ -63,8 +68,12 @@ Records:
   (runs 8 to 11).
 * ``first_full_pass.rst``: the first routed block and the sign-off
   sections run on it (run 11).
+* ``clean_pass.rst``: ``make signoff`` from a clean checkout, the ECO and
+  one full sign-off run (run 12).
 
-``layout.png`` shows run 11 after global routing (before fill) and ``placement.png`` the
+``layout.png`` shows run 12's routed block after the ECO, with the clock
+wires on M5 and M6 in white and the filler cells left out, and
+``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell
 density in green). Both are drawn by ``scripts/draw_layout.py`` from the
 database.

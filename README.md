@@ -10,57 +10,64 @@ with 22 SRAM macros, for ASAP7 at 1.06 GHz.
 
 ![Layout](runs/layout.png)
 
-The picture shows run 11 after global routing, with the clock tree and
-every repair buffer (macros in blue with their pin edge in red, cell
-density in green), drawn by `scripts/draw_layout.py`.
+The picture shows run 12's routed block after the ECO and fill (macros in
+blue with their pin edge in red, cell density in green without the filler
+cells, the clock wires on M5 and M6 in white), drawn by
+`scripts/draw_layout.py`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 11 (commit 6d6cd72) has been routed,
-filled and streamed to GDS, and the sign-off command's sections have run on
-it in groups with `--only`, not in one piece: gatesim and rtl on the same
-netlist finished from the global routes, bench, coverage and mutants on
-the same RTL at commit efbdb91 (the record *First pass to a routed block*
-in `runs/` lists them). `signoff/pending`
-lists each failing or unjudged item with its figure and cause. Figures
-name the commit whose files produced them.
+The design is **not signed off**. Run 12 went from a clean checkout
+through `make signoff SIGNOFF_FLAGS=--record`: synthesis, the flow to GDS,
+the views, one `signoff run` of every section in both modes, then the
+project's own checks (the record *Sign-off run from a clean checkout* in
+`runs/` says how, including a restart of `make` after detailed routing
+because the ECO stage changed during the run). Flow and ECO files are
+those of commit fcea08f; the RTL is frozen at 8620f24. That run's verdict
+was `SIGNOFF FAIL`: 23 sections passed; routing and electrical failed on
+their own; drc, slack, goals and record failed only because their pending
+rows no longer matched a failure, and those rows are gone since commit
+bee8cc8. `signoff/pending` lists each open item with its figure and
+cause. Figures below name the commit whose files produced them (fcea08f
+means run 12).
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
-| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | 8620f24 | met |
-| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | 8620f24 | met |
-| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | efbdb91 | met |
-| Mutants | 85% of 30 and 70% of 20 control mutants caught | 29 of 30, 19 of 20 | efbdb91 | met |
+| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | fcea08f | met |
+| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | fcea08f | met |
+| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | fcea08f | met |
+| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | fcea08f | met |
 | Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 dB at width 14, +4.63 dB at 16 | 524c2e3 | met |
-| Standard cells | about 50,000 placed | 95,358 synthesized, 93,898 placed, 97,849 routed (1.96 times the plan) | 6d6cd72 | open |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | 113 pins over the slew limit, worst 594 ps on one repair buffer's net | 6d6cd72 | open |
-| Power (workload) | reported | 156.3 mW, of which SRAMs 120.9 mW and clock 7.7 mW | 6d6cd72 | figure |
-| Setup at SS, 943 ps | no negative slack | +4.6 ps in func mode after routing (sign-off extraction); shift mode +7.29 ns | 6d6cd72 | met |
-| Hold at SS and FF | no negative slack | func +19.4 ps at SS, +1.1 ps at FF; shift -25.2 ps at FF on 4 scan input paths | 6d6cd72 | open |
-| Clock skew, `clk` | at most 80 ps, SRAM pins included | 71.6 ps at SS, 56.8 ps at FF (own report, routed and extracted); sign-off's figure 63.7 ps | 6d6cd72 | met |
-| Clock insertion, `clk` | at most 350 ps | 272.1 ps at SS, 185.4 ps at FF (own report, routed and extracted) | 6d6cd72 | met |
-| SLVT share | at most 35% of instances | 9.3% after placement | 8620f24 | met so far |
-| Starting utilization, aspect | 50%, about 1.6:1 | 50.3%, core 298.8 x 187.4 um (1.59) | 8620f24 | met |
-| Static IR drop | 3% per rail | 1.90% (13.3 mV) at 156.3 mW, fed every 50 um on M9 | 6d6cd72 | met |
-| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 708, padding 0, reserved M7 0 | 6d6cd72 | open |
-| Router markers, DRC, LVS | clean | LVS passes; DRC 2 V7.M7.EN.1 markers on the power grid at the die's top edge; 12 router markers (M4 and M6 spacing) | 6d6cd72 | open |
-| Logic sign-off (equivalence, structure, crossings, gate-level bench) | pass | equiv, structure, crossings and gatesim pass; rtl open (782 array registers lose their names in synthesis) | 6d6cd72 | open |
+| Standard cells | about 50,000 placed | 95,064 synthesized, 92,883 placed before the tree, 96,575 routed (1.86 to 1.93 times the plan) | fcea08f | open |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | SS and TT clean (worst 319.6 ps at SS); FF 20 pins over 320 ps, worst 326 ps | fcea08f | open |
+| Power (workload) | reported | 156.1 mW at TT, of which SRAMs 120.9 mW, clock 7.7 mW, leakage 3.0 mW | fcea08f | figure |
+| Setup at SS, 943 ps | no negative slack | +4.6 ps in func mode (sign-off extraction), +137.4 ps TT, +196.6 ps FF; shift +7.29 ns | fcea08f | met |
+| Hold at SS, TT and FF | no negative slack | func +27.3, +14.9, +4.8 ps; shift +21.6, +14.9, +4.8 ps | fcea08f | met |
+| Clock skew, `clk` | at most 80 ps, SRAM pins included | 66.2 ps at SS, 54.8 ps at FF (own report, ECO block, extracted); sign-off's figure 59.2 ps | fcea08f | met |
+| Clock insertion, `clk` | at most 350 ps | 266.1 ps at SS, 182.7 ps at FF (own report) | fcea08f | met |
+| SLVT share | at most 35% of instances | 10.6% after placement | fcea08f | met |
+| Starting utilization, aspect | 50%, about 1.6:1 | 50.3%, core 298.8 x 187.4 um (1.595) | fcea08f | met |
+| Static IR drop | 3% per rail | VDD 1.91% (13.3 mV), VSS 1.87% (13.1 mV), fed every 50 um on M9 | fcea08f | met |
+| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 1,156, padding 0, reserved M7 0 | fcea08f | open |
+| DRC, LVS | clean | DRC passes (258 rules, 118 of 589 windows sampled); LVS passes | fcea08f | met |
+| Router markers | none | 42 (41 M6, 1 M5 spacing at the grid's via stacks over two SRAMs) | fcea08f | open |
+| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | fcea08f | met |
+| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | fcea08f | met |
+| CI time | well inside 180 minutes, aim 20 | 23 min 29 s from a clean checkout (7 cores, beside a routing run) | 6830efc | open against the aim |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
-constraints of both modes, and the flow from synthesis through the clock
-tree, routing, fill and GDS, with the project's own checks. `make views`
-has built the hand-off set (GDS, LEF, Liberty at SS and FF, netlists, SPEF,
-SDC of both modes) from the routed block of run 11.
-What is open: the instance count (about twice the plan at
-every allowed width), hold in shift mode on four scan input paths and one
-slewed net (the ECO stage exists but has not run), the router's last 12
-markers (M4 spacing where stacked macros abut, M6 spacing over the west
-columns), the power grid's V7 enclosure at the die's top edge, 708 clock
-trunk shapes below M5, the `rtl` check (array registers unnamed by
-synthesis), and one `make signoff` from a clean checkout, so `signoff run`
-has not yet run in one piece or with `--record`. CI took about 30 minutes
-at the last landing against the aim of 20.
+constraints of both modes, the flow from synthesis through the clock tree,
+routing, the ECO, fill and GDS, the hand-off views of `make views`, and the
+project's own checks. Timing closes in both modes at every corner, and
+DRC, LVS, IR drop, power and every logic section pass.
+What is open: 42 router markers (M6 spacing to the power grid's via
+stacks over the two SRAMs of each column that sit at one offset from the
+M6 tracks), 20 pins over the slew limit at FF by up to 6 ps, 1,156 clock
+trunk shapes below M5 (M4 jogs between M5 segments), the instance count
+(about twice the plan at every allowed width), and CI at 23 minutes
+against the aim of 20. No limit of the locked file was found to misstate
+the requirements.
 
 ### RTL freeze
 
@@ -91,10 +98,10 @@ the floorplan and scan check.
 |---|---|
 | `make` | synthesis and the project's own stages through detailed placement |
 | `make routed` | clock tree, repair, global and detailed routing |
-| `make eco` | extraction and the timing ECO on the routed block |
+| `make eco` | extraction, the timing ECO on the routed block and the routing of the changed nets, retried on DRT-1231 |
 | `make finish gds` | fill, final database, DEF, netlist and GDS |
 | `make views` | the hand-off set in `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
-| `make signoff` | everything above, `signoff run` in full, then the own checks |
+| `make signoff` | everything above, `signoff run` in full, then the own checks; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make rules-report clock-report target-report gate-checks` | the own checks alone |
 | `make bench-signoff` | the testbench's twelve runs under `signoff` |
 | `python3 -m model.deblur_gain` | the model's deblurring figures at every width |
