@@ -100,7 +100,15 @@ Sign-off
 drc, slack, goals and record failed only on their pending rows, which no
 longer matched a failure ("nothing fails under the pending row ...:
 remove the row"): their own items all passed, and ``--record`` wrote 15
-figures to ``runs/signoff.csv``. The rows are gone in commit bee8cc8.
+figures to ``runs/signoff.csv``. The rows are gone in commit bee8cc8. A second full run on the same block
+at that commit, without ``--record``, ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mesite_dbe (not signed off): 27 passed; open: routing,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with record passing 17 of 17 items against ``runs/signoff.csv``.
 What fails on its own:
 
 =============  ==============================================================

@@ -27,7 +27,10 @@ those of commit fcea08f; the RTL is frozen at 8620f24. That run's verdict
 was `SIGNOFF FAIL`: 23 sections passed; routing and electrical failed on
 their own; drc, slack, goals and record failed only because their pending
 rows no longer matched a failure, and those rows are gone since commit
-bee8cc8. `signoff/pending` lists each open item with its figure and
+bee8cc8. A second full `signoff run` on the same block with those rows
+removed (commit bee8cc8, no `--record`) ended `SIGNOFF OPEN`: 27 passed,
+record within 2% of `runs/signoff.csv`, open only routing and electrical.
+`signoff/pending` lists each open item with its figure and
 cause. Figures below name the commit whose files produced them (fcea08f
 means run 12).
 
