@@ -26,8 +26,8 @@ STAGE  := scripts/stamp.sh
 RUN    := scripts/run_stage.sh
 COMMON := flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report
-.PHONY: all synth floorplan place global cts resized grouted routed eco early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
+.PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report model-check
+.PHONY: all synth floorplan place global cts resized grouted trunk routed eco early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
 all: place
 
 # Synthesis
@@ -92,11 +92,21 @@ $(BUILD)/resized.odb: $(BUILD)/resized.stamp
 	$(RUN) flow/resize.tcl $(BUILD)/logs/resized.log
 
 $(BUILD)/grouted.stamp: $(BUILD)/resized.odb FORCE
-	@$(STAGE) $@ $< flow/groute.tcl flow/clock_nets.tcl $(COMMON)
+	@$(STAGE) $@ $< flow/groute.tcl flow/clock_nets.tcl flow/limits.tcl $(COMMON)
 $(BUILD)/grouted.odb: $(BUILD)/grouted.stamp
 	$(RUN) flow/groute.tcl $(BUILD)/logs/grouted.log
 
-$(BUILD)/routed.stamp: $(BUILD)/grouted.odb FORCE
+# The clock trunk routes first, alone, so its pins rise straight to M5
+$(BUILD)/trunk.stamp: $(BUILD)/grouted.odb FORCE
+	@$(STAGE) $@ $< flow/trunk.tcl scripts/trunk_alone.py $(COMMON)
+$(BUILD)/trunk.odb: $(BUILD)/trunk.stamp
+	openroad -python -exit scripts/trunk_alone.py hide $(BUILD)/grouted.odb $(BUILD)/trunk_hidden.odb --guides $(BUILD)/trunk_guides.json
+	$(RUN) flow/trunk.tcl $(BUILD)/logs/trunk.log
+	openroad -python -exit scripts/trunk_alone.py show $(BUILD)/trunk_routed.odb $@ --guides $(BUILD)/trunk_guides.json
+	openroad -python -exit scripts/rules_report.py $@ --out $(BUILD)/trunk_rules || true
+	@grep "trunk wire below M5" $(BUILD)/trunk_rules.txt
+
+$(BUILD)/routed.stamp: $(BUILD)/trunk.odb FORCE
 	@$(STAGE) $@ $< flow/droute.tcl $(COMMON)
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	$(RUN) flow/droute.tcl $(BUILD)/logs/routed.log
@@ -105,7 +115,7 @@ $(BUILD)/routed.spef: $(BUILD)/routed.odb flow/extract.tcl
 	EXTRACT_STAGE=routed $(RUN) flow/extract.tcl $(BUILD)/logs/routed_extract.log
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.odb $(BUILD)/routed.spef FORCE
-	@$(STAGE) $@ $< $(BUILD)/routed.spef flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh $(COMMON)
+	@$(STAGE) $@ $< $(BUILD)/routed.spef flow/eco.tcl flow/limits.tcl flow/eco_route.tcl scripts/eco_route.sh $(COMMON)
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(RUN) flow/eco.tcl $(BUILD)/logs/eco.log
 	scripts/eco_route.sh $(BUILD)
@@ -119,6 +129,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 resized: $(BUILD)/resized.odb
 grouted: $(BUILD)/grouted.odb
+trunk: $(BUILD)/trunk.odb
 routed: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.spef
 
@@ -154,6 +165,10 @@ clock-report-cts: $(BUILD)/cts.odb
 
 target-report: $(BUILD)/placed.odb
 	openroad -python -exit scripts/target_report.py $(BUILD)/placed.odb
+
+# Timing models against the final database
+model-check: views
+	openroad -no_init -no_splash -exit -threads 2 scripts/model_check.tcl
 
 # Scan shift and four-state reset runs on the final netlist
 gate-checks: scan-shift reset-xcheck

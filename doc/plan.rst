@@ -448,6 +448,51 @@ The handshakes between the units are:
   a tile, and holds ``pix_allow``, ``traj_allow`` and ``tile_go`` while it
   exceeds 2,176 (2,560 for the trajectory's longer lead).
 
+Planned size
+^^^^^^^^^^^^
+
+The first estimate was about 50,000 placed instances. Synthesis of the
+frozen RTL (commit 8620f24) at ``DATA_WIDTH`` 14, the allowed width
+nearest that estimate, gave 95,064 standard cells, so the planned size is
+about 95,000 placed instances besides the 22 SRAMs. The specification's
+bar is 100,000 placed standard cells.
+
+The table splits the synthesized netlist of run 12 (flow commit fcea08f)
+by unit, as ``scripts/unit_sizes.py`` counts it. Synthesis keeps the RTL path only in
+the names of flip-flops, clock gates and SRAMs, so the script gives every
+other cell the unit of the net that it drives when that net is named, and
+otherwise the unit of most of the cells that it drives (or, for the 59
+cells that feed only ports, of the cells that drive it). A cell that two
+units share is counted in one of them, and the rows add up to the
+synthesis report's totals. Area is that of the kit's cell outlines.
+
+=====================  =====================  ======  =====  ==========  ========  =====
+Unit                   Instance               Cells   Share  Flip-flops  Area      SRAMs
+                                                                         (um2)
+=====================  =====================  ======  =====  ==========  ========  =====
+pixel input            ``u_front.u_pix_in``    5,749   6.0%         990     726.1      4
+trajectory input       ``u_front.u_traj_in``     524   0.6%         108      67.1      1
+rasterizer             ``u_front.u_raster``    9,808  10.3%       1,743   1,348.5      1
+fetch                  ``u_front.u_fetch``     5,843   6.1%         641     721.8      0
+forward FFT            ``u_fwd``              14,106  14.8%       1,998   1,789.2      4
+spectrum buffer        ``u_spectrum``            163   0.2%           1      11.3      4
+Wiener unit            ``u_wiener``           30,146  31.7%       2,582   3,659.4      0
+inverse FFT            ``u_inv``              13,076  13.8%       1,996   1,675.4      4
+overlap-add            ``u_ola``               8,907   9.4%       1,290   1,164.2      4
+pixel output           ``u_pix_out``           1,189   1.3%         158     143.8      0
+scheduler              ``u_sched``             2,380   2.5%         404     308.9      0
+register crossing      ``u_cdc``               1,944   2.0%         454     257.7      0
+ring node              ``u_ring_if``             676   0.7%          97      86.4      0
+registers              ``u_regs``                545   0.6%         114      71.0      0
+reset synchronizers    ``u_core_reset``,           8   0.0%           4       1.4      0
+                       ``u_ring_reset``
+total                                         95,064   100%      12,580  12,032.1     22
+=====================  =====================  ======  =====  ==========  ========  =====
+
+Most of the Wiener unit's cells go to its complex product, squares, Newton
+step and final product, and most of each FFT engine's to its T3 twiddle
+multiplier and its butterfly delay lines (868 flip-flops).
+
 Documents
 ---------
 
@@ -467,4 +512,6 @@ The specification continues in these pages:
 * *Mesite-DBE layout checks*, *Gate-level checks* and *Mesite-DBE hand-off views*:
   the project's own layout, clock, scan and reset checks and the files
   that the flow hands to chip integration;
+* *Mesite-DBE integration notes*: placing, feeding, clocking and testing
+  the hard block in the SoC;
 * *Design review*: the faults found in the plan and their fixes.

@@ -3,32 +3,37 @@ Mesite-DBE hand-off views
 
 ``mesite_dbe`` is handed to chip integration as a hard block: its layout,
 an abstract for the top's placement and routing, a timing model for each
-corner, the netlists, the extracted parasitics and the constraints of both
-modes. The finishing stage fills the routed database and writes the final
-database, DEF and netlist, and the views are made from those files alone.
+corner, the netlists, the extracted parasitics, the constraints of both
+modes, and the layout rules script with its report on the block. The
+finishing stage fills the routed database and writes the final database,
+DEF and netlist, and the views are made from those files alone.
 
 Building the views
 ------------------
 
 You build the whole set with ``make views``. It runs the flow up to the
-routed database if needed, then the finishing stage, the GDS and one
-OpenROAD session for each view. The targets are:
+routed database if needed, then the finishing stage, the GDS, one OpenROAD
+session for each view and the rules report. The targets are:
 
-=================  ============================================  =========================
-Target             Builds                                        Script
-=================  ============================================  =========================
-``make finish``    ``build/flow/final.odb``, ``final.def``,      ``flow/finish.tcl``
-                   ``final.v``
-``make gds``       ``build/flow/final.gds``                      ``scripts/write_gds.py``
-``make views``     every file in ``build/views/``                ``flow/views.tcl``
-=================  ============================================  =========================
+=====================  ============================================  ===========================
+Target                 Builds                                        Script
+=====================  ============================================  ===========================
+``make finish``        ``build/flow/final.odb``, ``final.def``,      ``flow/finish.tcl``
+                       ``final.v``
+``make gds``           ``build/flow/final.gds``                      ``scripts/write_gds.py``
+``make views``         every file in ``build/views/``                ``flow/views.tcl``,
+                                                                     ``scripts/rules_report.py``
+``make model-check``   ``build/views_check/model_check.txt`` and     ``scripts/model_check.tcl``
+                       ``.csv``, after ``make views``
+=====================  ============================================  ===========================
 
 The finishing stage reads ``build/flow/eco.odb`` unless you name another
 routed database, for example ``make views FINISH_INPUT=build/flow/routed.odb``.
 It has a content stamp like the other stages, so it runs again only when its
 input database, its script, the constraints or the flow settings change.
 Each view's log is in ``build/flow/logs/`` (``final.log``, ``gds.log``,
-``views_*.log``).
+``views_*.log``). The rules report only prints its progress, because the
+report itself is part of the set.
 
 The hand-off set
 ----------------
@@ -52,6 +57,8 @@ File                         Contents                                         Co
 ``mesite_dbe_fast.spef``     parasitics of the final database                 fast
 ``mesite_dbe_func.sdc``      functional mode constraints after the tree       both
 ``mesite_dbe_shift.sdc``     scan shift constraints after the tree            both
+``mesite_dbe_rules.txt``     layout rules report of the final database        none
+``mesite_dbe_rules.json``    the same counts and verdict for scripts          none
 ``mesite_dbe.sha256``        checksums of the files above                     none
 ===========================  ===============================================  ===========
 
@@ -163,6 +170,232 @@ drops comments, so the reason for each exception is in
 when the written file names no reference pin, which means that the budgets
 were not taken from the built tree.
 
+Layout rules report
+-------------------
+
+The rules script ``scripts/rules_report.py`` is a deliverable, together with
+``scripts/odb_shapes.py``, which it imports from its own folder. It reads
+one routed database and counts the breaches of the SoC's three layout
+rules:
+
+=====================================  ==========================================
+Count                                  What is counted
+=====================================  ==========================================
+trunk wire below M5                    wires and vias of the clock trunk nets
+                                       below M5 that are not pin access
+padding violations                     cells or macros in the one-site margin
+                                       beside a scan flop, a clock gate or a
+                                       cell with five or more signal pins
+block shapes on reserved M7 tracks     shapes of any kind on M7 that come too
+                                       close to a reserved track
+=====================================  ==========================================
+
+The verdict is ``PASS`` when all three counts are zero. How each count is
+found, with the distances it uses, is given in *Mesite-DBE layout checks*,
+section *Rules report*.
+
+``make views`` runs the script on ``build/flow/final.odb`` and writes
+``mesite_dbe_rules.txt`` and ``mesite_dbe_rules.json`` into the set, with
+their checksums. A ``FAIL`` verdict from a count above zero does not stop
+``make views``, because the hand-off set must still be built while a rule
+is open, and the ``rules-report`` target of ``make signoff`` fails on it.
+``make views`` does stop when the script ends without a report, or when the
+report has a ``cannot judge`` line, because then no count can be trusted.
+
+Running it on the top
+~~~~~~~~~~~~~~~~~~~~~
+
+You run the script on the top's routed database from a checkout of this
+repository, with ``FLOW_HOME`` set to the OpenROAD-flow-scripts
+installation whose ASAP7 track script the top uses:
+
+.. code-block:: sh
+
+   FLOW_HOME=/opt/orfs/flow openroad -python -exit scripts/rules_report.py soc_top.odb --out soc_top_rules
+
+It writes ``soc_top_rules.txt`` and ``soc_top_rules.json`` and exits with
+status 1 unless the verdict is ``PASS``. On the top's database the block is
+a macro, so the report covers the top's own clock trunks and padding, and
+it counts the block's M7 obstruction against the top's reserved tracks.
+The free strips of the abstract line up with those tracks when the block's
+left edge lies a multiple of 0.192 um from the top's left die edge and the
+block is not mirrored left to right.
+
+The script traces the clock trees from the ports named ``clk`` and
+``ring_clk`` (``CLOCK_PORTS`` at the head of the script). On a top whose
+clock ports have other names it reports ``cannot judge``, so you must set
+that list to the top's clock ports first.
+
+Counts at release
+~~~~~~~~~~~~~~~~~
+
+These are run 12's counts, from ``make views`` on its final database. The
+report of the released set replaces them.
+
+=====================================  ==============
+Count                                  Run 12
+=====================================  ==============
+trunk wire below M5                    1,156
+padding violations                     0
+block shapes on reserved M7 tracks     0
+verdict                                ``FAIL``
+=====================================  ==============
+
+Most of the trunk shapes are M4 jogs between M5 segments with their VIA45
+(403 wires and 417 vias). The rest reach down to M3 and M2.
+
+Model check
+-----------
+
+``make model-check`` holds each Liberty model against the database it was
+written from. At each corner, one session times the model as a black box
+in a wrapper with the block's ports, and another times ``final.odb`` with
+that corner's SPEF. Both read the kit's libraries of the corner and the
+constraints the models were written with (``build/flow/views_model.sdc``).
+Every session holds one corner only, because with several corners loaded
+the fast view gets slow delays. Each interface is timed at its inputs and
+at its outputs, for setup and for hold:
+
+===============  ===========================================  ==============
+Interface        Inputs                                       Outputs
+===============  ===========================================  ==============
+pixel in         ``pix_in_data``, ``pix_in_valid``            ``pix_in_ready``
+pixel out        ``pix_out_ready``                            ``pix_out_data``,
+                                                              ``pix_out_valid``
+trajectory       ``traj_data``, ``traj_valid``                ``traj_ready``
+ring             ``ring_in_data``, ``ring_in_valid``          ``ring_out_data``,
+                                                              ``ring_out_valid``
+===============  ===========================================  ==============
+
+Both sessions read the constraints before the tree is declared built, so
+every port budget counts from the clock edge at the block's clock port,
+which is where a black box is clocked. The slacks therefore differ from
+sign-off's by the mean clock insertion of the registers. Input hold and
+output setup come out that much lower, input setup and output hold that
+much higher. Only the difference between the model and the database is
+judged.
+
+The script prints every session's progress and each row, then the table,
+and writes it to ``build/views_check/model_check.txt`` and ``.csv``. It
+exits with status 1 when a row falls outside its range, an input is
+missing, a session fails or prints a row that cannot be parsed, or a row
+has no result. The inputs can be changed for another run:
+
+==============================  ==================================  ===========================
+Setting                         Default                             Use
+==============================  ==================================  ===========================
+``MODEL_CHECK_DB``              ``build/flow/final.odb``            database of the block
+``MODEL_CHECK_VIEWS``           ``build/views``                     folder of the models and
+                                                                    SPEF
+``MODEL_CHECK_SDC``             ``build/flow/views_model.sdc``      constraints
+``MODEL_CHECK_OUT``             ``build/views_check/model_check``   table path without extension
+``MODEL_CHECK_ALLOWANCE_PS``    8                                   allowance, may only be
+                                                                    tightened
+==============================  ==================================  ===========================
+
+Tolerance
+~~~~~~~~~
+
+The difference of a row is the model's slack minus the database's, so a
+positive difference means the model is optimistic. The model departs from
+the database in known ways, and each row has a limit that they predict:
+
+=================  =================================================  ==========================
+Rows               Known limit of the model                           Limit
+=================  =================================================  ==========================
+input setup,       ``write_timing_model`` sets the SDC's derates      database slack without
+input hold         aside while it times the block, and the top's      derates minus database
+                   derates do not apply to check arcs, so the         slack
+                   model has no OCV on the block's own data and
+                   clock paths
+output setup       the clock-to-output arc holds the latest path,     0
+                   and the top derates it like any cell
+output hold        each output has one clock-to-output arc, from      latest minus earliest
+                   the latest path, which the top also uses for       arrival at the database's
+                   hold                                               worst hold output
+=================  =================================================  ==========================
+
+A row passes when its difference lies within 8 ps of its limit. The output
+hold limit is a bound, so those rows pass anywhere from -8 ps to the limit
+plus 8 ps. The 8 ps cover the output load, which the model counts twice
+(see below). The kit's ``BUFx4_ASAP7_75t_L`` output buffer gains about
+1.5 ps per fF at SS, so the 4 fF of the SDC's ``set_load`` add 6 ps, and
+2 ps are left for interpolation in the model's tables.
+
+Two other limits add nothing to the difference. Both sessions read the same
+typical-only SRAM views, so every figure here is an estimate, but the
+model and the database share it. The constraints have no
+``set_driving_cell``, as when the models are written, so driving cells
+add no delay on either side.
+
+Results of run 12
+~~~~~~~~~~~~~~~~~
+
+These figures are from ``make model-check`` on run 12's final database and
+views. Every row passed. Slacks and differences are in ps.
+
+================  =======  ======  ========  =========  ==========  ======
+Interface         Ports    Check   Model     Database   Difference  Limit
+================  =======  ======  ========  =========  ==========  ======
+**slow**
+pixel in          inputs   setup   280.05    254.46     25.59       25.59
+pixel in          inputs   hold    -115.71   -131.18    15.47       15.47
+pixel in          outputs  setup   -145.64   -139.31    -6.33       0
+pixel in          outputs  hold    514.10    416.64     97.46       157.67
+pixel out         inputs   setup   349.14    323.47     25.67       25.67
+pixel out         inputs   hold    -77.55    -94.20     16.65       16.65
+pixel out         outputs  setup   -137.99   -131.77    -6.22       0
+pixel out         outputs  hold    322.41    298.65     23.76       52.79
+trajectory        inputs   setup   339.32    317.69     21.63       21.63
+trajectory        inputs   hold    -119.06   -134.66    15.60       15.60
+trajectory        outputs  setup   -158.99   -152.66    -6.33       0
+trajectory        outputs  hold    499.27    337.18     162.09      220.48
+ring              inputs   setup   2538.22   2510.41    27.81       27.81
+ring              inputs   hold    -11.58    -19.61     8.03        8.03
+ring              outputs  setup   2628.86   2635.17    -6.31       0
+ring              outputs  hold    174.04    158.64     15.40       29.00
+**fast**
+pixel in          inputs   setup   363.97    347.81     16.16       16.16
+pixel in          inputs   hold    -104.20   -114.52    10.32       10.32
+pixel in          outputs  setup   90.57     93.75      -3.18       0
+pixel in          outputs  hold    306.82    245.91     60.91       95.34
+pixel out         inputs   setup   434.80    418.91     15.89       15.89
+pixel out         inputs   hold    -78.16    -89.64     11.48       11.48
+pixel out         outputs  setup   126.07    129.21     -3.14       0
+pixel out         outputs  hold    194.42    181.49     12.93       31.12
+trajectory        inputs   setup   405.30    392.35     12.95       12.95
+trajectory        inputs   hold    -98.96    -108.59    9.63        9.63
+trajectory        outputs  setup   65.38     68.60      -3.22       0
+trajectory        outputs  hold    301.45    203.31     98.14       133.09
+ring              inputs   setup   2751.08   2735.74    15.34       15.34
+ring              inputs   hold    -23.17    -27.71     4.54        4.54
+ring              outputs  setup   2791.51   2794.74    -3.23       0
+ring              outputs  hold    94.41     87.20      7.21        15.68
+================  =======  ======  ========  =========  ==========  ======
+
+At every input row the difference equals its limit to 0.01 ps. The model's
+setup and hold arcs are exactly the database's figures without derates, so
+at the top the model is optimistic on inputs by 8 to 28 ps at SS and by
+4.5 to 16 ps at FF. You should add the row's difference as margin on the paths
+into the block, or time those interfaces flat with ``mesite_dbe.v``, the
+SPEF and ``mesite_dbe_func.sdc``.
+
+At the outputs, setup is 6.2 to 6.3 ps pessimistic at SS and 3.1 to 3.2 ps
+at FF. ``write_timing_model`` keeps the SDC's 4 fF output load in the
+arrival that it writes, but anchors the load table at the capacitance of
+the output's wire alone (0.08 fF for ``pix_in_ready``), so the top adds
+the 4 fF a second time. Read at 0.08 fF, the model's falling ``pix_in_ready`` arc
+gives 554.59 ps, which is the database's latest arrival with the 4 fF and
+without derates (554.58 ps). Writing the models from a copy of
+``func.sdc`` without ``set_load``, as is already done for
+``set_driving_cell``, would remove this.
+
+Hold at the outputs is optimistic by 7 to 162 ps, most on ``traj_ready``
+and ``pix_in_ready``. Besides the short path from their own flop, both
+have a long path from the core reset synchronizer, and the model's one arc
+holds that long path. For hold at the block's outputs, use the database
+column of the table or time those paths flat.
+
 Early views
 -----------
 
@@ -201,6 +434,9 @@ The extraction was run on a small routed design only, where its SPEF was
 the same as the stock flow's apart from the date. Its time at full size is
 not known yet.
 
+On run 12's final database, the rules report took 34 s and the model check
+2 min, with its four sessions run one after another on two threads each.
+
 Known limits
 ------------
 
@@ -215,3 +451,6 @@ Known limits
   block below M7.
 - Decap cells are not inserted. They would need to go in before detailed
   routing.
+- The timing models carry no OCV on their setup and hold arcs, count the
+  output load twice and keep only the latest path in each clock-to-output
+  arc. The section *Model check* gives the size of each at every interface.

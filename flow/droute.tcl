@@ -1,8 +1,8 @@
 # Detailed routing
 
 source flow/setup.tcl
-require_file $build/grouted.odb
-read_db $build/grouted.odb
+require_file $build/trunk.odb
+read_db $build/trunk.odb
 source $build/rules_session.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]

@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 
 source flow/setup.tcl
+source flow/limits.tcl
 require_file $build/routed.odb
 read_db $build/routed.odb
 source $build/rules_session.tcl
@@ -53,10 +54,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
 free_shift_paths
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 hold_shift_paths
-# No repair_design here: on the routed database it stops with RSZ-0074 (a
-# net whose global route reaches 1 of its 9 pins); slew is repaired after
-# global routing.
-report_check_types -max_slew -max_capacitance -violators
+
+# Size up the drivers of pins over the limits
+# repair_design stops on the routed block (RSZ-0074, a net whose global
+# route reaches 1 of its 9 pins). The routed parasitics equal sign-off's,
+# so a slew margin of 2% only covers the ECO's own new wires.
+size_up_drivers 2
 
 # Legalize only what changed
 # Cells that the repair neither added nor resized keep their places, so

@@ -79,24 +79,35 @@ dict for {column insts} $columns {
   }
 }
 
-# Size the core
-# Cells and macros fill 50% of the core at about 1.6:1. The core is at least
-# as high as a column of four 256x64 macros.
-set utilization 0.50
-set aspect 1.6
+# Fix the outline
+# The outline is frozen with the RTL: a core of about 1.6:1 that the frozen
+# netlist fills to 50%, at least as high as a column of four 256x64 macros.
+# A netlist that no longer fits at about 50% stops the flow here.
 set site_width 0.054
 set row_height 0.27
 set macro_width 16.72
 set macro_height 42.0
-# Stacked macros stand two rows apart: abutting, the router's wire to a
-# bottom-edge data pin met the obstruction of the macro below (M4 spacing).
-set macro_gap [expr {2 * $row_height}]
+set core_width 298.836
+set core_height 187.380
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: core %.3f x %.3f um, aspect %.2f, starting utilization %.1f%%" \
+  $core_width $core_height [expr {$core_width / $core_height}] [expr {100.0 * $utilization}]]
+if {$utilization < 0.48 || $utilization > 0.52} {
+  error [format "floorplan: the netlist fills %.1f%% of the fixed core, outside 48 to 52%%" [expr {100.0 * $utilization}]]
+}
+
+# Space the stacked macros
+# Stacked macros stand at least two rows apart: abutting, the router's wire
+# to a bottom-edge data pin met the obstruction of the macro below (M4
+# spacing). The pitch is a multiple of 0.192 um, the common multiple of the
+# M6 track pitch and the 0.048 um grid that place_macro snaps to, so every
+# macro of a column sits at the same offset from the M6 tracks.
+set macro_pitch [expr {0.192 * ceil(($macro_height + 2 * $row_height) / 0.192)}]
+set macro_gap [expr {$macro_pitch - $macro_height}]
 set column_height [expr {4 * $macro_height + 3 * $macro_gap}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area / $aspect), $column_height + 2 * $row_height)}]
-set core_height [expr {2 * $row_height * ceil($core_height / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
-puts [format "floorplan: core %.3f x %.3f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+if {$column_height + 2 * $row_height > $core_height} {
+  error "floorplan: a column of four macros does not fit in the core"
+}
 
 # Create the die, rows and tracks
 set margin 1.08
@@ -147,6 +158,57 @@ dict for {column insts} $columns {
 place_macro -macro_name [$kernel_ram getName] -location [list $core_left $core_bottom] -orientation MY
 set trajectory_y [expr {$core_bottom + $row_height * ceil((46.8 + 2.0) / $row_height)}]
 place_macro -macro_name [$trajectory_ram getName] -location [list $core_left $trajectory_y] -orientation MY
+# Centre the supply stacks between M6 tracks
+# The grid reaches the SRAMs' M4 supply pins through M4 to M7 via stacks,
+# whose 0.054 um M6 pad touches two M6 tracks. Centred between them, it
+# overlaps both and clears the next ones by 53 nm. At 16 nm from a track,
+# one neighbour ends 5 nm short of the spacing rule, and run 12's router put
+# its 41 M6 markers on such tracks. Each macro moves up the 0.048 um snap
+# grid (the M4 pitch) until its pins' centres lie half a pitch from a track.
+set m6 [[ord::get_db_tech] findLayer M6]
+lassign [[$block findTrackGrid $m6] getGridPatternY 0] m6_origin m6_count m6_pitch
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_pitch
+proc supply_centres {master} {
+  set centres {}
+  foreach name {VDD VSS} {
+    foreach mpin [[$master findMTerm $name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  if {![llength $centres]} {
+    error "floorplan: [$master getName] has no M4 supply pins"
+  }
+  return $centres
+}
+proc stack_offsets {inst} {
+  global m6_origin m6_pitch
+  set y [[$inst getBBox] yMin]
+  return [lsort -unique [lmap centre [supply_centres [$inst getMaster]] {
+    expr {($y + $centre - $m6_origin) % $m6_pitch}
+  }]]
+}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "floorplan: [$inst getName] is [$inst getOrient], which flips its supply pins"
+  }
+  set steps 0
+  while {[stack_offsets $inst] ne [expr {$m6_pitch / 2}]} {
+    if {[incr steps] > 4 || [llength [stack_offsets $inst]] > 1} {
+      error "floorplan: no place puts the supply pins of [$inst getName] between M6 tracks (offsets [stack_offsets $inst])"
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus NONE
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {($y + $m4_pitch) / double($dbu)}]] \
+      -orientation [$inst getOrient]
+  }
+  puts [format "floorplan: %s at y = %.3f um, supply pins %d nm from the M6 tracks" [$inst getName] \
+    [expr {[[$inst getBBox] yMin] / double($dbu)}] [stack_offsets $inst]]
+}
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
@@ -265,9 +327,5 @@ foreach bterm [$block getBTerms] {
     error "floorplan: pin [$bterm getName] is not placed"
   }
 }
-
-# Report
-set placed_area [expr {$cell_area + $macro_area}]
-puts [format "floorplan: starting utilization %.1f%%" [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
 save_stage floorplan

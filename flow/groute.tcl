@@ -1,6 +1,7 @@
 # Global routing
 
 source flow/setup.tcl
+source flow/limits.tcl
 source flow/clock_nets.tcl
 require_file $build/resized.odb
 read_db $build/resized.odb
@@ -27,16 +28,22 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair with the routed parasitics
+# The margins are those of the repair after the tree (flow/resize.tcl).
+set slew_margin 8
+set cap_margin 20
 # Repairs re-route only the nets that they touch.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
 free_shift_paths
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 20
 hold_shift_paths
 # Hold buffers can load a net past the slew limit (one net of 117 loads
 # reached 490 ps in run 11): repair the slew once more.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# repair_design judges the slow corner only, and left pins up to 327 ps at
+# FF: size up their drivers against the limits of both corners.
+size_up_drivers $slew_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repaired.rpt

@@ -17,7 +17,13 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 # Repair slew and capacitance on the signal nets
-repair_design
+# The margins cover the fast corner and extraction, which the placement
+# and global-route estimates miss: in run 12 the worst pin's slew read
+# 311 ps at global route and 326 ps at FF from the extracted wires, and pin
+# capacitance at FF exceeds SS by up to 14%.
+set slew_margin 8
+set cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate_parasitics -placement
 
 # Repair setup at the slow corner
@@ -34,7 +40,7 @@ hold_shift_paths
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
 
 # Repair the slew that the timing repairs left
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Legalize
 detailed_placement

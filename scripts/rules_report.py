@@ -10,14 +10,13 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from odb_shapes import path_shapes  # noqa: E402
+from odb_shapes import path_shapes, wire_patches  # noqa: E402
 
 CLOCK_PORTS = ("clk", "ring_clk")
 TRUNK_LAYER = "M5"
 PIN_REACH_UM = 0.5
 CLOCK_GATE = re.compile(r"^ICG")
 FILLER = re.compile(r"^FILLER")
-RECT_OPCODE = 14
 
 problems = []
 
@@ -48,34 +47,7 @@ def wire_shapes(wire):
             shapes.append((None, box_of(shape), via.getBottomLayer(), via))
         else:
             shapes.append((layer, box_of(shape), None, None))
-    return shapes + wire_patches(wire)
-
-
-def wire_patches(wire):
-    # List the router's patches, which the path iterator skips
-    # The decoder gives each patch's layer and anchor point but cannot return
-    # its offsets to Python, so they are read from the patch's raw entries.
-    entries = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == RECT_OPCODE]
-    if not entries:
-        return []
-    patches = []
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    point = (0, 0)
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode == odb.dbWireDecoder.POINT:
-            point = decoder.getPoint()[:2]
-        elif opcode == odb.dbWireDecoder.POINT_EXT:
-            point = decoder.getPoint_ext()[:2]
-        elif opcode == odb.dbWireDecoder.RECT:
-            index = entries[len(patches)]
-            low_x, low_y, high_x, high_y = (wire.getData(index + offset) for offset in range(4))
-            box = (point[0] + low_x, point[1] + low_y, point[0] + high_x, point[1] + high_y)
-            patches.append((decoder.getLayer(), box, None, None))
-    return patches
+    return shapes + [(layer, box, None, None) for layer, box in wire_patches(wire)]
 
 
 def via_spans(via, x_offset, layer):

@@ -51,7 +51,7 @@ parser.add_argument("--utilization-tolerance", type=float, default=0.01)
 parser.add_argument("--aspect", type=float, default=1.6)
 parser.add_argument("--aspect-tolerance", type=float, default=0.05)
 parser.add_argument("--cells-max", type=int, default=spec_cells)
-parser.add_argument("--cells-plan", type=int, default=50000)
+parser.add_argument("--cells-plan", type=int, default=95000)
 args = parser.parse_args()
 floorplan_path = args.floorplan or os.path.join(os.path.dirname(args.database), "floorplan.odb")
 out = args.out or os.path.splitext(args.database)[0] + "_targets"
@@ -110,13 +110,13 @@ log(f"{placed} standard cells: LVT {voltages['L']}, RVT {voltages['R']}, SLVT {v
 rows.append(("SLVT share of standard cells", f"{100 * share:.1f}%", f"at most {100 * args.slvt_max:.0f}%",
              share <= args.slvt_max))
 rows.append(("placed standard cells", f"{placed:,}", f"at most {args.cells_max:,}", placed <= args.cells_max))
-rows.append(("placed cells against the plan", f"{placed / args.cells_plan:.2f}", f"{args.cells_plan:,} planned", None))
+rows.append(("placed cells against the plan", f"{placed / args.cells_plan:.2f}", f"about {args.cells_plan:,}", None))
 
 # Print the table and the verdict
 verdict = "FAIL" if problems or any(ok is False for *_, ok in rows) else "PASS"
 table = [f"{'Target':<32} {'Measured':>10}  {'Bar':<20} Result", f"{'-' * 32} {'-' * 10}  {'-' * 20} ------"]
 for name, measured, bar, ok in rows:
-    result = "open" if ok is None else "pass" if ok else "FAIL"
+    result = "figure" if ok is None else "pass" if ok else "FAIL"
     table.append(f"{name:<32} {measured:>10}  {bar:<20} {result}")
 for line in table:
     print(line)

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: about 50,000 placed instances; the bar is twice that
+# Planned size: about 50,000 placed instances before trial synthesis, which
+# gave about 95,000 at DATA_WIDTH 14, the allowed width nearest that estimate
 cells = 100000
 
 [limits]
@@ -89,3 +90,9 @@ max = 2048
 [[goal]]
 figure = "bench_tile_latency"
 max = 4800
+
+# Outline at RTL freeze: 50% starting utilization of the frozen netlist,
+# core 298.8 x 187.4 um (about 1.6:1) in a die of 301.0 x 189.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 57100

@@ -1,0 +1,388 @@
+Mesite-DBE integration notes
+============================
+
+``mesite_dbe`` is a hard block of one flat level on ASAP7. It holds the
+motion-deblur engine with its 22 SRAMs and runs on two asynchronous clocks,
+``clk`` at 1.06 GHz and the register ring's ``ring_clk`` at 200 MHz. You
+place it as one macro, connect its pixel, trajectory and ring ports, feed
+its power grid on M9 and time it with its Liberty models. The files are
+described in *Mesite-DBE hand-off views*, and what the ports do is specified
+in *Mesite-DBE interface*.
+
+The block is not signed off. The figures on this page come from run 12, the
+routed block of *Sign-off run from a clean checkout*, which was built with
+the flow and ECO files of commit fcea08f from the RTL frozen at commit
+8620f24. Each table names the run and file that its figures were read
+from, so that a later run's figures can take their place.
+
+Placing the block
+-----------------
+
+The outline is fixed. Later runs keep the same die and core.
+
+===============  =========================================  ======================
+Item             Value                                      Read from (run 12)
+===============  =========================================  ======================
+die              300.996 x 189.540 um (57,051 um2)          abstract ``SIZE``
+core             298.836 x 187.380 um, lower left corner    sign-off report,
+                 at (1.080, 1.080) um                       floorplan script
+origin           lower left corner of the die, ``FOREIGN``  abstract
+                 at (0, 0)
+===============  =========================================  ======================
+
+The only legal orientation is R0 (N). The abstract declares no symmetry,
+and the pin edges follow the SoC's floorplan, with the pixel input on the
+west, the pixel output on the east and the trajectory, ring, clocks, resets
+and test ports on the south.
+
+Place the origin on a multiple of 0.192 um in x and in y. The pins then lie
+on the M4, M5 and M6 tracks of the top and the reserved M7 tracks continue
+the top's own, provided that the top lays its tracks from its origin with
+the kit's track script, as the block does. The reserved tracks' pitch of
+0.192 um is a multiple of the M4 and M5 pitch (0.048 um) and of the M6 and
+M7 pitch (0.064 um).
+
+Pins
+^^^^
+
+Every pin touches the die edge and is 0.4 um deep. It is one wire wide on
+its layer (0.024 um on M4 and M5, 0.032 um on M6), and its centre lies on a
+track. Bit 0 of a bus is at the lowest coordinate, and the bits rise in
+order. Positions are pin centres in the block's coordinates.
+
+=====  =====  ==================================  ========================  ============
+Edge   Layer  Ports                               Centre (um)               Step (um)
+=====  =====  ==================================  ========================  ============
+west   M4     ``pix_in_valid``                    y = 76.860
+west   M4     ``pix_in_ready``                    y = 79.452
+west   M4     ``pix_in_data[0]`` to ``[39]``      y = 82.044 to 183.180     2.59 to 2.64
+east   M6     ``pix_out_valid``                   y = 49.040
+east   M6     ``pix_out_ready``                   y = 51.280
+east   M6     ``pix_out_data[0]`` to ``[39]``     y = 53.520 to 140.496     2.18 to 2.24
+south  M5     ``traj_valid``                      x = 38.556
+south  M5     ``traj_ready``                      x = 38.940
+south  M5     ``traj_data[0]`` to ``[63]``        x = 39.324 to 63.900      0.38 to 0.43
+south  M5     ``ring_in_data[0]`` to ``[7]``      x = 101.580 to 116.124    2.06 to 2.11
+south  M5     ``ring_in_valid``                   x = 118.236
+south  M5     ``ring_out_data[0]`` to ``[7]``     x = 120.300 to 134.892    2.06 to 2.11
+south  M5     ``ring_out_valid``                  x = 136.956
+south  M5     ``ring_rst_n``                      x = 139.020
+south  M5     ``ring_clk``                        x = 141.132
+south  M5     ``clk``                             x = 143.196
+south  M5     ``rst_n``                           x = 145.260
+south  M5     ``test_mode``                       x = 147.372
+south  M5     ``scan_en``                         x = 149.436
+south  M5     ``scan_in[0]`` to ``[7]``           x = 151.500 to 166.092    2.06 to 2.11
+south  M5     ``scan_out[0]`` to ``[7]``          x = 168.156 to 182.748    2.06 to 2.11
+=====  =====  ==================================  ========================  ============
+
+Read from run 12's ``final.def`` and abstract (commit fcea08f).
+
+Port budgets
+^^^^^^^^^^^^
+
+Each interface has a budget in the functional constraints. The input figure
+is the maximum input delay, which is the share of the cycle that your logic
+and wiring may take before the pin. The output figure is the maximum output
+delay, the share that your side needs after the pin. Both count from the
+mean clock arrival at the block's registers (see `Clocks`_), and every
+minimum delay is 0.
+
+=============  ======================  ======================  ============  ======  ======
+Interface      Inputs                  Outputs                 Clock         Input   Output
+                                                                             delay   delay
+=============  ======================  ======================  ============  ======  ======
+pixel input    ``pix_in_data``,        ``pix_in_ready``        ``clk``       470 ps  470 ps
+               ``pix_in_valid``
+pixel output   ``pix_out_ready``       ``pix_out_data``,       ``clk``       425 ps  425 ps
+                                       ``pix_out_valid``
+trajectory     ``traj_data``,          ``traj_ready``          ``clk``       500 ps  500 ps
+               ``traj_valid``
+register ring  ``ring_in_data``,       ``ring_out_data``,      ``ring_clk``  2.0 ns  2.0 ns
+               ``ring_in_valid``       ``ring_out_valid``
+=============  ======================  ======================  ============  ======  ======
+
+The budgets are set in ``constraints/func.sdc`` (commit fcea08f). The block
+was timed with a ``BUFx2_ASAP7_75t_R`` on every input, a
+``BUFx4_ASAP7_75t_R`` on each clock pin and 4 fF on every output. In scan
+shift every signal port has a budget of 2.0 ns of the 10 ns cycle on its own
+clock. The resets and the scan ports have no budget in the functional mode.
+Each of them is bounded only by one cycle of its clock between the pin and
+its register, with no hold check.
+
+Routing over the block
+----------------------
+
+The abstract blocks M1 to M6 and the threshold-voltage layers over the whole
+block, so you cannot route across it below M7. On M7 it blocks everything
+except the reserved tracks, which the SoC's buses use. These stand at
+x = 0.016 + 0.192 k um for k = 0 to 1,567 (every third M7 track from the
+die's first), 1,568 tracks over the full height. Each is left open in a
+strip 0.096 um wide, centred on the track, so that a 0.032 um wire of yours
+on the track keeps the layer's spacing of 0.032 um to the obstruction. The
+strip of the first track runs from the die edge to x = 0.064 um. The
+block's own M7 shapes (grid straps and short signal wires) stand only on
+the other tracks, and the rules report of run 12 found no block shape on a
+reserved track.
+
+M8 and M9 carry only the block's power grid. The abstract puts no
+obstruction on them, and their only shapes are the ``VDD`` and ``VSS`` pins
+described under `Power`_.
+
+Power
+-----
+
+The block's grid ends in a mesh of M8 and M9 straps, which the abstract
+gives as the ``INOUT`` pins ``VDD`` and ``VSS``. VDD and VSS straps
+alternate on each layer. Coordinates are strap centres in the block's
+coordinates.
+
+=====  ==========  ======  ========  ====================  ====================  ==============
+Layer  Direction   Width   Pitch of  VDD centres (um)      VSS centres (um)      Extent (um)
+                   (um)    one net
+                           (um)
+=====  ==========  ======  ========  ====================  ====================  ==============
+M8     horizontal  1.6     5.4       y = 5.76 + 5.4 k,     y = 3.06 + 5.4 k,     x = 1.28 to
+                                     34 straps to 183.96   35 straps to 186.66   300.38
+M9     vertical    1.6     5.0       x = 4.58 + 5.0 k,     x = 2.08 + 5.0 k,     y = 2.26 to
+                                     60 straps to 299.58   60 straps to 297.08   187.46
+=====  ==========  ======  ========  ====================  ====================  ==============
+
+Read from run 12's abstract (commit fcea08f).
+
+Feed points
+^^^^^^^^^^^
+
+The IR analysis feeds each rail at 24 points on its M9 straps, one in each
+cell of a 6 by 4 grid over the core, that is every 50 um in x and about
+47 um in y. ``scripts/power_sources.py`` puts each point on the strap of
+its net nearest the cell's centre, and the analysis holds a 1.6 um square
+there at the ideal rail voltage. Your grid must feed each rail at least at
+these points. A sparser feed adds drop inside the block that the figures
+below do not contain.
+
+====  ================================  =======================================
+Rail  x (um)                            y (um)
+====  ================================  =======================================
+VDD   24.580 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
+VSS   27.080 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
+====  ================================  =======================================
+
+Read from the sign-off configuration of commit fcea08f.
+
+Static drop
+^^^^^^^^^^^
+
+The specification's limit is a static drop of 3% of 0.7 V (21 mV) per rail,
+and it covers the whole path from the SoC's bumps to the cells. The drops of
+the levels add, so your grid, from its bumps to the feed points above, may
+take only what the block leaves.
+
+====  ===================  ==========  =================  ==================================
+Rail  Block's worst drop   Share of    Left for the top   Worst point
+                           the 3%
+====  ===================  ==========  =================  ==================================
+VDD   13.3 mV (1.91%)      64%         7.6 mV (1.09%)     accumulator SRAM
+                                                          ``u_ola.g_macro[0]``
+                                                          at (291.6, 167.4) um
+VSS   13.1 mV (1.87%)      62%         7.9 mV (1.13%)     inverse transpose SRAM
+                                                          ``u_inv.u_transpose.g_macro[1]``
+                                                          at (210.9, 124.5) um
+====  ===================  ==========  =================  ==================================
+
+Read from run 12's sign-off report (commit fcea08f). The drop was computed
+at 156.1 mW, the workload's power at TT, which is about 0.22 A per rail. Of
+that power, 120.9 mW is in the SRAMs. Sign-off adds the specification's
+estimated macro power to each SRAM on top of the SRAM model's own figure,
+and that model is typical only, so both the power and the drop are
+estimates.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` enter on M5 at the middle of the south edge (see
+`Pins`_). Each drives a tree that the flow builds by script, with the same
+depth to every register and SRAM (*Mesite-DBE floorplan and clocking*,
+section *Clocking*). The two clocks are asynchronous, and every path
+between them is a synchronized crossing inside the block, so the block
+needs no phase relation between them.
+
+============  ======  ========  ========  ========  =========  ======
+Clock         Corner  Model,    Model,    Mean      Insertion  Skew
+                      earliest  latest    arrival   (ps)       (ps)
+                      (ps)      (ps)      (ps)
+============  ======  ========  ========  ========  =========  ======
+``clk``       SS      158.4     229.3     222.1     266.1      66.2
+``clk``       FF      108.6     165.3     145.9     182.7      54.8
+``ring_clk``  SS      64.0      89.4      94.8      110.9      22.1
+``ring_clk``  FF      42.2      58.1      57.6      68.1       14.1
+============  ======  ========  ========  ========  =========  ======
+
+The model columns are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (rising edge) of ``mesite_dbe_slow.lib`` and
+``mesite_dbe_fast.lib``, which start at the pin without a driver. The mean
+arrival at the registers is the sign-off run's. Insertion (the latest sink)
+and skew come from the project's clock report on the block after the ECO
+with its extracted parasitics, over every register and SRAM clock pin. The
+last three columns were timed with the functional constraints, which put a
+``BUFx4_ASAP7_75t_R`` on the pin, and the clock report also applies their
+5% derate. All are from run 12 (commit fcea08f). The pin capacitance of
+``clk`` is 11.24 fF at SS and 11.74 fF at FF, and that of ``ring_clk``
+5.59 fF and 6.08 fF.
+
+The port budgets count from the mean arrival at the block's registers.
+They hold as given when your registers on these interfaces see the clock
+edge at that same time, so balance your tree to it. Your timing with the
+models then shows the real margins.
+
+The models have these clock arcs:
+
+=================================================  ===========================================
+Ports                                              Arcs
+=================================================  ===========================================
+``clk``, ``ring_clk``                              clock tree path, earliest and latest
+data and valid inputs, ready inputs                setup and hold to the rising edge of their
+                                                   clock
+data and valid outputs, ready outputs              rising edge of their clock to the output
+``rst_n``, ``ring_rst_n``, ``scan_in``             setup only, to ``clk`` or ``ring_clk``
+                                                   (``scan_in[7]`` to ``ring_clk``)
+``scan_out``                                       rising edge of the chain's clock to the
+                                                   output
+``test_mode``, ``scan_en``                         none, because the functional mode holds
+                                                   them at 0
+=================================================  ===========================================
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side. Each is active
+low and asserted asynchronously at its pin. Its assertion and its release
+both pass a two-stage synchronizer of its own clock, so every port
+changes only on its own clock's edge. Both clocks must run during either
+reset. In scan shift (``test_mode`` 1) the synchronizers are bypassed and
+each reset follows its pin.
+
+==============  ================  ===================================  =====================================
+Reset           Minimum length    A reset of this domain alone         Ports while it is asserted
+==============  ================  ===================================  =====================================
+``rst_n``       32 ``clk``        abandons the stripe, cancels a       ``pix_in_ready``, ``traj_ready`` and
+                cycles            ``START`` written before the         ``pix_out_valid`` are low. The ring
+                                  release and keeps the registers.     ports work on, and ``STATUS`` reads
+                                  The ring side sets ``NOT_VALID``     ``NOT_VALID``.
+                                  until the first status snapshot
+                                  after the release.
+``ring_rst_n``  8 ``ring_clk``    restores the register defaults. The  ``ring_out_valid`` is low, so the
+                cycles            core finishes its stripe with the    engine passes no byte on, and a
+                                  configuration that it holds.         packet that the reset cuts reaches
+                                                                       the nodes downstream as an aborted
+                                                                       packet. The pixel and trajectory
+                                                                       ports work on.
+==============  ================  ===================================  =====================================
+
+The table follows the specification. After either reset, your software must
+read ``STATUS`` until ``NOT_VALID`` is 0 before it writes ``START``. After a
+core reset it must also restart both sources and the consumer at a stripe
+boundary. The specification gives the rules in *Mesite-DBE interface*,
+section *Resets*, and the timing behind the minimum lengths and the outcome
+of a reset at each step of a ``START`` in *Control, registers and resets*,
+sections *Resets* and *Resets of one side*.
+
+Test
+----
+
+Every flip-flop is a scan flop, and the flops stand in eight chains from
+``scan_in[i]`` to ``scan_out[i]``. Each chain holds flops of one clock
+only and has no lock-up latch.
+
+===========================  ===============  =====================
+Port                         Functional mode  Scan shift
+===========================  ===============  =====================
+``test_mode``                0                1
+``scan_en``                  0                1
+``rst_n``, ``ring_rst_n``    as needed        1 (held inactive)
+===========================  ===============  =====================
+
+``scan_en`` drives the scan enable of every flop and clock gate, so the
+gates pass the clock while the chains shift. ``test_mode`` bypasses the two
+reset synchronizers. Tie both low in functional use. The models carry no
+arc for them, so your timing must treat them as static.
+
+======  =====================  =====================  ============  ============
+Chain   Input                  Output                 Clock         Length
+======  =====================  =====================  ============  ============
+0 to 6  ``scan_in[0]`` to      ``scan_out[0]`` to     ``clk``       1,734 each
+        ``[6]``                ``[6]``
+7       ``scan_in[7]``         ``scan_out[7]``        ``ring_clk``  442
+======  =====================  =====================  ============  ============
+
+Read from run 12's chain stitching log (commit fcea08f), 12,580 flops in
+all. Both clocks shift at 100 MHz, and a full load of the longest chains
+takes 17.3 us. The ASAP7 scan flop has only an inverting output, so every
+stage inverts. Each chain has an even length, so a bit appears on
+``scan_out`` with the value with which it entered, after L rising edges of
+its clock for a chain of length L. The project's scan shift check
+(*Gate-level checks*) passed on run 12's final netlist with no mismatch on
+any chain, and sign-off timed the shift mode with a setup slack of
++7.29 ns at SS and a hold slack of +4.8 ps at FF. Capture and test
+patterns have not been run.
+
+The timing models cover the functional mode only. Time scan shift flat,
+with ``mesite_dbe.v`` or ``mesite_dbe_pg.v``, the SPEF and
+``mesite_dbe_shift.sdc``.
+
+Timing models
+-------------
+
+=========================  ======  ================
+File                       Corner  Conditions
+=========================  ======  ================
+``mesite_dbe_slow.lib``    SS      0.63 V, 100 C
+``mesite_dbe_fast.lib``    FF      0.77 V, 0 C
+=========================  ======  ================
+
+Each model was written from run 12's final database (commit fcea08f) with
+that corner's libraries, the extracted parasitics and the functional
+constraints without their driving cells (*Mesite-DBE hand-off views*,
+section *Timing models*). It contains the clock arcs listed under `Clocks`_
+and the pin capacitances, and it has no power data. Its arcs count from the
+block's pins, so your own driver and wire on each pin are timed by your
+tools.
+
+The SRAMs have only the kit's typical view, which the block's timing uses at
+SS and FF alike with a derate of 10% in place of the cells' 5%. Every timing
+figure on this page, the model arcs, the clock tree paths, the mean
+arrivals, the insertion delays and the skews, is therefore an estimate, and
+so are the power and the drop under `Power`_.
+
+Open at hand-off
+----------------
+
+The sign-off command's last full run on run 12's block, with the
+configuration of commit bee8cc8, ended ``SIGNOFF OPEN`` with 27 sections
+passed, open only on routing and electrical. The items of the open list
+stand with run 12's figures (commit fcea08f):
+
+==============  ========================================================  ==========================================
+Item            Figure                                                    What it means for you
+==============  ========================================================  ==========================================
+routing         42 router markers after the ECO, 41 on M6 and 1 on M5,    The markers lie inside the block on M5
+                spacing between signal wires and the grid's M4 to M7      and M6, under the abstract's
+                via stacks over four SRAMs, at x = 66 to 94 um,           obstruction.
+                y = 169 to 181 um and at x = 190 to 218 um, y = 66 to
+                74 um
+electrical      20 pins over the 320 ps slew limit at FF, worst 326 ps,   The 20 pins are cell inputs inside the
+                none over at SS or TT                                     block, and no port is among them.
+rules report    1,156 clock trunk shapes below M5 outside pin access      The clock trunk rule of the SoC's rule
+                (short M4 jogs between M5 segments), padding 0, shapes    set is not met. The reserved M7 tracks
+                on reserved M7 tracks 0                                   are clean.
+instances       95,064 synthesized and 96,575 routed standard cells       None. The specification's planned size is
+                against the first estimate of about 50,000                now about 95,000 (*Mesite-DBE
+                                                                          specification*, section *Planned
+                                                                          size*).
+CI time         23 min 29 s from a clean checkout against the aim of      None.
+                20 minutes
+==============  ========================================================  ==========================================
+
+The GDS has no metal fill and no decap cells, and its SRAMs are empty cells
+whose layout must come from the memory supplier (*Mesite-DBE hand-off
+views*, section *Known limits*).
