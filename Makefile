@@ -198,9 +198,9 @@ bench-signoff:
 lockdesign:
 	signoff run $(CONFIG) --only lock,design --out build/signoff/lockdesign
 
-# Bench and mutants together, as CI runs them
+# Bench, coverage and mutants together, as CI runs them
 function-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # What CI runs
 # The function checks and the flow share no files, so they run side by side.

@@ -32,7 +32,9 @@ synthesis (ORFS)    ``synth.v``           mapped netlist, flat
 ``cts.tcl``         ``cts.odb``           clock trees, gate clones
 ``resize.tcl``      ``resized.odb``       setup and hold repair on the tree
 ``groute.tcl``      ``grouted.odb``       global routes, repair on them
-``droute.tcl``      ``routed.odb``        detailed routes
+``trunk.tcl``       ``trunk.odb``         detailed routes of the clock
+                                          trunk alone
+``droute.tcl``      ``routed.odb``        detailed routes of all nets
 ``extract.tcl``     ``routed.spef``       extraction and timing report
 ``eco.tcl``         ``eco_placed.odb``    timing ECO on the routed block:
                                           repair, legalization
@@ -56,30 +58,30 @@ the targets below.
 Core size
 ---------
 
-The core is sized from the synthesized netlist so that standard cells and
-macros cover 50% of it, with a width of about 1.6 times its height. The
-synthesis of commit 8620f24 (95,358 cells at ``DATA_WIDTH`` 14) gave these
+The core was sized at RTL freeze from the synthesized netlist so that
+standard cells and macros cover 50% of it, with a width of about 1.6 times
+its height, and the outline has been fixed since. The synthesis of the
+frozen RTL (commit 8620f24, 95,064 cells at ``DATA_WIDTH`` 14) gives these
 areas:
 
 =========================  ==========
 Item                       Area (um2)
 =========================  ==========
-standard cells             11,981
-20 x fakeram_256x64        13,801
-1 x fakeram7_64x256         1,521
-1 x fakeram7_128x64           344
-total                      27,647
+standard cells             12,032
+20 x fakeram_256x64        14,045
+1 x fakeram7_64x256         1,556
+1 x fakeram7_128x64           361
+total                      27,994
 =========================  ==========
 
-The floorplan sizes the core at 298.8 um by 187.4 um (55,986 um2, 694 rows
-of 0.27 um), which puts the cells, taps and macros at 50.0% of it. A
-column of four fakeram_256x64 is 168.0 um high, so the core must be at
-least 168.5 um high. At this size that bound does not bind. Should the
-logic shrink by more than a tenth, the height stays at 168.5 um and the
-core gets narrower than 1.6:1.
+The core is 298.836 um by 187.380 um (55,996 um2, 694 rows of 0.27 um),
+which puts the cells and macros at 50.0% of it. A column of four
+fakeram_256x64 with its gaps is 169.9 um high, well inside the core. The
+floorplan stops with an error when a netlist fills less than 48% or more
+than 52% of this core, instead of resizing it.
 
-The die adds 1.08 um on each side for the pins, so it is 300.9 um by
-189.5 um.
+The die adds 1.08 um on each side for the pins, so it is 300.996 um by
+189.540 um (57,051 um2, against the specification's limit of 57,100 um2).
 
 Columns and channels
 --------------------
@@ -223,7 +225,8 @@ net that drives at least one register or SRAM clock pin. Every other clock
 net, one that drives only clock gates included, is trunk. The global
 router gives every net of type CLOCK the clock layer range (M5 and M6), so
 ``flow/groute.tcl`` marks the leaf nets as signals while it routes, and
-the detailed router follows the global guides. The rules report
+the trunk is routed in detail before the other nets (see Routing). The
+rules report
 (*Mesite-DBE layout checks*) counts any trunk wire that still lands below
 M5 away from a pin.
 
@@ -307,6 +310,22 @@ Signals route on M2 to M7, less the reserved M7 tracks. M8 and M9 carry
 only the supply mesh. The clock trunk uses M5 and M6. The global router
 keeps 30% of each layer's tracks for the detailed router's pin access.
 
+The repairs judge slew and capacitance with margins, because
+``repair_design`` judges the slow corner only and the estimated wires are
+shorter than the extracted ones. In run 12 the worst pin read 311 ps of
+slew at global route at both corners, and 319.6 ps at SS and 326.0 ps at FF
+from sign-off's extraction, so the fast corner and extraction added 5%
+there. Pin capacitance at FF exceeds that at SS by up to 14% (12.2 fF
+against 13.9 fF on the worst pin). ``repair_design`` therefore repairs to
+8% below the slew limit and 20% below the capacitance limit. After the
+global-route repair, ``size_up_drivers`` (``flow/limits.tcl``) reads the
+pins over the limits at both corners from the timing reports and moves
+each one's driver to the next larger cell of its family, or, where the
+driver is already the largest, hangs the pins over the limit on a new
+BUFx12f at their centre. In run 13 that was needed at global route,
+where scan-enable pins of the overlap-add behind a BUFx24 still read
+326 ps at FF after ``repair_design``.
+
 After the tree, ``flow/resize.tcl`` repairs setup at SS, then hold at SS
 and FF with the shift paths free (``free_shift_paths`` in
 ``flow/setup.tcl``): ``scan_en`` and ``test_mode`` leave their case
@@ -318,14 +337,56 @@ stage then recovers the setup that the hold buffers took and repairs the
 slew once more. ``flow/groute.tcl`` repeats the repair on the global
 routes, re-routing only the nets that it touches, and ends with a slew
 repair, since hold buffers on one net of 117 loads left 490 ps of slew in
-run 11. The detailed router then needs about 37 GB at this size, so only
-one routing run fits on the machine at a time. It stops after 25
-iterations: in run 11 it reached 13 markers by the 9th and 12 after the
-60th, and the last 50 iterations took half of its 2.6 hours.
+run 11.
 
-Stacked macros stand two rows (0.54 um) apart. Where they abutted, the
-router's wire to a bottom-edge data pin of an R0 macro met the obstruction
-of the macro below it (M4 spacing, 6 of run 11's 12 markers).
+The clock trunk is routed in detail before every other net
+(``flow/trunk.tcl``). ``scripts/trunk_alone.py`` marks every other
+routable net special and keeps its global guides in a file, because the
+router skips special nets but still reads their guides. The router then
+sees only the trunk, the grid and the cells' pins, and each trunk pin
+rises straight to M5. Two iterations take the trunk's own markers from
+about 370 to about 120, mostly M6 spacing where a trunk wire with its
+doubled spacing passes the grid's M2 to M7 stacks. The script then gives
+the other nets back with their guides, and the main routing starts from
+the routed trunk: the router keeps wires that are already there and
+reroutes them only where a marker touches them. In run 12, where the trunk
+routed together with the signal nets, 1,156 trunk shapes landed below M5
+away from a pin, most of them short M4 jogs between M5 segments around
+signal wires.
+
+The detailed router needs about 37 GB at this size, so only one routing
+run fits on the machine at a time. It stops after 25 iterations: in run
+11 it reached 13 markers by the 9th and 12 after the 60th, and the last 50
+iterations took half of its 2.6 hours.
+
+Stacked macros stand 42.624 um apart, a gap of 0.624 um. Where they
+abutted, the router's wire to a bottom-edge data pin of an R0 macro met the
+obstruction of the macro below it (M4 spacing, 6 of run 11's 12 markers),
+and two rows (0.54 um) cured that. The pitch is rounded up to a multiple
+of 0.192 um, the common multiple of the M6 track pitch (0.064 um) and the
+0.048 um grid on which ``place_macro`` puts a macro (its M4 pins on the M4
+tracks), so every macro of a column has the same offset from the M6
+tracks.
+
+That offset matters because the grid reaches each SRAM's M4 supply pins
+(one every 0.384 um) through M4 to M7 via stacks, whose M6 pad is 0.054 um
+high. A signal wire on M6 (0.032 um wide, 0.032 um spacing) must keep
+0.075 um between its centre and the pad's centre:
+
+==============================  ==============  ==========================
+Pad centre from nearest track   Tracks blocked  Nearest free track's gap
+==============================  ==============  ==========================
+0                               3               0.021 um spare
+16 nm (either side)             2               0.005 um short on one side
+32 nm (between two tracks)      2               0.021 um spare each side
+==============================  ==============  ==========================
+
+At 16 nm one neighbouring track lies 5 nm inside the spacing rule without
+touching the pad, and run 12's router put all of its 41 M6 markers on such
+tracks over four macros at the offset below a track. ``flow/floorplan.tcl``
+reads each macro's supply pins and moves the macro up the 0.048 um grid
+until their centres lie 32 nm from the M6 tracks, and stops when no place
+does. In run 13 every one of the 22 macros sits at that offset.
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed
 database. It reads the parasitics that ``flow/extract.tcl`` wrote in a
@@ -340,6 +401,9 @@ scan-enable pin that the ECO had not touched and that stood beside no
 changed cell, so the wrapper lists such a pin, removes its net's wires and
 runs the stage again, at most four times. ``repair_design`` does not run
 on the routed block: there it stopped with RSZ-0074 (a net whose global
-route reached 1 of its 9 pins). ``flow/finish.tcl`` fills the rows with
+route reached 1 of its 9 pins). The ECO therefore uses
+``size_up_drivers`` with a slew margin of 2%, since its parasitics equal
+sign-off's: on run 12's routed block it took the BUFx8 that drove the 20
+pins over the limit at FF to a BUFx16f in four steps. ``flow/finish.tcl`` fills the rows with
 filler cells only, because decap cells in the one-site margins would
 break the padding rule.

@@ -59,7 +59,7 @@ hold_shift_paths
 # repair_design stops on the routed block (RSZ-0074, a net whose global
 # route reaches 1 of its 9 pins). The routed parasitics equal sign-off's,
 # so a slew margin of 2% only covers the ECO's own new wires.
-size_up_drivers 2
+size_up_drivers 2 eco_slew
 
 # Legalize only what changed
 # Cells that the repair neither added nor resized keep their places, so

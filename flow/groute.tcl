@@ -43,7 +43,7 @@ hold_shift_paths
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # repair_design judges the slow corner only, and left pins up to 327 ps at
 # FF: size up their drivers against the limits of both corners.
-size_up_drivers $slew_margin
+size_up_drivers $slew_margin groute_slew
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repaired.rpt

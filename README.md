@@ -93,7 +93,7 @@ the test command:
 
 It runs, side by side, the pytest cases (the model's tests and the own
 checks on small bad and good inputs) with `signoff run
-signoff/mesite_dbe.toml --only lock,design,bench,mutants`, and the flow
+signoff/mesite_dbe.toml --only lock,design,bench,coverage,mutants`, and the flow
 through global placement with `signoff run --early` on that database and
 the floorplan and scan check.
 
