@@ -100,6 +100,7 @@ $(BUILD)/grouted.odb: $(BUILD)/grouted.stamp
 $(BUILD)/trunk.stamp: $(BUILD)/grouted.odb FORCE
 	@$(STAGE) $@ $< flow/trunk.tcl scripts/trunk_alone.py $(COMMON)
 $(BUILD)/trunk.odb: $(BUILD)/trunk.stamp
+	openroad -python -exit scripts/rules_report.py $(BUILD)/grouted.odb --before-routing --out $(BUILD)/grouted_rules
 	openroad -python -exit scripts/trunk_alone.py hide $(BUILD)/grouted.odb $(BUILD)/trunk_hidden.odb --guides $(BUILD)/trunk_guides.json
 	$(RUN) flow/trunk.tcl $(BUILD)/logs/trunk.log
 	openroad -python -exit scripts/trunk_alone.py show $(BUILD)/trunk_routed.odb $@ --guides $(BUILD)/trunk_guides.json
@@ -110,6 +111,8 @@ $(BUILD)/routed.stamp: $(BUILD)/trunk.odb FORCE
 	@$(STAGE) $@ $< flow/droute.tcl $(COMMON)
 $(BUILD)/routed.odb: $(BUILD)/routed.stamp
 	$(RUN) flow/droute.tcl $(BUILD)/logs/routed.log
+	openroad -python -exit scripts/rules_report.py $@ --out $(BUILD)/routed_rules || true
+	@grep "trunk wire below M5" $(BUILD)/routed_rules.txt
 
 $(BUILD)/routed.spef: $(BUILD)/routed.odb flow/extract.tcl
 	EXTRACT_STAGE=routed $(RUN) flow/extract.tcl $(BUILD)/logs/routed_extract.log
@@ -119,6 +122,8 @@ $(BUILD)/eco.stamp: $(BUILD)/routed.odb $(BUILD)/routed.spef FORCE
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(RUN) flow/eco.tcl $(BUILD)/logs/eco.log
 	scripts/eco_route.sh $(BUILD)
+	openroad -python -exit scripts/rules_report.py $@ --out $(BUILD)/eco_rules || true
+	@grep "trunk wire below M5" $(BUILD)/eco_rules.txt
 
 $(BUILD)/eco.spef: $(BUILD)/eco.odb flow/extract.tcl
 	EXTRACT_STAGE=eco $(RUN) flow/extract.tcl $(BUILD)/logs/eco_extract.log

@@ -205,6 +205,26 @@ if routed_check:
 else:
     log("note: trunk wiring is not judged before routing")
 
+# Count the trunk's global guides below M5 away from its pins
+# Before detailed routing the guides show where the router will take the
+# trunk. A guide box counts when it lies below M5 and touches no pin's
+# access area. This is a figure, not part of the verdict.
+guide_breaches = None
+if any(net.getGuides() for net in trunk_nets):
+    guide_breaches = 0
+    reach = round(PIN_REACH_UM * dbu)
+    for net in trunk_nets:
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        areas = [(pin.xMin() - reach, pin.yMin() - reach, pin.xMax() + reach, pin.yMax() + reach) for pin in pins]
+        for guide in net.getGuides():
+            box = box_of(guide.getBox())
+            if guide.getLayer().getRoutingLevel() >= trunk_level:
+                continue
+            if not any(box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]
+                       for area in areas):
+                guide_breaches += 1
+    log(f"{guide_breaches} trunk guide boxes below {TRUNK_LAYER} away from the pins")
+
 # Check one free site beside each padded instance
 # Only filler cells may stand in the margin. Taps and decaps count, because
 # each carries devices next to the padded cell.
@@ -352,6 +372,8 @@ facts = [
     f"pin access            within {PIN_REACH_UM} um of a pin of the net",
     f"routed nets           {routed_nets}",
 ]
+if guide_breaches is not None:
+    facts.append(f"trunk guides          {guide_breaches} boxes below {TRUNK_LAYER} away from the pins")
 with open(out + ".txt", "w") as report:
     report.write("Layout rules report\n\n")
     report.write("\n".join(facts + [""] + table) + "\n\n")
