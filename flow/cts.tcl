@@ -298,14 +298,20 @@ foreach clock_name [dict keys $splits] {
 puts "cts: $trunk_count tree, $group_count group, $leaf_count leaf and $sram_count SRAM buffers"
 puts "cts: $clone_count gate clones, $enable_count enable buffers"
 
-# Double the spacing of the trunk nets
-# This is the rule that the tool's own tree gave its upper levels.
+# Double the trunk's spacing on M5
+# This is the rule that the tool's own tree gave its upper levels, kept on
+# M5 only. The grid's M2 to M7 stacks put an M6 pad at every rail under
+# every M7 strap, so a doubled spacing left a horizontal trunk wire a clean
+# M6 track in only some rows, and the router dived to M4 under each strap
+# pair (run 13's trunk routing, 550 of its 665 shapes below M5). Below M5
+# the trunk has only its pin stacks.
 set width {}
 set spacing {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
+    set factor [expr {[$layer getName] eq [lindex $clock_trunk_layers 0] ? 2.0 : 1.0}]
     lappend width [$layer getName] [expr {double([$layer getWidth]) / $micron}]
-    lappend spacing [$layer getName] [expr {2.0 * [$layer getSpacing] / $micron}]
+    lappend spacing [$layer getName] [expr {$factor * [$layer getSpacing] / $micron}]
   }
 }
 create_ndr -name clock_trunk -width $width -spacing $spacing
@@ -319,7 +325,7 @@ foreach net [$block getNets] {
     incr ruled
   }
 }
-puts "cts: $ruled trunk nets with double spacing"
+puts "cts: $ruled trunk nets with double spacing on [lindex $clock_trunk_layers 0]"
 
 # Legalize the new cells
 global_connect
