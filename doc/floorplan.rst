@@ -343,16 +343,35 @@ The clock trunk is routed in detail before every other net
 (``flow/trunk.tcl``). ``scripts/trunk_alone.py`` marks every other
 routable net special and keeps its global guides in a file, because the
 router skips special nets but still reads their guides. The router then
-sees only the trunk, the grid and the cells' pins, and each trunk pin
-rises straight to M5. Two iterations take the trunk's own markers from
-about 370 to about 120, mostly M6 spacing where a trunk wire with its
-doubled spacing passes the grid's M2 to M7 stacks. The script then gives
-the other nets back with their guides, and the main routing starts from
-the routed trunk: the router keeps wires that are already there and
-reroutes them only where a marker touches them. In run 12, where the trunk
-routed together with the signal nets, 1,156 trunk shapes landed below M5
-away from a pin, most of them short M4 jogs between M5 segments around
-signal wires.
+sees only the trunk, the grid and the cells' pins. After three iterations
+the trunk has about 40 markers of its own, and the script gives the other
+nets back with their guides. The main routing starts from the routed
+trunk: the router keeps wires that are already there and reroutes them
+only where a marker touches them.
+
+Routed alone, the trunk still lands below M5 in places, so the cause is
+not only the signal nets that it met in run 12 (1,156 shapes there):
+
+=====================================  ================  ==================
+Trunk rule on M6                       Shapes below M5   Of them M4 and
+                                       after the trunk   VIA45
+                                       routing
+=====================================  ================  ==================
+doubled spacing (run 13, first try)    665               550
+the layer's own spacing (run 13)       502               409
+=====================================  ================  ==================
+
+Most are M4 dives with a VIA45 pair under the grid's M7 strap pairs. The
+M2 to M7 stacks put a 0.054 um M6 pad at every rail under every strap, so
+a horizontal M6 wire passes a strap pair only on a track that keeps its
+spacing to pads 0.27 um apart in y. With doubled spacing the clear window
+between two pads is 0.056 um, less than the 0.064 um track pitch, so about
+one row in eight has no clear track and the rest have one. With the
+layer's own spacing the window is 0.12 um, one or two tracks in every row.
+The trunk therefore keeps the doubled spacing on M5 only, and the router
+still took blocked M6 tracks in some rows. The rest are
+track changes of vertical M5 trunks beside the macros' pin keep-outs and
+pin stacks that reach more than 0.5 um along M2 or M3.
 
 The detailed router needs about 37 GB at this size, so only one routing
 run fits on the machine at a time. It stops after 25 iterations: in run
