@@ -1,0 +1,123 @@
+Run 13: macro offset, slew at both corners, trunk routed first
+==============================================================
+
+Run 13 is the first routed run after run 12's sign-off. It keeps the RTL
+frozen at 8620f24 and run 12's synthesized netlist (95,064 cells), and
+goes through the floorplan again with three classes of fix, each at the
+cause that run 12's reports named. It was built by ``make`` in the
+working checkout, stage by stage, not from a clean checkout.
+
+Changes against run 12
+----------------------
+
+=========================  ==============================================  ============
+Class                      Change                                          Commit
+=========================  ==============================================  ============
+outline                    core fixed at 298.836 x 187.380 um, die         c810932
+                           57,051 um2; the floorplan stops outside 48 to
+                           52% starting utilization
+router markers (M6)        stacked-macro pitch 42.624 um (a multiple of    c810932
+                           0.192 um); every macro's M4 supply pins 32 nm
+                           from the M6 tracks
+slew at FF                 ``repair_design`` with 8% slew and 20%          c810932,
+                           capacitance margins; ``size_up_drivers`` at     8469056
+                           both corners after the global-route repair and
+                           in the ECO
+trunk below M5             trunk routed alone before the other nets;       c810932,
+                           doubled spacing on M5 only                      5bbf55a
+=========================  ==============================================  ============
+
+Router markers
+--------------
+
+Run 12's 41 M6 markers all lay over four macros whose supply stacks sat
+16 nm below an M6 track, the offset at which one neighbouring track ends
+5 nm inside the spacing rule. The floorplan log of run 13 gives every
+macro at 32 nm::
+
+  floorplan: u_front.u_pix_in.g_macro\[0\].u_stripe.u_macro at y = 146.304 um, supply pins 32 nm from the M6 tracks
+  floorplan: u_fwd.u_transpose.g_macro\[0\].u_sram.u_macro at y = 146.304 um, supply pins 32 nm from the M6 tracks
+
+A query of the power grid's M6 shapes found all 7,410 pads over macros at
+32 nm from a track.
+
+Slew at the fast corner
+-----------------------
+
+In run 12 the worst pin (``_121217_/A``, on a BUFx8 that drives 116 AND3
+inputs) read 311 ps at global route at both corners and 326 ps at FF from
+sign-off's extraction. The ECO's new sizing, tried on run 12's routed
+block, took that BUFx8 to a BUFx16f in four steps and left no pin over
+313.6 ps (2% margin) at either corner. At run 13's global route,
+``repair_design`` with its margins still left 24 scan-enable pins of the
+overlap-add at 326 ps at FF behind a BUFx24, so ``size_up_drivers`` split
+that net with a new BUFx12f::
+
+  size_up_drivers: round 1, 24 pins of net9193 over a limit behind a largest driver, new buffer at (224.66683333333333, 29.842958333333332)
+  size_up_drivers: 1 sizing steps, 1 nets split
+
+Its first version crashed in ``insert_buffer`` (signal 11 in
+``makeNewInstName``) when no buffer name was given; the names are now
+passed.
+
+Clock trunk
+-----------
+
+The trunk's global guides have no box below M5 away from a pin
+(``grouted_rules.txt``: 0), so run 12's 1,156 shapes came from the
+detailed router. Routed alone, the trunk gave:
+
+==================================  =========  ========  =================
+Trunk routing                       Markers    Shapes    M4 and VIA45
+                                    after 3    below M5
+                                    iterations
+==================================  =========  ========  =================
+doubled spacing on every layer      57         665       550
+doubled spacing on M5 only          37         502       409
+==================================  =========  ========  =================
+
+The first try was stopped ten minutes into its main routing, and the tree, repair
+and global route were built again with the new rule. The remaining
+shapes are M4 dives under the grid's M7 strap pairs, where a horizontal
+M6 wire meets the stacks' M6 pads at every rail, track changes of
+vertical M5 trunks beside the macros' pin keep-outs, and pin stacks that
+run more than 0.5 um along M2 or M3.
+
+Stages
+------
+
+Setup at SS, hold at SS and FF, 5% derate:
+
+=========================  ========  ========  =========  ==========
+Stage                      WNS (ps)  TNS (ns)  Hold (ps)  Routing
+=========================  ========  ========  =========  ==========
+after the tree (resized)   +1.4      0         +0.8
+global route, repaired     -12.6     -0.156    -1.1       overflow 0
+detailed route (25 iter.)  +0.6      0         -3.9       74 markers
+=========================  ========  ========  =========  ==========
+
+The main routing reached 38 markers by its 17th iteration and ended at 74
+after the 25th. The ECO added 24 hold buffers (all on SRAM data inputs,
+where the routed block read -17.5 ps at FF), found no pin over 313.6 ps
+at either corner for ``size_up_drivers``, and its routing ended at 36
+markers.
+
+All 74 markers of the main routing and all 36 after the ECO lie in one
+window of 27 um by 12 um (x = 190.2 to 217.4 um, y = 75.7 to 87.6 um) over
+the third macros of the spectrum and inverse-transpose columns, where
+signal wires on M6 meet the grid's M6 pads (28 spacing, 8 shorts after
+the ECO). Run 12's second cluster, over the top macros of the stripe and
+forward-transpose columns, is gone. The offset removed the near-miss
+tracks but not the demand: the wires between channels 2 and 3 cross these
+two macros on M6, and the global router does not count the pads' blocked
+tracks. The candidate fix is a global-routing adjustment of M6 over the
+macros for the two tracks in six that each stack row blocks.
+
+==============================  =========  =========
+Trunk shapes below M5           Run 12     Run 13
+==============================  =========  =========
+global guides                   not run    0
+after the trunk routing         (none)     502
+after the main routing          1,156      645
+after the ECO                   1,156      645
+==============================  =========  =========
