@@ -53,6 +53,11 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
      95,064      sign-off run                                                                    die 301.0 x 189.5
      cells
      (fcea08f)
+13   same        routed, ECO, GDS,     +3.7      0          +5.2 (both  0         36 (one        96,535 cells,
+     netlist;    views; one full                            modes)      (global)  window)        2,353 hold buffers,
+     fixed       sign-off run                                                                    trunk 645 shapes
+     outline                                                                                     below M5
+     (fc43585)
 ===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
 
 Records:
@@ -70,8 +75,10 @@ Records:
   sections run on it (run 11).
 * ``clean_pass.rst``: ``make signoff`` from a clean checkout, the ECO and
   one full sign-off run (run 12).
+* ``closure_run13.rst``: the macro offset, slew at both corners and the
+  trunk routed first, with one sign-off run (run 13).
 
-``layout.png`` shows run 12's routed block after the ECO, with the clock
+``layout.png`` shows run 13's routed block after the ECO, with the clock
 wires on M5 and M6 in white and the filler cells left out, and
 ``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell

@@ -121,3 +121,49 @@ after the trunk routing         (none)     502
 after the main routing          1,156      645
 after the ECO                   1,156      645
 ==============================  =========  =========
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the routed block ran the
+finishing, the views, one ``signoff run`` of every section in both modes
+and the own checks. It ended::
+
+  SIGNOFF FAIL mesite_dbe (not signed off): 24 passed; failed: drc, lvs, electrical; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  FAIL  lvs          6 of 7 items passed, 568 s
+          fail shorts: 2 shorts: VSS to _003789_ to _089481_ to net5998, VDD to net6930 to net6932
+  FAIL  electrical   13 of 14 items passed, 911 s
+          fail pending/*: nothing fails under the pending row mesite_dbe:electrical: remove the row
+  FAIL  drc          3 of 4 items passed, 1068 s
+          fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (217.21, 82.59) in mesite_dbe, (217.26, 82.59) in mesite_dbe; stock blocks have none
+  OPEN  routing      4 of 7 items passed, 1724 s
+
+The electrical row was removed and rows for lvs and drc were added (commit
+e4f2e98). No second sign-off run was made on this block, so the verdict
+with the new rows is not measured.
+
+=====================================  ==========================  ==========================
+Figure                                 Run 12                      Run 13
+=====================================  ==========================  ==========================
+router markers after the ECO           42 (two windows)            36 (one window)
+pins over the slew limit at FF         20 (worst 326 ps)           0
+LVS shorts, DRC rules failed           0, 0                        2, 1 (M6.AUX.3, 2 markers)
+trunk shapes below M5                  1,156                       645
+setup at SS, func                      +4.6 ps                     +3.7 ps
+hold at FF, func and shift             +4.8 ps                     +5.2 ps
+clock skew and insertion at SS (own)   66.2 ps, 266.1 ps           61.5 ps, 267.1 ps
+clock skew and insertion at FF (own)   54.8 ps, 182.7 ps           46.8 ps, 179.1 ps
+IR drop VDD, VSS                       1.91%, 1.87%                1.89%, 1.86%
+power at TT (workload)                 156.1 mW                    156.0 mW
+routed cells, hold buffers             96,575, 2,501               96,535, 2,353
+die                                    57,051 um2                  57,051 um2
+=====================================  ==========================  ==========================
+
+The own checks: the rules report fails (trunk 645, padding 0, reserved M7
+0), the clock report passes, the target report passes (starting
+utilization 50.3%, aspect 1.595, SLVT 10.6%, 93,004 placed cells, 0.98
+times the corrected plan), and the scan shift (8 chains, 12,580 flops) and
+the four-state reset run pass on the final netlist.
+
+Not run on this block: the model check of the new views (``make
+model-check``), and a sign-off run from a clean checkout.

@@ -10,76 +10,72 @@ with 22 SRAM macros, for ASAP7 at 1.06 GHz.
 
 ![Layout](runs/layout.png)
 
-The picture shows run 12's routed block after the ECO and fill (macros in
+The picture shows run 13's routed block after the ECO and fill (macros in
 blue with their pin edge in red, cell density in green without the filler
 cells, the clock wires on M5 and M6 in white), drawn by
 `scripts/draw_layout.py`.
 
 ## Targets and results
 
-The design is **not signed off**. Run 12 went from a clean checkout
-through `make signoff SIGNOFF_FLAGS=--record`: synthesis, the flow to GDS,
-the views, one `signoff run` of every section in both modes, then the
-project's own checks (the record *Sign-off run from a clean checkout* in
-`runs/` says how, including a restart of `make` after detailed routing
-because the ECO stage changed during the run). Flow and ECO files are
-those of commit fcea08f; the RTL is frozen at 8620f24. That run's verdict
-was `SIGNOFF FAIL`: 23 sections passed; routing and electrical failed on
-their own; drc, slack, goals and record failed only because their pending
-rows no longer matched a failure, and those rows are gone since commit
-bee8cc8. A second full `signoff run` on the same block with those rows
-removed (commit bee8cc8, no `--record`) ended `SIGNOFF OPEN`: 27 passed,
-record within 2% of `runs/signoff.csv`, open only routing and electrical.
-`signoff/pending` lists each open item with its figure and
-cause. Figures below name the commit whose files produced them (fcea08f
-means run 12).
+The design is **not signed off**. The latest figures come from run 13,
+built stage by stage in the working checkout with the flow files of commit
+fc43585 (RTL frozen at 8620f24, run 12's synthesized netlist), and one
+`make signoff SIGNOFF_FLAGS=--record` on it (record *Run 13* in `runs/`).
+That run's verdict was `SIGNOFF FAIL`: 24 sections passed; routing was
+open with 36 router markers; lvs (2 shorts) and drc (2 of M6.AUX.3)
+failed on the same markers; electrical failed only because its pending row
+no longer matched a failure, and that row is gone since commit e4f2e98.
+Run 12, the last run from a clean checkout, ended `SIGNOFF OPEN` (record
+*Sign-off run from a clean checkout*). `signoff/pending` lists each open
+item with its figure and cause. Figures below name the commit whose flow
+files produced them (fc43585 means run 13, fcea08f run 12).
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
-| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | fcea08f | met |
-| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | fcea08f | met |
-| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | fcea08f | met |
-| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | fcea08f | met |
+| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | fc43585 | met |
+| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | fc43585 | met |
+| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | fc43585 | met |
+| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | fc43585 | met |
 | Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 dB at width 14, +4.63 dB at 16 | 524c2e3 | met |
-| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 92,883 placed before the tree, 96,575 routed (run 12; 0.98 to 1.02 times the corrected plan) | fcea08f | met |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | SS and TT clean (worst 319.6 ps at SS); FF 20 pins over 320 ps, worst 326 ps | fcea08f | open |
-| Power (workload) | reported | 156.1 mW at TT, of which SRAMs 120.9 mW, clock 7.7 mW, leakage 3.0 mW | fcea08f | figure |
-| Setup at SS, 943 ps | no negative slack | +4.6 ps in func mode (sign-off extraction), +137.4 ps TT, +196.6 ps FF; shift +7.29 ns | fcea08f | met |
-| Hold at SS, TT and FF | no negative slack | func +27.3, +14.9, +4.8 ps; shift +21.6, +14.9, +4.8 ps | fcea08f | met |
-| Clock skew, `clk` | at most 80 ps, SRAM pins included | 66.2 ps at SS, 54.8 ps at FF (own report, ECO block, extracted); sign-off's figure 59.2 ps | fcea08f | met |
-| Clock insertion, `clk` | at most 350 ps | 266.1 ps at SS, 182.7 ps at FF (own report) | fcea08f | met |
-| SLVT share | at most 35% of instances | 10.6% after placement | fcea08f | met |
-| Starting utilization, aspect | 50%, about 1.6:1 | 50.3%, core 298.8 x 187.4 um (1.595) | fcea08f | met |
-| Static IR drop | 3% per rail | VDD 1.91% (13.3 mV), VSS 1.87% (13.1 mV), fed every 50 um on M9 | fcea08f | met |
-| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 1,156, padding 0, reserved M7 0 | fcea08f | open |
-| DRC, LVS | clean | DRC passes (258 rules, 118 of 589 windows sampled); LVS passes | fcea08f | met |
-| Router markers | none | 42 (41 M6, 1 M5 spacing at the grid's via stacks over two SRAMs) | fcea08f | open |
-| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | fcea08f | met |
-| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | fcea08f | met |
+| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 93,004 placed before the tree, 96,535 routed (0.98 to 1.02 times the corrected plan) | fc43585 | met |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over at SS, TT or FF in either mode | fc43585 | met |
+| Power (workload) | reported | 156.0 mW at TT, of which SRAMs 120.9 mW, clock 7.6 mW, leakage 3.0 mW | fc43585 | figure |
+| Setup at SS, 943 ps | no negative slack | +3.7 ps in func mode (sign-off extraction), +144.5 ps TT, +197.1 ps FF; shift +7.33 ns | fc43585 | met |
+| Hold at SS, TT and FF | no negative slack | func +20.5, +14.4, +5.2 ps; shift +10.5, +11.9, +5.2 ps | fc43585 | met |
+| Clock skew, `clk` | at most 80 ps, SRAM pins included | 61.5 ps at SS, 46.8 ps at FF (own report, ECO block, extracted); port skew 35.2 ps at SS | fc43585 | met |
+| Clock insertion, `clk` | at most 350 ps | 267.1 ps at SS, 179.1 ps at FF (own report) | fc43585 | met |
+| SLVT share | at most 35% of instances | 10.6% after placement | fc43585 | met |
+| Outline, starting utilization, aspect | die at most 57,100 um2; 50%, about 1.6:1 | die 301.0 x 189.5 um (57,051 um2), 50.3%, core 298.8 x 187.4 um (1.595) | fc43585 | met |
+| Static IR drop | 3% per rail | VDD 1.89% (13.2 mV), VSS 1.86% (13.0 mV), fed every 50 um on M9 | fc43585 | met |
+| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 645 (1,156 in run 12), padding 0, reserved M7 0 | fc43585 | open |
+| Router markers | none | 36 (28 M6 spacing, 8 M6 shorts to the grid's via stacks, all in one 27 x 12 um window over two SRAMs) | fc43585 | open |
+| LVS | clean | 2 shorts, from the router's M6 shorts in that window | fc43585 | open |
+| DRC | clean | 2 of M6.AUX.3 in that window; every other rule of 258 passes (118 of 589 windows sampled) | fc43585 | open |
+| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | fc43585 | met |
+| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | fc43585 | met |
 | CI time | well inside 180 minutes, aim 20 | 23 min 29 s from a clean checkout (7 cores, beside a routing run) | 6830efc | open against the aim |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
 constraints of both modes, the flow from synthesis through the clock tree,
-routing, the ECO, fill and GDS, the hand-off views of `make views`, and the
-project's own checks. Timing closes in both modes at every corner, and
-DRC, LVS, IR drop, power and every logic section pass.
-What is open: 42 router markers (M6 spacing to the power grid's via
-stacks over the two SRAMs of each column that sit at one offset from the
-M6 tracks), 20 pins over the slew limit at FF by up to 6 ps, 1,156 clock
-trunk shapes below M5 (M4 jogs between M5 segments), the instance count
-(about twice the plan at every allowed width), and CI at 23 minutes
-against the aim of 20. No limit of the locked file was found to misstate
-the requirements.
+routing, the ECO, fill and GDS, the hand-off views of `make views` with the
+rules report, and the project's own checks. Timing closes in both modes at
+every corner with no pin over the slew or capacitance limit, and IR drop,
+power and every logic section pass. The outline is fixed at the die of the
+specification's limit.
+What is open: one window of 36 router markers over the third macros of
+the spectrum and inverse-transpose columns, whose 8 M6 shorts to the
+grid's via stacks make LVS and DRC fail there; 645 clock trunk shapes
+below M5 (M4 dives under the grid's strap pairs, M5 track changes, long pin
+stacks); and CI at 23 minutes against the aim of 20. No limit of the
+locked file was found to misstate the requirements.
 
 ### RTL freeze
 
 The RTL is frozen at commit 8620f24. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit message. The
-known candidates are the instance count (about twice the plan, which needs
-an architectural change such as FFT delay lines in memory) and the
-pixel-input valid path, whose fan-out makes it the worst port path after
-routing.
+known candidate is the pixel-input valid path, whose fan-out makes it the
+worst port path after routing at TT and FF.
 
 ## Using the repository
 
@@ -100,10 +96,11 @@ the floorplan and scan check.
 | Command | What it does |
 |---|---|
 | `make` | synthesis and the project's own stages through detailed placement |
-| `make routed` | clock tree, repair, global and detailed routing |
+| `make routed` | clock tree, repair, global routing, the clock trunk's own detailed routing, then every net's |
 | `make eco` | extraction, the timing ECO on the routed block and the routing of the changed nets, retried on DRT-1231 |
 | `make finish gds` | fill, final database, DEF, netlist and GDS |
-| `make views` | the hand-off set in `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) |
+| `make views` | the hand-off set in `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, the rules report) |
+| `make model-check` | each Liberty model against the final database and its SPEF, per corner and interface |
 | `make signoff` | everything above, `signoff run` in full, then the own checks; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make rules-report clock-report target-report gate-checks` | the own checks alone |
 | `make bench-signoff` | the testbench's twelve runs under `signoff` |
@@ -128,6 +125,6 @@ four-state reset run) are the project's own scripts, described in
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/`, `scripts/` | synthesis settings and the project's Tcl stages and checks |
 | `signoff/` | the sign-off configuration, the specification's limits and open items |
-| `doc/` | the specification (`plan.rst`), interface, unit pages, floorplan, verification, checks, views, design review |
+| `doc/` | the specification (`plan.rst`), interface, unit pages, floorplan, verification, checks, views, integration notes, design review |
 | `runs/` | the run table, run records and the layout picture |
 | `tests/cases/` | the model's tests, the bench data and the own checks' test cases |
