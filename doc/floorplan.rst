@@ -405,7 +405,13 @@ touching the pad, and run 12's router put all of its 41 M6 markers on such
 tracks over four macros at the offset below a track. ``flow/floorplan.tcl``
 reads each macro's supply pins and moves the macro up the 0.048 um grid
 until their centres lie 32 nm from the M6 tracks, and stops when no place
-does. In run 13 every one of the 22 macros sits at that offset.
+does. In run 13 every one of the 22 macros sits at that offset, and run
+12's markers over the stripe and forward-transpose columns are gone. The
+36 markers that run 13 kept all lie over the third macros of the spectrum
+and inverse-transpose columns, where the wires between channels 2 and 3
+cross on M6, the only horizontal layer over a macro below M8. There the
+demand exceeds what the stack pads leave, which the global router does not
+see.
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed
 database. It reads the parasitics that ``flow/extract.tcl`` wrote in a
