@@ -9,10 +9,11 @@ its power grid on M9 and time it with its Liberty models. The files are
 described in *Mesite-DBE hand-off views*, and what the ports do is specified
 in *Mesite-DBE interface*.
 
-The block is not signed off. The figures on this page come from run 12, the
-routed block of *Sign-off run from a clean checkout*, which was built with
-the flow and ECO files of commit fcea08f from the RTL frozen at commit
-8620f24. Each table names the run and file that its figures were read
+The block is not signed off. The figures on this page come from run 13,
+commit fc43585, the routed block of *Run 13: macro offset, slew at both
+corners, trunk routed first*. It was built with the flow and ECO files of
+that commit from the RTL frozen at commit 8620f24 and run 12's synthesized
+netlist. Each table names the run and file that its figures were read
 from, so that a later run's figures can take their place.
 
 Placing the block
@@ -21,11 +22,11 @@ Placing the block
 The outline is fixed. Later runs keep the same die and core.
 
 ===============  =========================================  ======================
-Item             Value                                      Read from (run 12)
+Item             Value                                      Read from (run 13)
 ===============  =========================================  ======================
 die              300.996 x 189.540 um (57,051 um2)          abstract ``SIZE``
 core             298.836 x 187.380 um, lower left corner    sign-off report,
-                 at (1.080, 1.080) um                       floorplan script
+                 at (1.080, 1.080) um                       floorplan log
 origin           lower left corner of the die, ``FOREIGN``  abstract
                  at (0, 0)
 ===============  =========================================  ======================
@@ -76,7 +77,8 @@ south  M5     ``scan_in[0]`` to ``[7]``           x = 151.500 to 166.092    2.06
 south  M5     ``scan_out[0]`` to ``[7]``          x = 168.156 to 182.748    2.06 to 2.11
 =====  =====  ==================================  ========================  ============
 
-Read from run 12's ``final.def`` and abstract (commit fcea08f).
+Read from the ``final.def`` and abstract of run 13, commit fc43585. Every pin,
+those of the west edge included, stands where it stood in run 12.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -102,7 +104,7 @@ register ring  ``ring_in_data``,       ``ring_out_data``,      ``ring_clk``  2.0
                ``ring_in_valid``       ``ring_out_valid``
 =============  ======================  ======================  ============  ======  ======
 
-The budgets are set in ``constraints/func.sdc`` (commit fcea08f). The block
+The budgets are set in ``constraints/func.sdc`` (run 13, commit fc43585). The block
 was timed with a ``BUFx2_ASAP7_75t_R`` on every input, a
 ``BUFx4_ASAP7_75t_R`` on each clock pin and 4 fF on every output. In scan
 shift every signal port has a budget of 2.0 ns of the 10 ns cycle on its own
@@ -122,7 +124,7 @@ strip 0.096 um wide, centred on the track, so that a 0.032 um wire of yours
 on the track keeps the layer's spacing of 0.032 um to the obstruction. The
 strip of the first track runs from the die edge to x = 0.064 um. The
 block's own M7 shapes (grid straps and short signal wires) stand only on
-the other tracks, and the rules report of run 12 found no block shape on a
+the other tracks, and the rules report of run 13 found no block shape on a
 reserved track.
 
 M8 and M9 carry only the block's power grid. The abstract puts no
@@ -148,7 +150,7 @@ M9     vertical    1.6     5.0       x = 4.58 + 5.0 k,     x = 2.08 + 5.0 k,    
                                      60 straps to 299.58   60 straps to 297.08   187.46
 =====  ==========  ======  ========  ====================  ====================  ==============
 
-Read from run 12's abstract (commit fcea08f).
+Read from the abstract of run 13, commit fc43585.
 
 Feed points
 ^^^^^^^^^^^
@@ -168,7 +170,7 @@ VDD   24.580 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 VSS   27.080 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 ====  ================================  =======================================
 
-Read from the sign-off configuration of commit fcea08f.
+Read from the sign-off configuration of run 13, commit fc43585.
 
 Static drop
 ^^^^^^^^^^^
@@ -182,16 +184,16 @@ take only what the block leaves.
 Rail  Block's worst drop   Share of    Left for the top   Worst point
                            the 3%
 ====  ===================  ==========  =================  ==================================
-VDD   13.3 mV (1.91%)      64%         7.6 mV (1.09%)     accumulator SRAM
+VDD   13.2 mV (1.89%)      63%         7.8 mV (1.11%)     accumulator SRAM
                                                           ``u_ola.g_macro[0]``
-                                                          at (291.6, 167.4) um
-VSS   13.1 mV (1.87%)      62%         7.9 mV (1.13%)     inverse transpose SRAM
+                                                          at (291.6, 167.5) um
+VSS   13.0 mV (1.86%)      62%         8.0 mV (1.14%)     inverse transpose SRAM
                                                           ``u_inv.u_transpose.g_macro[1]``
                                                           at (210.9, 124.5) um
 ====  ===================  ==========  =================  ==================================
 
-Read from run 12's sign-off report (commit fcea08f). The drop was computed
-at 156.1 mW, the workload's power at TT, which is about 0.22 A per rail. Of
+Read from the sign-off report of run 13, commit fc43585. The drop was computed
+at 156.0 mW, the workload's power at TT, which is about 0.22 A per rail. Of
 that power, 120.9 mW is in the SRAMs. Sign-off adds the specification's
 estimated macro power to each SRAM on top of the SRAM model's own figure,
 and that model is typical only, so both the power and the drop are
@@ -212,10 +214,10 @@ Clock         Corner  Model,    Model,    Mean      Insertion  Skew
                       earliest  latest    arrival   (ps)       (ps)
                       (ps)      (ps)      (ps)
 ============  ======  ========  ========  ========  =========  ======
-``clk``       SS      158.4     229.3     222.1     266.1      66.2
-``clk``       FF      108.6     165.3     145.9     182.7      54.8
-``ring_clk``  SS      64.0      89.4      94.8      110.9      22.1
-``ring_clk``  FF      42.2      58.1      57.6      68.1       14.1
+``clk``       SS      164.7     230.3     227.4     267.1      61.5
+``clk``       FF      113.1     161.9     149.0     179.1      46.8
+``ring_clk``  SS      67.2      86.6      93.7      107.4      16.0
+``ring_clk``  FF      44.1      56.5      57.0      66.3       10.9
 ============  ======  ========  ========  ========  =========  ======
 
 The model columns are the ``min_clock_tree_path`` and
@@ -226,9 +228,9 @@ and skew come from the project's clock report on the block after the ECO
 with its extracted parasitics, over every register and SRAM clock pin. The
 last three columns were timed with the functional constraints, which put a
 ``BUFx4_ASAP7_75t_R`` on the pin, and the clock report also applies their
-5% derate. All are from run 12 (commit fcea08f). The pin capacitance of
-``clk`` is 11.24 fF at SS and 11.74 fF at FF, and that of ``ring_clk``
-5.59 fF and 6.08 fF.
+5% derate. All are from run 13, commit fc43585. The pin capacitance of
+``clk`` is 11.43 fF at SS and 11.93 fF at FF, and that of ``ring_clk``
+5.32 fF and 5.82 fF.
 
 The port budgets count from the mean arrival at the block's registers.
 They hold as given when your registers on these interfaces see the clock
@@ -315,15 +317,15 @@ Chain   Input                  Output                 Clock         Length
 7       ``scan_in[7]``         ``scan_out[7]``        ``ring_clk``  442
 ======  =====================  =====================  ============  ============
 
-Read from run 12's chain stitching log (commit fcea08f), 12,580 flops in
-all. Both clocks shift at 100 MHz, and a full load of the longest chains
+Read from the chain stitching log of run 13, commit fc43585, 12,580 flops
+in all. Both clocks shift at 100 MHz, and a full load of the longest chains
 takes 17.3 us. The ASAP7 scan flop has only an inverting output, so every
 stage inverts. Each chain has an even length, so a bit appears on
 ``scan_out`` with the value with which it entered, after L rising edges of
 its clock for a chain of length L. The project's scan shift check
-(*Gate-level checks*) passed on run 12's final netlist with no mismatch on
+(*Gate-level checks*) passed on run 13's final netlist with no mismatch on
 any chain, and sign-off timed the shift mode with a setup slack of
-+7.29 ns at SS and a hold slack of +4.8 ps at FF. Capture and test
++7.33 ns at SS and a hold slack of +5.2 ps at FF. Capture and test
 patterns have not been run.
 
 The timing models cover the functional mode only. Time scan shift flat,
@@ -340,13 +342,13 @@ File                       Corner  Conditions
 ``mesite_dbe_fast.lib``    FF      0.77 V, 0 C
 =========================  ======  ================
 
-Each model was written from run 12's final database (commit fcea08f) with
-that corner's libraries, the extracted parasitics and the functional
-constraints without their driving cells (*Mesite-DBE hand-off views*,
-section *Timing models*). It contains the clock arcs listed under `Clocks`_
-and the pin capacitances, and it has no power data. Its arcs count from the
-block's pins, so your own driver and wire on each pin are timed by your
-tools.
+Each model was written from the final database of run 13, commit fc43585,
+with that corner's libraries, the extracted parasitics and the functional
+constraints without their driving cells and output loads (*Mesite-DBE
+hand-off views*, section *Timing models*). It contains the clock arcs listed
+under `Clocks`_ and the pin capacitances, and it has no power data. Its arcs
+count from the block's pins, so your own driver, wire and load on each pin
+are timed by your tools.
 
 The SRAMs have only the kit's typical view, which the block's timing uses at
 SS and FF alike with a derate of 10% in place of the cells' 5%. Every timing
@@ -357,30 +359,35 @@ so are the power and the drop under `Power`_.
 Open at hand-off
 ----------------
 
-The sign-off command's last full run on run 12's block, with the
-configuration of commit bee8cc8, ended ``SIGNOFF OPEN`` with 27 sections
-passed, open only on routing and electrical. The items of the open list
-stand with run 12's figures (commit fcea08f):
+The sign-off command's full run on run 13's block ended ``SIGNOFF FAIL``
+with 24 sections passed. It failed on drc, lvs and electrical and left
+routing open. The electrical section failed only because its row of the
+open list no longer matched a failure, and that row has since been removed
+(commit e4f2e98). No run has been made with the new list. The items of the
+open list stand with run 13's figures (commit fc43585):
 
 ==============  ========================================================  ==========================================
 Item            Figure                                                    What it means for you
 ==============  ========================================================  ==========================================
-routing         42 router markers after the ECO, 41 on M6 and 1 on M5,    The markers lie inside the block on M5
-                spacing between signal wires and the grid's M4 to M7      and M6, under the abstract's
-                via stacks over four SRAMs, at x = 66 to 94 um,           obstruction.
-                y = 169 to 181 um and at x = 190 to 218 um, y = 66 to
-                74 um
-electrical      20 pins over the 320 ps slew limit at FF, worst 326 ps,   The 20 pins are cell inputs inside the
-                none over at SS or TT                                     block, and no port is among them.
-rules report    1,156 clock trunk shapes below M5 outside pin access      The clock trunk rule of the SoC's rule
-                (short M4 jogs between M5 segments), padding 0, shapes    set is not met. The reserved M7 tracks
-                on reserved M7 tracks 0                                   are clean.
-instances       95,064 synthesized and 96,575 routed standard cells       None. The specification's planned size is
-                against the first estimate of about 50,000                now about 95,000 (*Mesite-DBE
-                                                                          specification*, section *Planned
-                                                                          size*).
-CI time         23 min 29 s from a clean checkout against the aim of      None.
-                20 minutes
+routing         36 router markers after the ECO, 28 M6 spacing and 8 M6   The markers lie inside the block on M6,
+                shorts between signal wires and the grid's M4 to M7 via   under the abstract's obstruction.
+                stacks, all in one window of 27 x 12 um (x = 190.2 to
+                217.4 um, y = 75.7 to 87.6 um) over the third macros of
+                the spectrum and inverse-transpose columns
+lvs             2 shorts in the GDS, VSS to ``_003789_``, ``_089481_``    The GDS must not go to tape-out until
+                and ``net5998``, VDD to ``net6930`` and ``net6932``,      they are removed. They lie in the
+                from the router's M6 shorts in that window                routing window above and do not touch
+                                                                          the pins or the abstract.
+drc             2 of M6.AUX.3 (M6 may not bend) at (217.21, 82.59) and    The same as for lvs. Every other rule of
+                (217.26, 82.59) um, a router jog in that window           the 258 passed, on 118 of the die's 589
+                                                                          windows that the deck sampled.
+rules report    645 clock trunk shapes below M5 outside pin access        The clock trunk rule of the SoC's rule
+                (M4 dives with their VIA45 under the grid's M7 strap      set is not met. The reserved M7 tracks
+                pairs, M5 track changes beside the macros' pin            are clean.
+                keep-outs, pin stacks along M2 or M3), padding 0,
+                shapes on reserved M7 tracks 0
+CI time         23 min 29 s from a clean checkout at commit 6830efc       None.
+                against the aim of 20 minutes
 ==============  ========================================================  ==========================================
 
 The GDS has no metal fill and no decap cells, and its SRAMs are empty cells

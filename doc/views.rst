@@ -135,10 +135,13 @@ constraints with ``set ::clock_tree_built 1``, so the clocks are propagated
 and the port budgets count from the built tree.
 
 The constraints are a copy of ``constraints/func.sdc`` without its
-``set_driving_cell`` lines (``build/flow/views_model.sdc``). With a driving
-cell on the clock port, ``write_timing_model`` adds that cell's delay to
-every arc, which makes hold at the top look about 25 ps better than it is.
-The make rule fails when a ``set_driving_cell`` is left in the copy.
+``set_driving_cell`` and ``set_load`` lines (``build/flow/views_model.sdc``).
+With a driving cell on the clock port, ``write_timing_model`` adds that
+cell's delay to every arc, which makes hold at the top look about 25 ps
+better than it is. With the 4 fF output load, it keeps the load in each
+clock-to-output arrival but anchors the arc's load table at the output's
+own wire, so the top would count the load a second time. The make rule
+fails when either command is left in the copy.
 
 A model has setup and hold arcs from ``clk`` or ``ring_clk`` to each
 constrained input, clock-to-output arcs to each output, and the clock
@@ -229,20 +232,23 @@ that list to the top's clock ports first.
 Counts at release
 ~~~~~~~~~~~~~~~~~
 
-These are run 12's counts, from ``make views`` on its final database. The
-report of the released set replaces them.
+These are the counts of run 13, commit fc43585, from ``make views`` on its
+final database. The report of the released set replaces them.
 
 =====================================  ==============
-Count                                  Run 12
+Count                                  Run 13
 =====================================  ==============
-trunk wire below M5                    1,156
+trunk wire below M5                    645
 padding violations                     0
 block shapes on reserved M7 tracks     0
 verdict                                ``FAIL``
 =====================================  ==============
 
-Most of the trunk shapes are M4 jogs between M5 segments with their VIA45
-(403 wires and 417 vias). The rest reach down to M3 and M2.
+Most of the trunk shapes are M4 wires with their VIA45 (206 wires and 300
+vias). The rest reach down to M3 (61 wires and 34 VIA34) and M2 (24 wires
+and 20 VIA23). Run 12 had 1,156, and the causes of the remaining shapes are
+given in *Run 13: macro offset, slew at both corners, trunk routed first*,
+section *Clock trunk*.
 
 Model check
 -----------

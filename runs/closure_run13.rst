@@ -122,6 +122,43 @@ after the main routing          1,156      645
 after the ECO                   1,156      645
 ==============================  =========  =========
 
+Worst setup paths
+-----------------
+
+The 20 worst endpoints of ``clk`` at SS, read from the final database with
+sign-off's SS parasitics and ``constraints/func.sdc`` (+3.7 ps worst, as
+sign-off gives):
+
+========================================================  ==========
+Endpoint                                                  Slack (ps)
+========================================================  ==========
+``u_wiener.correction_top_part[18]``                      +3.7
+``u_front.u_raster.m1_sum[12]``                           +8.5
+``u_wiener.correction_top_part[19]``                      +10.0
+``u_front.u_raster.m1_sum[7]``                            +14.1
+``u_wiener.y2_sum[14]``                                   +15.9
+``u_wiener.final_high_part[1][77]``                       +16.3
+``u_front.u_raster.m1_sum[13]``                           +16.6
+``u_inv.u_transpose.g_macro[0]`` SRAM ``ce_in``           +17.7
+``u_wiener.final_low_part[1][37]``                        +18.2
+``u_pix_out.pix_out_data[32]``                            +18.3
+``u_wiener.correction_top_part[20]``                      +18.6
+``u_wiener.final_low_part[0][18]``                        +19.0
+``u_pix_out.pix_out_data[31]``                            +19.3
+``u_wiener.y2_sum[12]``                                   +21.0
+``u_front.u_raster.g_coef[1].value[15]``                  +21.0
+``u_front.u_fetch.s6_high[23]``                           +21.7
+``u_wiener.final_low_part[1][38]``                        +22.0
+``u_wiener.final_low_part[1][78]``                        +22.1
+``u_pix_out.pix_out_data[33]``                            +22.2
+``u_pix_out.pix_out_data[38]``                            +22.5
+========================================================  ==========
+
+Nine are the Wiener unit's product and Newton-step registers, four the
+rasterizer's splat sums, four the pixel output register, which the
+overlap-add feeds across channel 3. No class fails; the margin is thin in
+the Wiener unit, as in run 12 (+4.6 ps there).
+
 Sign-off
 --------
 

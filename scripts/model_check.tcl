@@ -12,7 +12,7 @@ set database [setting MODEL_CHECK_DB build/flow/final.odb]
 set views [setting MODEL_CHECK_VIEWS build/views]
 set sdc [setting MODEL_CHECK_SDC build/flow/views_model.sdc]
 set out [setting MODEL_CHECK_OUT build/views_check/model_check]
-set allowance [setting MODEL_CHECK_ALLOWANCE_PS 8]
+set allowance [setting MODEL_CHECK_ALLOWANCE_PS 2]
 set design mesite_dbe
 set corners {slow SS fast FF}
 set interfaces {
@@ -157,12 +157,18 @@ if {[info exists ::env(MODEL_CHECK_SIDE)]} {
   exit 0
 }
 
+# Cap the allowance
+# The models and this check read constraints without driving cells or output
+# loads, so both sides see the same port slews and loads. The 2 ps cover the
+# model's table interpolation and slack rounding, and a load counted twice
+# (about 6 ps at 4 fF) falls outside them.
+if {$allowance > 2} {
+  error "model_check: the allowance is 2 ps at most"
+}
+
 # Check the inputs
 set problems {}
 file mkdir [file dirname $out]
-if {$allowance > 8} {
-  error "model_check: the allowance is 8 ps at most"
-}
 foreach path [list $database $sdc] {
   if {![file exists $path]} {
     lappend problems "missing input $path"
@@ -220,9 +226,9 @@ if {![llength $problems]} {
 
 # Compare the model with the database
 # The model is expected to differ from the database by its known limits. Its
-# setup and hold arcs carry no derate, its clock-to-output arcs count the
-# output load twice, and each output has one clock-to-output arc, taken from
-# the latest path, which the top also uses for hold.
+# setup and hold arcs carry no derate, and each output has one
+# clock-to-output arc, taken from the latest path, which the top also uses
+# for hold.
 set rows {}
 set compared [dict size $results]
 foreach {corner kit_corner} [expr {$compared ? $corners : {}}] {

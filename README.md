@@ -53,7 +53,7 @@ files produced them (fc43585 means run 13, fcea08f run 12).
 | DRC | clean | 2 of M6.AUX.3 in that window; every other rule of 258 passes (118 of 589 windows sampled) | fc43585 | open |
 | Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | fc43585 | met |
 | Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | fc43585 | met |
-| CI time | well inside 180 minutes, aim 20 | 23 min 29 s from a clean checkout (7 cores, beside a routing run) | 6830efc | open against the aim |
+| CI time | well inside 180 minutes, aim 20 | 28 min 31 s from a clean checkout on an idle machine, 16.5 of them in global placement | e4f2e98 | open against the aim |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
@@ -67,7 +67,8 @@ What is open: one window of 36 router markers over the third macros of
 the spectrum and inverse-transpose columns, whose 8 M6 shorts to the
 grid's via stacks make LVS and DRC fail there; 645 clock trunk shapes
 below M5 (M4 dives under the grid's strap pairs, M5 track changes, long pin
-stacks); and CI at 23 minutes against the aim of 20. No limit of the
+stacks); and CI at 28.5 minutes against the aim of 20, most of it in global
+placement. No limit of the
 locked file was found to misstate the requirements.
 
 ### RTL freeze
