@@ -77,8 +77,8 @@ south  M5     ``scan_in[0]`` to ``[7]``           x = 151.500 to 166.092    2.06
 south  M5     ``scan_out[0]`` to ``[7]``          x = 168.156 to 182.748    2.06 to 2.11
 =====  =====  ==================================  ========================  ============
 
-Read from the ``final.def`` and abstract of run 13, commit fc43585. Every pin,
-those of the west edge included, stands where it stood in run 12.
+Read from the ``final.def`` and abstract of run 13, commit fc43585. Every
+pin, those of the west edge included, stands where it stood in run 12.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -104,8 +104,8 @@ register ring  ``ring_in_data``,       ``ring_out_data``,      ``ring_clk``  2.0
                ``ring_in_valid``       ``ring_out_valid``
 =============  ======================  ======================  ============  ======  ======
 
-The budgets are set in ``constraints/func.sdc`` (run 13, commit fc43585). The block
-was timed with a ``BUFx2_ASAP7_75t_R`` on every input, a
+The budgets are set in ``constraints/func.sdc`` (run 13, commit fc43585).
+Sign-off timed the block with a ``BUFx2_ASAP7_75t_R`` on every input, a
 ``BUFx4_ASAP7_75t_R`` on each clock pin and 4 fF on every output. In scan
 shift every signal port has a budget of 2.0 ns of the 10 ns cycle on its own
 clock. The resets and the scan ports have no budget in the functional mode.
@@ -386,7 +386,8 @@ rules report    645 clock trunk shapes below M5 outside pin access        The cl
                 pairs, M5 track changes beside the macros' pin            are clean.
                 keep-outs, pin stacks along M2 or M3), padding 0,
                 shapes on reserved M7 tracks 0
-CI time         23 min 29 s from a clean checkout at commit 6830efc       None.
+CI time         28 min 31 s from a clean checkout on an idle machine at   None.
+                commit e4f2e98, 16.5 min of it in global placement,
                 against the aim of 20 minutes
 ==============  ========================================================  ==========================================
 

@@ -295,7 +295,7 @@ Setting                         Default                             Use
                                                                     SPEF
 ``MODEL_CHECK_SDC``             ``build/flow/views_model.sdc``      constraints
 ``MODEL_CHECK_OUT``             ``build/views_check/model_check``   table path without extension
-``MODEL_CHECK_ALLOWANCE_PS``    8                                   allowance, may only be
+``MODEL_CHECK_ALLOWANCE_PS``    2                                   allowance, may only be
                                                                     tightened
 ==============================  ==================================  ===========================
 
@@ -321,86 +321,96 @@ output hold        each output has one clock-to-output arc, from      latest min
                    hold                                               worst hold output
 =================  =================================================  ==========================
 
-A row passes when its difference lies within 8 ps of its limit. The output
-hold limit is a bound, so those rows pass anywhere from -8 ps to the limit
-plus 8 ps. The 8 ps cover the output load, which the model counts twice
-(see below). The kit's ``BUFx4_ASAP7_75t_L`` output buffer gains about
-1.5 ps per fF at SS, so the 4 fF of the SDC's ``set_load`` add 6 ps, and
-2 ps are left for interpolation in the model's tables.
+A row passes when its difference lies within 2 ps of its limit. The output
+hold limit is a bound, so those rows pass anywhere from -2 ps to the limit
+plus 2 ps. The models are written, and both sessions timed, from
+constraints without ``set_driving_cell`` and ``set_load``, so the model and
+the database see the same slews and loads at the ports. The 2 ps then
+cover only interpolation in the model's tables and the rounding of each
+slack to 0.01 ps.
+
+The allowance was 8 ps while the models were still written with the
+output load, which the top then counted a second time (see `Timing
+models`_). The kit's ``BUFx4_ASAP7_75t_L`` output buffer gains about 1.5 ps
+per fF at SS, so the doubled load cost about 6 ps on every output setup
+row. A load that comes back into the models now fails the check.
 
 Two other limits add nothing to the difference. Both sessions read the same
 typical-only SRAM views, so every figure here is an estimate, but the
-model and the database share it. The constraints have no
-``set_driving_cell``, as when the models are written, so driving cells
-add no delay on either side.
+model and the database share it. Because no port has a driving cell or a
+load on either side, the check does not test the slope of the model's
+tables against input slew or output load. Your tools read those tables
+with your own drivers and loads.
 
-Results of run 12
+Results of run 13
 ~~~~~~~~~~~~~~~~~
 
-These figures are from ``make model-check`` on run 12's final database and
-views. Every row passed. Slacks and differences are in ps.
+These figures are from the model check on the final database and views of
+run 13, commit fc43585, with the default settings above. The script was run
+directly with OpenROAD, not through ``make model-check``, so that no view
+was rebuilt. Every row passed. Slacks and differences are in ps.
 
 ================  =======  ======  ========  =========  ==========  ======
 Interface         Ports    Check   Model     Database   Difference  Limit
 ================  =======  ======  ========  =========  ==========  ======
 **slow**
-pixel in          inputs   setup   280.05    254.46     25.59       25.59
-pixel in          inputs   hold    -115.71   -131.18    15.47       15.47
-pixel in          outputs  setup   -145.64   -139.31    -6.33       0
-pixel in          outputs  hold    514.10    416.64     97.46       157.67
-pixel out         inputs   setup   349.14    323.47     25.67       25.67
-pixel out         inputs   hold    -77.55    -94.20     16.65       16.65
-pixel out         outputs  setup   -137.99   -131.77    -6.22       0
-pixel out         outputs  hold    322.41    298.65     23.76       52.79
-trajectory        inputs   setup   339.32    317.69     21.63       21.63
-trajectory        inputs   hold    -119.06   -134.66    15.60       15.60
-trajectory        outputs  setup   -158.99   -152.66    -6.33       0
-trajectory        outputs  hold    499.27    337.18     162.09      220.48
-ring              inputs   setup   2538.22   2510.41    27.81       27.81
-ring              inputs   hold    -11.58    -19.61     8.03        8.03
-ring              outputs  setup   2628.86   2635.17    -6.31       0
-ring              outputs  hold    174.04    158.64     15.40       29.00
+pixel in          inputs   setup   284.55    257.65     26.90       26.90
+pixel in          inputs   hold    -155.74   -167.05    11.31       11.31
+pixel in          outputs  setup   -163.92   -163.92    0.00        0
+pixel in          outputs  hold    534.02    387.61     146.41      211.31
+pixel out         inputs   setup   302.65    274.62     28.03       28.03
+pixel out         inputs   hold    -119.22   -134.94    15.72       15.72
+pixel out         outputs  setup   -90.90    -90.90     0.00        0
+pixel out         outputs  hold    310.27    293.27     17.00       52.57
+trajectory        inputs   setup   349.98    328.78     21.20       21.20
+trajectory        inputs   hold    -127.21   -143.80    16.59       16.59
+trajectory        outputs  setup   -162.57   -162.57    0.00        0
+trajectory        outputs  hold    503.97    349.21     154.76      218.36
+ring              inputs   setup   2482.96   2452.42    30.54       30.54
+ring              inputs   hold    -12.21    -20.18     7.97        7.97
+ring              outputs  setup   2634.17   2634.17    0.00        0
+ring              outputs  hold    158.18    149.10     9.08        28.52
 **fast**
-pixel in          inputs   setup   363.97    347.81     16.16       16.16
-pixel in          inputs   hold    -104.20   -114.52    10.32       10.32
-pixel in          outputs  setup   90.57     93.75      -3.18       0
-pixel in          outputs  hold    306.82    245.91     60.91       95.34
-pixel out         inputs   setup   434.80    418.91     15.89       15.89
-pixel out         inputs   hold    -78.16    -89.64     11.48       11.48
-pixel out         outputs  setup   126.07    129.21     -3.14       0
-pixel out         outputs  hold    194.42    181.49     12.93       31.12
-trajectory        inputs   setup   405.30    392.35     12.95       12.95
-trajectory        inputs   hold    -98.96    -108.59    9.63        9.63
-trajectory        outputs  setup   65.38     68.60      -3.22       0
-trajectory        outputs  hold    301.45    203.31     98.14       133.09
-ring              inputs   setup   2751.08   2735.74    15.34       15.34
-ring              inputs   hold    -23.17    -27.71     4.54        4.54
-ring              outputs  setup   2791.51   2794.74    -3.23       0
-ring              outputs  hold    94.41     87.20      7.21        15.68
+pixel in          inputs   setup   390.74    374.88     15.86       15.86
+pixel in          inputs   hold    -113.47   -120.92    7.45        7.45
+pixel in          outputs  setup   63.04     63.04      0.00        0
+pixel in          outputs  hold    331.58    228.45     103.13      143.51
+pixel out         inputs   setup   428.84    412.80     16.04       16.04
+pixel out         inputs   hold    -94.35    -104.68    10.33       10.33
+pixel out         outputs  setup   119.11    119.11     0.00        0
+pixel out         outputs  hold    188.23    179.38     8.85        29.71
+trajectory        inputs   setup   409.31    396.64     12.67       12.67
+trajectory        inputs   hold    -111.93   -122.26    10.33       10.33
+trajectory        outputs  setup   49.52     49.52      0.00        0
+trajectory        outputs  hold    316.38    209.43     106.95      146.05
+ring              inputs   setup   2738.52   2722.99    15.53       15.53
+ring              inputs   hold    -23.71    -28.19     4.48        4.48
+ring              outputs  setup   2793.07   2793.07    0.00        0
+ring              outputs  hold    86.52     82.26      4.26        15.23
 ================  =======  ======  ========  =========  ==========  ======
 
-At every input row the difference equals its limit to 0.01 ps. The model's
-setup and hold arcs are exactly the database's figures without derates, so
-at the top the model is optimistic on inputs by 8 to 28 ps at SS and by
-4.5 to 16 ps at FF. You should add the row's difference as margin on the paths
-into the block, or time those interfaces flat with ``mesite_dbe.v``, the
-SPEF and ``mesite_dbe_func.sdc``.
+At every row with an exact limit, the inputs and the output setup, the
+difference equals its limit to 0.01 ps.
 
-At the outputs, setup is 6.2 to 6.3 ps pessimistic at SS and 3.1 to 3.2 ps
-at FF. ``write_timing_model`` keeps the SDC's 4 fF output load in the
-arrival that it writes, but anchors the load table at the capacitance of
-the output's wire alone (0.08 fF for ``pix_in_ready``), so the top adds
-the 4 fF a second time. Read at 0.08 fF, the model's falling ``pix_in_ready`` arc
-gives 554.59 ps, which is the database's latest arrival with the 4 fF and
-without derates (554.58 ps). Writing the models from a copy of
-``func.sdc`` without ``set_load``, as is already done for
-``set_driving_cell``, would remove this.
+The model's setup and hold arcs are exactly the database's figures without
+derates, so at the top the model is optimistic on inputs by 8.0 to 30.5 ps
+at SS and by 4.5 to 16.0 ps at FF. You should add the row's difference as
+margin on the paths into the block, or time those interfaces flat with
+``mesite_dbe.v``, the SPEF and ``mesite_dbe_func.sdc``.
 
-Hold at the outputs is optimistic by 7 to 162 ps, most on ``traj_ready``
-and ``pix_in_ready``. Besides the short path from their own flop, both
-have a long path from the core reset synchronizer, and the model's one arc
-holds that long path. For hold at the block's outputs, use the database
-column of the table or time those paths flat.
+Output setup now agrees exactly. Each clock-to-output arc holds the
+database's latest arrival without derates, and the top's 5% late derate on
+the model's cell brings it to the database's derated arrival. For
+``pix_in_ready`` at SS the database gives 578.02 ps without derates and
+606.92 ps with them, and the model gives 606.92 ps. Run 12's models,
+written with the 4 fF load, were 6.2 to 6.3 ps pessimistic on these rows at
+SS and 3.1 to 3.2 ps at FF.
+
+Hold at the outputs is optimistic by 4 to 155 ps, most on ``traj_ready`` and
+``pix_in_ready``. Besides the short path from their own flop, both have a
+long path from the core reset synchronizer, and the model's one arc holds
+that long path. For hold at the block's outputs, use the database column of
+the table or time those paths flat.
 
 Early views
 -----------
@@ -440,8 +450,9 @@ The extraction was run on a small routed design only, where its SPEF was
 the same as the stock flow's apart from the date. Its time at full size is
 not known yet.
 
-On run 12's final database, the rules report took 34 s and the model check
-2 min, with its four sessions run one after another on two threads each.
+On run 13's final database the model check took 2 min, with its four
+sessions run one after another on two threads each. The rules report took
+34 s on run 12's final database and was not timed on run 13's.
 
 Known limits
 ------------
@@ -457,6 +468,6 @@ Known limits
   block below M7.
 - Decap cells are not inserted. They would need to go in before detailed
   routing.
-- The timing models carry no OCV on their setup and hold arcs, count the
-  output load twice and keep only the latest path in each clock-to-output
-  arc. The section *Model check* gives the size of each at every interface.
+- The timing models carry no OCV on their setup and hold arcs and keep only
+  the latest path in each clock-to-output arc. The section *Model check*
+  gives the size of each at every interface.

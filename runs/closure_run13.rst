@@ -202,5 +202,12 @@ utilization 50.3%, aspect 1.595, SLVT 10.6%, 93,004 placed cells, 0.98
 times the corrected plan), and the scan shift (8 chains, 12,580 flops) and
 the four-state reset run pass on the final netlist.
 
-Not run on this block: the model check of the new views (``make
-model-check``), and a sign-off run from a clean checkout.
+The model check of the new views (``scripts/model_check.tcl``, run
+directly after the sign-off run) passes at both corners. The models are
+now written without ``set_load``, and every output-setup row agrees with
+the database to 0.00 ps (run 12: 6.2 ps pessimistic at SS from the doubled
+4 fF load), so its tolerance is 2 ps. The figures are in *Mesite-DBE
+hand-off views*.
+
+Not run on this block: a second sign-off run with the new pending rows,
+and a sign-off run from a clean checkout.
