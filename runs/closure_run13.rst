@@ -159,6 +159,21 @@ rasterizer's splat sums, four the pixel output register, which the
 overlap-add feeds across channel 3. No class fails; the margin is thin in
 the Wiener unit, as in run 12 (+4.6 ps there).
 
+Rerouting the marker window
+---------------------------
+
+A scratch trial on the ECO block (not a flow stage) took the 101 signal
+nets with M6 wire in the window (x = 188 to 220 um, y = 73 to 90 um),
+removed their wires, ran the global router again with M6 over the two
+macros (185.7 to 219.3 um by 61.0 to 103.1 um) adjusted by 0.6, and
+routed them in detail for ten iterations. It ended at 52 markers (35 M6
+spacing, 17 M6 shorts), in the same window, against the ECO's 36. Over a
+macro M6 is the only horizontal layer below the supply mesh, so new guides
+cannot take the crossing wires off it there. The window's demand has to
+come down in the floorplan or the placement, for example by placing the
+logic that these nets join on one side of the column pair. This is the
+second attempt at the window after the macro offset.
+
 Sign-off
 --------
 
