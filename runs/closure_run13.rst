@@ -191,8 +191,17 @@ and the own checks. It ended::
   OPEN  routing      4 of 7 items passed, 1724 s
 
 The electrical row was removed and rows for lvs and drc were added (commit
-e4f2e98). No second sign-off run was made on this block, so the verdict
-with the new rows is not measured.
+e4f2e98). A second run of those four sections on the same block
+(``signoff run signoff/mesite_dbe.toml --only lvs,drc,electrical,routing``,
+commit 7ff25f2) gave::
+
+  OPEN  lvs          6 of 7 items passed, 281 s
+  OPEN  drc          3 of 4 items passed, 551 s
+  PASS  electrical   13 of 13 items passed, 603 s
+  OPEN  routing      4 of 7 items passed, 1164 s
+
+so every failure of the full run now stands under its pending row. The
+other sections were not run again.
 
 =====================================  ==========================  ==========================
 Figure                                 Run 12                      Run 13
@@ -224,5 +233,5 @@ the database to 0.00 ps (run 12: 6.2 ps pessimistic at SS from the doubled
 4 fF load), so its tolerance is 2 ps. The figures are in *Mesite-DBE
 hand-off views*.
 
-Not run on this block: a second sign-off run with the new pending rows,
-and a sign-off run from a clean checkout.
+Not run on this block: a full second sign-off run, and a sign-off run from
+a clean checkout.

@@ -24,7 +24,9 @@ fc43585 (RTL frozen at 8620f24, run 12's synthesized netlist), and one
 That run's verdict was `SIGNOFF FAIL`: 24 sections passed; routing was
 open with 36 router markers; lvs (2 shorts) and drc (2 of M6.AUX.3)
 failed on the same markers; electrical failed only because its pending row
-no longer matched a failure, and that row is gone since commit e4f2e98.
+no longer matched a failure, and that row is gone since commit e4f2e98. A
+run of those four sections with the new rows gave lvs, drc and routing
+open and electrical passed.
 Run 12, the last run from a clean checkout, ended `SIGNOFF OPEN` (record
 *Sign-off run from a clean checkout*). `signoff/pending` lists each open
 item with its figure and cause. Figures below name the commit whose flow
