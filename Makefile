@@ -47,7 +47,7 @@ synth: $(BUILD)/synth.v
 
 # Own stages, each restarting from the one whose inputs changed
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
-	@$(STAGE) $@ $< flow/floorplan.tcl $(COMMON)
+	@$(STAGE) $@ $< flow/floorplan.tcl flow/macros.tcl $(COMMON)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	$(RUN) flow/floorplan.tcl $(BUILD)/logs/floorplan.log
 
@@ -92,7 +92,7 @@ $(BUILD)/resized.odb: $(BUILD)/resized.stamp
 	$(RUN) flow/resize.tcl $(BUILD)/logs/resized.log
 
 $(BUILD)/grouted.stamp: $(BUILD)/resized.odb FORCE
-	@$(STAGE) $@ $< flow/groute.tcl flow/clock_nets.tcl flow/limits.tcl flow/routing.tcl $(COMMON)
+	@$(STAGE) $@ $< flow/groute.tcl flow/clock_nets.tcl flow/limits.tcl flow/routing.tcl flow/macros.tcl $(COMMON)
 $(BUILD)/grouted.odb: $(BUILD)/grouted.stamp
 	$(RUN) flow/groute.tcl $(BUILD)/logs/grouted.log
 

@@ -1,6 +1,7 @@
 # Floorplan
 
 source flow/setup.tcl
+source flow/macros.tcl
 require_file $build/synth.v
 
 # Read the kit and the netlist
@@ -169,22 +170,6 @@ set m6 [[ord::get_db_tech] findLayer M6]
 lassign [[$block findTrackGrid $m6] getGridPatternY 0] m6_origin m6_count m6_pitch
 set m4 [[ord::get_db_tech] findLayer M4]
 lassign [[$block findTrackGrid $m4] getGridPatternY 0] m4_origin m4_count m4_pitch
-proc supply_centres {master} {
-  set centres {}
-  foreach name {VDD VSS} {
-    foreach mpin [[$master findMTerm $name] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "M4"} {
-          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-      }
-    }
-  }
-  if {![llength $centres]} {
-    error "floorplan: [$master getName] has no M4 supply pins"
-  }
-  return $centres
-}
 proc stack_offsets {inst} {
   global m6_origin m6_pitch
   set y [[$inst getBBox] yMin]

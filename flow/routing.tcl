@@ -1,5 +1,7 @@
 # Global-routing capacity
 
+source flow/macros.tcl
+
 # Adjust M6 over the SRAMs
 # Over a macro M6 is the only horizontal layer, and the grid reaches the
 # macro's M4 supply pins through M4 to M7 via stacks at every M7 strap. Each
@@ -16,16 +18,7 @@ proc adjust_macro_m6 {block} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
-    set centres {}
-    foreach name {VDD VSS} {
-      foreach mpin [[$master findMTerm $name] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[[$box getTechLayer] getName] eq "M4"} {
-            lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
-          }
-        }
-      }
-    }
+    set centres [supply_centres $master]
     set centres [lsort -integer -unique $centres]
     if {[llength $centres] < 2} {
       error "routing: [$master getName] has fewer than two M4 supply pins"
