@@ -26,7 +26,7 @@ STAGE  := scripts/stamp.sh
 RUN    := scripts/run_stage.sh
 COMMON := flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report model-check
+.PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report model-check model-check-bad
 .PHONY: all synth floorplan place global cts resized grouted trunk routed eco early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
 all: place
 
@@ -174,6 +174,18 @@ target-report: $(BUILD)/placed.odb
 # Timing models against the final database
 model-check: views
 	openroad -no_init -no_splash -exit -threads 2 scripts/model_check.tcl
+
+# The model check on a bad input: the fast model in place of the slow one
+# must fail it
+model-check-bad: views
+	rm -rf build/views_bad && mkdir -p build/views_bad
+	cp build/views/mesite_dbe_* build/views_bad/
+	cp build/views/mesite_dbe_fast.lib build/views_bad/mesite_dbe_slow.lib
+	status=0; MODEL_CHECK_VIEWS=build/views_bad MODEL_CHECK_OUT=build/views_check/model_check_bad \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/model_check.tcl || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q ',fail,' build/views_check/model_check_bad.csv 2>/dev/null; then \
+	  echo "model-check-bad: the check failed on the swapped model, as it must"; \
+	else echo "model-check-bad: the check did not fail on the swapped model (exit $$status)"; exit 1; fi
 
 # Scan shift and four-state reset runs on the final netlist
 gate-checks: scan-shift reset-xcheck
