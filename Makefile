@@ -92,7 +92,7 @@ $(BUILD)/resized.odb: $(BUILD)/resized.stamp
 	$(RUN) flow/resize.tcl $(BUILD)/logs/resized.log
 
 $(BUILD)/grouted.stamp: $(BUILD)/resized.odb FORCE
-	@$(STAGE) $@ $< flow/groute.tcl flow/clock_nets.tcl flow/limits.tcl flow/routing.tcl flow/macros.tcl $(COMMON)
+	@$(STAGE) $@ $< flow/groute.tcl flow/clock_nets.tcl flow/limits.tcl $(COMMON)
 $(BUILD)/grouted.odb: $(BUILD)/grouted.stamp
 	$(RUN) flow/groute.tcl $(BUILD)/logs/grouted.log
 

@@ -3,7 +3,6 @@
 source flow/setup.tcl
 source flow/limits.tcl
 source flow/clock_nets.tcl
-source flow/routing.tcl
 require_file $build/resized.odb
 read_db $build/resized.odb
 source $build/rules_session.tcl
@@ -15,7 +14,6 @@ set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock [join $clock_trunk_layers -]
 set_global_routing_layer_adjustment M2-M7 0.30
-adjust_macro_m6 $block
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
