@@ -409,9 +409,17 @@ does. In run 13 every one of the 22 macros sits at that offset, and run
 12's markers over the stripe and forward-transpose columns are gone. The
 36 markers that run 13 kept all lie over the third macros of the spectrum
 and inverse-transpose columns, where the wires between channels 2 and 3
-cross on M6, the only horizontal layer over a macro below M8. There the
-demand exceeds what the stack pads leave, which the global router does not
-see.
+cross on M6, the only horizontal layer over a macro below M8. The nets
+there are the Wiener unit's Newton-step stage, which global placement
+split across the pair (143 of its 2,709 named instances went to channel 3,
+beside the inverse engine), so the window's rows carry 41 to 50% of the M6
+tracks against at most 39% elsewhere over the pair. Taking the stack pads'
+third of the tracks off M6 over the macros at global route sent the
+crossing nets round the columns (-929.6 ps of setup before repair), and is
+not used. Keeping the unit in channel 2 with a placement region cut the
+window's M6 nets from 96 to 58 but cost 16 ps of setup at global route; it
+is not yet in the flow. Both trials are recorded in *Marker window: trials
+judged at global route*.
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed
 database. It reads the parasitics that ``flow/extract.tcl`` wrote in a
