@@ -175,12 +175,12 @@ target-report: $(BUILD)/placed.odb
 model-check: views
 	openroad -no_init -no_splash -exit -threads 2 scripts/model_check.tcl
 
-# The model check on a bad input: the fast model in place of the slow one
-# must fail it
+# The model check on a bad input: the fast model, renamed, in place of the
+# slow one must fail it row by row
 model-check-bad: views
 	rm -rf build/views_bad && mkdir -p build/views_bad
 	cp build/views/mesite_dbe_* build/views_bad/
-	cp build/views/mesite_dbe_fast.lib build/views_bad/mesite_dbe_slow.lib
+	sed '1s/library (mesite_dbe_fast)/library (mesite_dbe_slow)/' build/views/mesite_dbe_fast.lib > build/views_bad/mesite_dbe_slow.lib
 	status=0; MODEL_CHECK_VIEWS=build/views_bad MODEL_CHECK_OUT=build/views_check/model_check_bad \
 	  openroad -no_init -no_splash -exit -threads 2 scripts/model_check.tcl || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q ',fail,' build/views_check/model_check_bad.csv 2>/dev/null; then \
