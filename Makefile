@@ -26,7 +26,7 @@ STAGE  := scripts/stamp.sh
 RUN    := scripts/run_stage.sh
 COMMON := flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report model-check model-check-bad
+.PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report model-check model-check-bad worst-paths
 .PHONY: all synth floorplan place global cts resized grouted trunk routed eco early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
 all: place
 
@@ -186,6 +186,10 @@ model-check-bad: views
 	if [ $$status -eq 1 ] && grep -q ',fail,' build/views_check/model_check_bad.csv 2>/dev/null; then \
 	  echo "model-check-bad: the check failed on the swapped model, as it must"; \
 	else echo "model-check-bad: the check did not fail on the swapped model (exit $$status)"; exit 1; fi
+
+# The 20 worst setup endpoints of clk at SS, with sign-off's parasitics
+worst-paths:
+	openroad -no_init -no_splash -exit -threads 2 scripts/worst_paths.tcl
 
 # Scan shift and four-state reset runs on the final netlist
 gate-checks: scan-shift reset-xcheck
