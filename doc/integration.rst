@@ -9,12 +9,14 @@ its power grid on M9 and time it with its Liberty models. The files are
 described in *Mesite-DBE hand-off views*, and what the ports do is specified
 in *Mesite-DBE interface*.
 
-The block is not signed off. The figures on this page come from run 13,
-commit fc43585, the routed block of *Run 13: macro offset, slew at both
-corners, trunk routed first*. It was built with the flow and ECO files of
-that commit from the RTL frozen at commit 8620f24 and run 12's synthesized
-netlist. Each table names the run and file that its figures were read
-from, so that a later run's figures can take their place.
+The block is not signed off. The figures on this page come from release
+1.0, run 14, built from commit 155fecf by ``make signoff`` from a clean
+checkout (*Release 1.0*). Run 14 reproduced run 13's figures (commit
+fc43585): the same slacks, counts, markers and sign-off figures, and the
+same layout picture byte for byte. The tables that name run 13 were not
+read again from run 14's files, except where they say so; each table
+names the run and file that its figures were read from, so that a later
+run's figures can take their place.
 
 Placing the block
 -----------------
@@ -342,7 +344,8 @@ File                       Corner  Conditions
 ``mesite_dbe_fast.lib``    FF      0.77 V, 0 C
 =========================  ======  ================
 
-Each model was written from the final database of run 13, commit fc43585,
+Each model was written from the final database of run 14 (release 1.0),
+commit 155fecf,
 with that corner's libraries, the extracted parasitics and the functional
 constraints without their driving cells and output loads (*Mesite-DBE
 hand-off views*, section *Timing models*). It contains the clock arcs listed
@@ -359,12 +362,11 @@ so are the power and the drop under `Power`_.
 Open at hand-off
 ----------------
 
-The sign-off command's full run on run 13's block ended ``SIGNOFF FAIL``
-with 24 sections passed. It failed on drc, lvs and electrical and left
-routing open. The electrical section failed only because its row of the
-open list no longer matched a failure, and that row has since been removed
-(commit e4f2e98). No run has been made with the new list. The items of the
-open list stand with run 13's figures (commit fc43585):
+The sign-off command's full run on the release build ended ``SIGNOFF
+OPEN`` with 25 sections passed and routing, drc and lvs open; the release
+run (``--release``) ended ``SIGNOFF FAIL`` on the same three. The items of
+the open list stand with run 14's figures (commit 155fecf), the same as run
+13's:
 
 ==============  ========================================================  ==========================================
 Item            Figure                                                    What it means for you

@@ -232,11 +232,12 @@ that list to the top's clock ports first.
 Counts at release
 ~~~~~~~~~~~~~~~~~
 
-These are the counts of run 13, commit fc43585, from ``make views`` on its
-final database. The report of the released set replaces them.
+These are the counts of release 1.0 (run 14, commit 155fecf), from ``make
+views`` on its final database; run 13 gave the same. An excerpt of the
+released report is ``runs/rules_release_1_0.txt``.
 
 =====================================  ==============
-Count                                  Run 13
+Count                                  Release 1.0
 =====================================  ==============
 trunk wire below M5                    645
 padding violations                     0
@@ -342,13 +343,29 @@ load on either side, the check does not test the slope of the model's
 tables against input slew or output load. Your tools read those tables
 with your own drivers and loads.
 
-Results of run 13
-~~~~~~~~~~~~~~~~~
+A bad input
+~~~~~~~~~~~
+
+``make model-check-bad`` copies the views, puts the fast model in place of
+the slow one with its library renamed, runs the check on the copy and
+passes only if the check exits 1 with failing rows. On run 14's views the
+check failed all 16 slow rows and passed the 16 fast ones; the first row
+read::
+
+  slow   pixel in    inputs  setup     390.74    257.65      133.09     26.90      24.90 to 28.90 fail
+
+A copy with the fast model under its own library name stops the slow model
+session (``has no cell mesite_dbe in library mesite_dbe_slow``), which the
+check also reports as a miss and fails on.
+
+Results of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 These figures are from the model check on the final database and views of
-run 13, commit fc43585, with the default settings above. The script was run
-directly with OpenROAD, not through ``make model-check``, so that no view
-was rebuilt. Every row passed. Slacks and differences are in ps.
+run 14 (release 1.0, commit 155fecf), with the default settings above; run
+13's views gave the same table. The script was run directly with OpenROAD,
+not through ``make model-check``, so that no view was rebuilt. Every row
+passed. Slacks and differences are in ps.
 
 ================  =======  ======  ========  =========  ==========  ======
 Interface         Ports    Check   Model     Database   Difference  Limit
@@ -450,8 +467,9 @@ The extraction was run on a small routed design only, where its SPEF was
 the same as the stock flow's apart from the date. Its time at full size is
 not known yet.
 
-On run 13's final database the model check took 2 min, with its four
-sessions run one after another on two threads each. The rules report took
+On run 14's final database the model check took 2 min 41 s, with its four
+sessions run one after another on two threads each, beside the sign-off
+runs. The rules report took
 34 s on run 12's final database and was not timed on run 13's.
 
 Known limits

@@ -58,7 +58,16 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
      fixed       sign-off run                                                                    trunk 645 shapes
      outline                                                                                     below M5
      (fc43585)
+14   same        release 1.0: clean    +3.7      0          +5.2 (both  0         36 (one        identical to run 13
+     netlist     checkout, GDS,                             modes)      (global)  window)        (96,535 cells)
+     (155fecf)   views, full sign-off
+                 and --release
 ===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
+
+Two trials between runs 13 and 14 were judged at global route and not
+routed (``window_trials.rst``): M6 over the SRAMs adjusted by a third
+(-929.6 ps before repair, stopped) and a placement region for the Wiener
+unit (-28.5 ps after repair, the window's M6 nets from 96 to 58).
 
 Records:
 
@@ -77,8 +86,14 @@ Records:
   one full sign-off run (run 12).
 * ``closure_run13.rst``: the macro offset, slew at both corners and the
   trunk routed first, with one sign-off run (run 13).
+* ``window_trials.rst``: what crosses the marker window, and the two
+  trials against it judged at global route.
+* ``release_1_0.rst``: release 1.0 (run 14) from a clean checkout, both
+  verdicts, the figures, the hand-off set's checksums and what is open;
+  ``rules_release_1_0.txt`` is an excerpt of its rules report.
 
-``layout.png`` shows run 13's routed block after the ECO, with the clock
+``layout.png`` shows the routed block of run 14 (release 1.0; run 13 draws
+the same picture byte for byte) after the ECO, with the clock
 wires on M5 and M6 in white and the filler cells left out, and
 ``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell

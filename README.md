@@ -10,68 +10,81 @@ with 22 SRAM macros, for ASAP7 at 1.06 GHz.
 
 ![Layout](runs/layout.png)
 
-The picture shows run 13's routed block after the ECO and fill (macros in
-blue with their pin edge in red, cell density in green without the filler
-cells, the clock wires on M5 and M6 in white), drawn by
+The picture shows the routed block of release 1.0 (run 14) after the ECO
+and fill (macros in blue with their pin edge in red, cell density in green
+without the filler cells, the clock wires on M5 and M6 in white), drawn by
 `scripts/draw_layout.py`.
+
+## Release 1.0
+
+Release 1.0 was built from commit 155fecf by one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run 14), with
+`signoff run signoff/mesite_dbe.toml --release` on the same build. The
+block is **not signed off**:
+
+    SIGNOFF OPEN mesite_dbe (not signed off): 25 passed; open: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL mesite_dbe (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first line is the record run, the second the release run, where a
+pending row no longer makes a failure open. Both fail on one window of 36
+router markers over two SRAMs, whose M6 shorts and one jog are also LVS's
+2 shorts and DRC's 2 markers; the project's rules report also fails, on
+645 clock trunk shapes below M5. Run 14 reproduced run 13 exactly (same
+slacks, markers, counts and `runs/signoff.csv`). The record *Release 1.0*
+in `runs/` gives the tool's lines, the figures, the hand-off set's
+checksums and what is open.
 
 ## Targets and results
 
-The design is **not signed off**. The latest figures come from run 13,
-built stage by stage in the working checkout with the flow files of commit
-fc43585 (RTL frozen at 8620f24, run 12's synthesized netlist), and one
-`make signoff SIGNOFF_FLAGS=--record` on it (record *Run 13* in `runs/`).
-That run's verdict was `SIGNOFF FAIL`: 24 sections passed; routing was
-open with 36 router markers; lvs (2 shorts) and drc (2 of M6.AUX.3)
-failed on the same markers; electrical failed only because its pending row
-no longer matched a failure, and that row is gone since commit e4f2e98. A
-run of those four sections with the new rows gave lvs, drc and routing
-open and electrical passed.
-Run 12, the last run from a clean checkout, ended `SIGNOFF OPEN` (record
-*Sign-off run from a clean checkout*). `signoff/pending` lists each open
-item with its figure and cause. Figures below name the commit whose flow
-files produced them (fc43585 means run 13, fcea08f run 12).
+Figures come from run 14 (commit 155fecf, release 1.0) unless the commit
+column names another. `signoff/pending` lists each open item with its
+figure and cause.
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
-| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | fc43585 | met |
-| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | fc43585 | met |
-| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | fc43585 | met |
-| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | fc43585 | met |
+| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | 155fecf | met |
+| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | 155fecf | met |
+| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | 155fecf | met |
+| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | 155fecf | met |
 | Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 dB at width 14, +4.63 dB at 16 | 524c2e3 | met |
-| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 93,004 placed before the tree, 96,535 routed (0.98 to 1.02 times the corrected plan) | fc43585 | met |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over at SS, TT or FF in either mode | fc43585 | met |
-| Power (workload) | reported | 156.0 mW at TT, of which SRAMs 120.9 mW, clock 7.6 mW, leakage 3.0 mW | fc43585 | figure |
-| Setup at SS, 943 ps | no negative slack | +3.7 ps in func mode (sign-off extraction), +144.5 ps TT, +197.1 ps FF; shift +7.33 ns | fc43585 | met |
-| Hold at SS, TT and FF | no negative slack | func +20.5, +14.4, +5.2 ps; shift +10.5, +11.9, +5.2 ps | fc43585 | met |
-| Clock skew, `clk` | at most 80 ps, SRAM pins included | 61.5 ps at SS, 46.8 ps at FF (own report, ECO block, extracted); port skew 35.2 ps at SS | fc43585 | met |
-| Clock insertion, `clk` | at most 350 ps | 267.1 ps at SS, 179.1 ps at FF (own report) | fc43585 | met |
-| SLVT share | at most 35% of instances | 10.6% after placement | fc43585 | met |
-| Outline, starting utilization, aspect | die at most 57,100 um2; 50%, about 1.6:1 | die 301.0 x 189.5 um (57,051 um2), 50.3%, core 298.8 x 187.4 um (1.595) | fc43585 | met |
-| Static IR drop | 3% per rail | VDD 1.89% (13.2 mV), VSS 1.86% (13.0 mV), fed every 50 um on M9 | fc43585 | met |
-| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 645 (1,156 in run 12), padding 0, reserved M7 0 | fc43585 | open |
-| Router markers | none | 36 (28 M6 spacing, 8 M6 shorts to the grid's via stacks, all in one 27 x 12 um window over two SRAMs) | fc43585 | open |
-| LVS | clean | 2 shorts, from the router's M6 shorts in that window | fc43585 | open |
-| DRC | clean | 2 of M6.AUX.3 in that window; every other rule of 258 passes (118 of 589 windows sampled) | fc43585 | open |
-| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | fc43585 | met |
-| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | fc43585 | met |
+| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 93,004 placed before the tree, 96,535 routed (0.98 to 1.02 times the corrected plan) | 155fecf | met |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over at SS, TT or FF in either mode | 155fecf | met |
+| Power (workload) | reported | 156.0 mW at TT, of which SRAMs 120.9 mW, clock 7.6 mW, leakage 3.0 mW | 155fecf | figure |
+| Setup at SS, 943 ps | no negative slack | +3.7 ps in func mode (sign-off extraction), +144.5 ps TT, +197.1 ps FF; shift +7.33 ns | 155fecf | met |
+| Hold at SS, TT and FF | no negative slack | func +20.5, +14.4, +5.2 ps; shift +10.5, +11.9, +5.2 ps | 155fecf | met |
+| Clock skew, `clk` | at most 80 ps, SRAM pins included | 61.5 ps at SS, 46.8 ps at FF (own report, ECO block, extracted); port skew 35.2 ps at SS | 155fecf | met |
+| Clock insertion, `clk` | at most 350 ps | 267.1 ps at SS, 179.1 ps at FF (own report) | 155fecf | met |
+| SLVT share | at most 35% of instances | 10.6% after placement | 155fecf | met |
+| Outline, starting utilization, aspect | die at most 57,100 um2; 50%, about 1.6:1 | die 301.0 x 189.5 um (57,051 um2), 50.3%, core 298.8 x 187.4 um (1.595) | 155fecf | met |
+| Static IR drop | 3% per rail | VDD 1.89% (13.2 mV), VSS 1.86% (13.0 mV), fed every 50 um on M9 | 155fecf | met |
+| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 645 (1,156 in run 12), padding 0, reserved M7 0 | 155fecf | open |
+| Router markers | none | 36 (28 M6 spacing, 8 M6 shorts to the grid's via stacks, all in one 27 x 12 um window over two SRAMs) | 155fecf | open |
+| LVS | clean | 2 shorts, from the router's M6 shorts in that window | 155fecf | open |
+| DRC | clean | 2 of M6.AUX.3 in that window; every other rule of 258 passes (118 of 589 windows sampled) | 155fecf | open |
+| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 155fecf | met |
+| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 155fecf | met |
 | CI time | well inside 180 minutes, aim 20 | 28 min 31 s from a clean checkout on an idle machine, 16.5 of them in global placement | e4f2e98 | open against the aim |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
 constraints of both modes, the flow from synthesis through the clock tree,
-routing, the ECO, fill and GDS, the hand-off views of `make views` with the
-rules report, and the project's own checks. Timing closes in both modes at
-every corner with no pin over the slew or capacitance limit, and IR drop,
-power and every logic section pass. The outline is fixed at the die of the
-specification's limit.
+routing, the ECO, fill and GDS, the hand-off set of `make views` with the
+rules report, the timing model check, and the project's own checks. Timing
+closes in both modes at every corner with no pin over the slew or
+capacitance limit, and IR drop, power and every logic section pass. The
+outline is fixed at the die of the specification's limit.
+
 What is open: one window of 36 router markers over the third macros of
 the spectrum and inverse-transpose columns, whose 8 M6 shorts to the
-grid's via stacks make LVS and DRC fail there; 645 clock trunk shapes
-below M5 (M4 dives under the grid's strap pairs, M5 track changes, long pin
-stacks); and CI at 28.5 minutes against the aim of 20, most of it in global
-placement. No limit of the
-locked file was found to misstate the requirements.
+grid's via stacks make LVS and DRC fail there. Its nets are the Wiener
+unit's Newton step, which placement split across the macro pair; three
+attempts have not closed it, and a placement region for the unit, tried at
+global route, cut the window's M6 nets from 96 to 58 (*Marker window:
+trials judged at global route*). Also open: 645 clock trunk shapes below
+M5 (M4 dives under the grid's strap pairs, M5 track changes, long pin
+stacks), and CI at 28.5 minutes against the aim of 20, most of it in global
+placement. No limit of the locked file was found to misstate the
+requirements.
 
 ### RTL freeze
 
@@ -104,6 +117,8 @@ the floorplan and scan check.
 | `make finish gds` | fill, final database, DEF, netlist and GDS |
 | `make views` | the hand-off set in `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, the rules report) |
 | `make model-check` | each Liberty model against the final database and its SPEF, per corner and interface |
+| `make model-check-bad` | the model check on a copy of the views whose slow model is the fast one; passes only if the check fails |
+| `make worst-paths` | the 20 worst setup endpoints of `clk` at SS, with sign-off's parasitics |
 | `make signoff` | everything above, `signoff run` in full, then the own checks; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make rules-report clock-report target-report gate-checks` | the own checks alone |
 | `make bench-signoff` | the testbench's twelve runs under `signoff` |
