@@ -373,6 +373,15 @@ still took blocked M6 tracks in some rows. The rest are
 track changes of vertical M5 trunks beside the macros' pin keep-outs and
 pin stacks that reach more than 0.5 um along M2 or M3.
 
+Limited to M5 and M6 (``set_routing_layers -signal M5-M6 -clock M5-M6``
+and ``detailed_route -via_access_layer M5`` in the trunk stage, tried on
+run 14's global routes outside the flow), the router stopped with 188
+DRT-0255 errors, trunk nets for which it found no path, all over the block.
+With this grid the trunk cannot keep off M4 everywhere; the count stays
+open until the grid's M6 pads under the strap pairs leave the trunk a
+clear track, or the trunk's horizontal runs are laid on such tracks by
+script.
+
 The detailed router needs about 37 GB at this size, so only one routing
 run fits on the machine at a time. It stops after 25 iterations: in run
 11 it reached 13 markers by the 9th and 12 after the 60th, and the last 50

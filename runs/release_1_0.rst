@@ -165,7 +165,9 @@ lvs                    2 shorts, the router's M6 shorts in that window
 drc                    2 of M6.AUX.3 in that window
 rules report           645 trunk shapes below M5: M4 dives under the grid's
                        M7 strap pairs, M5 track changes beside macro pin
-                       keep-outs, long pin stacks on M2 and M3
+                       keep-outs, long pin stacks on M2 and M3. Limited to
+                       M5 and M6 on run 14's global routes, the trunk
+                       stage stopped with 188 DRT-0255 (no path).
 CI time                28 min 31 s (commit e4f2e98), against an aim of 20
 =====================  =====================================================
 
