@@ -17,7 +17,7 @@ without the filler cells, the clock wires on M5 and M6 in white), drawn by
 
 ## Release 1.0
 
-Release 1.0 was built from commit 155fecf by one
+Release 1.0 (tag `release-1.0`) was built from commit 155fecf by one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run 14), with
 `signoff run signoff/mesite_dbe.toml --release` on the same build. The
 block is **not signed off**:
@@ -26,11 +26,11 @@ block is **not signed off**:
     SIGNOFF FAIL mesite_dbe (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The first line is the record run, the second the release run, where a
-pending row no longer makes a failure open. Both fail on one window of 36
+pending row no longer makes a failure open. Both stop on one window of 36
 router markers over two SRAMs, whose M6 shorts and one jog are also LVS's
 2 shorts and DRC's 2 markers; the project's rules report also fails, on
-645 clock trunk shapes below M5. Run 14 reproduced run 13 exactly (same
-slacks, markers, counts and `runs/signoff.csv`). The record *Release 1.0*
+645 clock trunk shapes below M5. Run 14 reproduced run 13's figures (same
+slacks, markers, counts, `runs/signoff.csv` and layout picture). The record *Release 1.0*
 in `runs/` gives the tool's lines, the figures, the hand-off set's
 checksums and what is open.
 
