@@ -12,8 +12,7 @@ How it was built
 ----------------
 
 * ``git clone`` of the working repository at 155fecf into an empty folder,
-  with ``build/`` a link to an empty folder, on a machine with no earlier
-  build. Started at 23:36 UTC; synthesis through the views took 2 h 26 min
+  with ``build/`` a link to an empty folder. Started at 23:36 UTC; synthesis through the views took 2 h 26 min
   (detailed routing 1 h 7 min; extraction, the ECO and its routing
   28 min), and the views were written at 02:03.
 * The RTL is frozen at 8620f24. The flow files equal those of run 13
@@ -29,8 +28,10 @@ How it was built
   (*Marker window: trials judged at global route*); run 14 started again
   from an empty folder.
 
-Run 14 reproduced run 13 exactly: the same 95,064 synthesized cells, the
-same slacks after every stage, 74 markers after the main routing and 36
+Run 14 reproduced run 13's figures: the same 95,064 synthesized cells, the
+same slacks after the tree (+1.4 ps setup, +0.8 ps hold) and at global
+route (-12.6 ps after repair), the same 502 trunk shapes after the trunk
+routing, 74 markers after the main routing and 36
 after the ECO, the same ``runs/signoff.csv`` (unchanged by ``--record``)
 and a byte-identical layout picture.
 
