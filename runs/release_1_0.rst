@@ -15,10 +15,12 @@ How it was built
   with ``build/`` a link to an empty folder. Started at 23:36 UTC; synthesis through the views took 2 h 26 min
   (detailed routing 1 h 7 min; extraction, the ECO and its routing
   28 min), and the views were written at 02:03.
-* The RTL is frozen at 8620f24. The flow files equal those of run 13
+* The RTL is frozen at 8620f24. The stage scripts equal those of run 13
   (commit fc43585) except for ``flow/macros.tcl``, which now holds the SRAM
-  supply-pin query of ``flow/floorplan.tcl``; the floorplan log is the
-  same line for line.
+  supply-pin query of ``flow/floorplan.tcl`` (the floorplan log is the
+  same line for line); the Makefile gained the first version of the
+  ``model-check-bad`` target, and ``scripts/model_check.tcl`` changed
+  after run 13's views were checked. Neither is a stage of the build.
 * ``signoff run ... --release --out build/signoff/release`` was started
   at 02:07, once the views existed, while the record run's own
   ``signoff run`` (``build/signoff/full``) was going on. Both read the
