@@ -426,8 +426,9 @@ tracks against at most 39% elsewhere over the pair. Taking the stack pads'
 third of the tracks off M6 over the macros at global route sent the
 crossing nets round the columns (-929.6 ps of setup before repair), and is
 not used. Keeping the unit in channel 2 with a placement region cut the
-window's M6 nets from 96 to 58 but cost 16 ps of setup at global route; it
-is not yet in the flow. Both trials are recorded in *Marker window: trials
+window's M6 nets from 96 to 58 and cost 16 ps of setup at global route, and
+a scratch build with it routed with no marker and ended the ECO at +10.2 ps
+of setup; it is not yet a stage of the flow. Both trials are recorded in *Marker window: trials
 judged at global route*.
 
 The last violations are repaired by ``flow/eco.tcl`` on the routed

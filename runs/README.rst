@@ -67,7 +67,9 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
 Two trials between runs 13 and 14 were judged at global route and not
 routed (``window_trials.rst``): M6 over the SRAMs adjusted by a third
 (-929.6 ps before repair, stopped) and a placement region for the Wiener
-unit (-28.5 ps after repair, the window's M6 nets from 96 to 58).
+unit (-28.5 ps after repair, the window's M6 nets from 96 to 58), which a
+scratch build then routed with no marker (+10.2 ps after the ECO on the
+flow's extraction).
 
 Records:
 

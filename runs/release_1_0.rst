@@ -162,8 +162,9 @@ routing                36 markers (28 M6 spacing, 8 M6 shorts) in one
                        macro pair. Three attempts (macro offset, scratch
                        reroute with M6 adjusted, M6 adjusted at global
                        route) have not closed it; a placement region for
-                       the unit cut the window's M6 nets from 96 to 58 at
-                       global route and is the next change.
+                       the unit, in a scratch build after the release,
+                       routed with no marker (*Marker window: trials
+                       judged at global route*) and is the next change.
 lvs                    2 shorts, the router's M6 shorts in that window
 drc                    2 of M6.AUX.3 in that window
 rules report           645 trunk shapes below M5: M4 dives under the grid's

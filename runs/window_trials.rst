@@ -4,8 +4,9 @@ Marker window: trials judged at global route
 Run 13 left 36 router markers in one window over the third macros of the
 spectrum and inverse-transpose columns (x = 190.2 to 217.4 um, y = 75.7 to
 87.6 um). Two changes were tried on the run's placement and judged at
-global route, before any detailed routing. Neither went into the release
-build (run 14, commit 155fecf), which routes as run 13 did. The figures
+global route; the second was then routed in a scratch build. Neither went
+into the release build (run 14, commit 155fecf), which routes as run 13
+did. The figures
 here come from the builds named in each section; the netlist is run 13's
 (95,064 cells, identical after synthesis on this machine).
 
@@ -92,6 +93,36 @@ window's M6 nets fell by 40% and no band over the pair is above 30%. Its
 worst path after the repair, ``u_wiener.reciprocal_base[13]`` to
 ``u_wiener.final_low_part[0][18]``, is inside the unit, and setup is
 16 ps worse than run 13's at the same point (run 13 went from -12.6 ps
-there to +3.7 ps at sign-off). It was not routed. The next run needs the
-region sized and placed from the unit's area and the paths of its product
-stage read before it is routed.
+there to +3.7 ps at sign-off).
+
+The same scratch build was then routed with the flow's stages (trunk,
+detailed routing, extraction, ECO), at the end of the session that built
+release 1.0:
+
+==================================  =============  ==============
+Figure                              Run 13 / 14    Trial B
+==================================  =============  ==============
+trunk shapes below M5, trunk stage  502            423
+trunk markers after the trunk       37             45
+stage
+markers after the main routing      74             0 (36 min,
+                                                   5 iterations)
+setup / hold, routed, flow's        +0.6 / -3.9    -2.6 / +3.2
+extraction (ps)
+ECO                                 24 hold        2 cells
+                                    buffers        resized, no
+                                                   hold buffer
+markers after the ECO               36             0
+setup / hold after the ECO, flow's  not read       +10.2 / +4.1
+extraction (ps)
+trunk shapes below M5 after the     645            593
+ECO
+==================================  =============  ==============
+
+Keeping the Wiener unit together removed the marker window: the routing
+ended clean, and setup and hold after the ECO are positive on the flow's
+own extraction. No sign-off section was run on it, and the region lived
+only in the scratch build's global placement script. Made a stage of the
+flow (the unit's cells assigned as ``scripts/unit_sizes.py`` does, the
+region sized from their area), it is the change for the next run from a
+clean checkout.

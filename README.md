@@ -78,9 +78,10 @@ What is open: one window of 36 router markers over the third macros of
 the spectrum and inverse-transpose columns, whose 8 M6 shorts to the
 grid's via stacks make LVS and DRC fail there. Its nets are the Wiener
 unit's Newton step, which placement split across the macro pair; three
-attempts have not closed it, and a placement region for the unit, tried at
-global route, cut the window's M6 nets from 96 to 58 (*Marker window:
-trials judged at global route*). Also open: 645 clock trunk shapes below
+attempts have not closed it. A placement region for the unit, tried in a
+scratch build after the release, routed with no marker at all and +10.2 ps
+of setup after the ECO on the flow's extraction (*Marker window: trials
+judged at global route*); it is the change for the next run. Also open: 645 clock trunk shapes below
 M5 (M4 dives under the grid's strap pairs, M5 track changes, long pin
 stacks), and CI at 28.5 minutes against the aim of 20, most of it in global
 placement. No limit of the locked file was found to misstate the
