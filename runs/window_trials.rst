@@ -66,7 +66,10 @@ Trial B: the Wiener unit kept in channel 2
 A scratch build in a second work tree (not committed) gave the Wiener
 unit's 30,146 cells, as ``scripts/unit_sizes.py`` assigns them, an
 inclusive region of x = 110 to 182.7 um and y = 35 to 160 um for global
-placement only, and removed the region before the scan chains. A first
+placement only (``odb::dbRegion_create``, ``odb::dbBox_create`` and
+``odb::dbGroup_create`` with every such cell added, in ``flow/global.tcl``
+before ``global_placement``; the group and region destroyed before the
+database was saved), so the later stages ran unchanged. A first
 region of x = 120 to 182.7 um and y = 45 to 150 um stopped global
 placement with GPL-0301 ("Utilization 113.868 % exceeds 100%").
 
