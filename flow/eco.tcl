@@ -24,14 +24,45 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Record every net's pins and their places
+# Record every net's pins, their places and their cells' layouts
+# A cell stands in a net's record by its layout (size, pin shapes and
+# obstructions), not by its name: a threshold-voltage swap keeps the layout,
+# so its nets keep their wires. Trial C's ECO rerouted the 30-pin net of a
+# gate that it had only swapped to SLVT, and the new route's detour cost
+# setup on the path that the swap had repaired.
+set ::footprints [dict create]
+proc master_footprint {master} {
+  set name [$master getName]
+  if {[dict exists $::footprints $name]} {
+    return [dict get $::footprints $name]
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes "[$mterm getName]:[[$box getTechLayer] getName]:[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
+      }
+    }
+  }
+  # Obstructions count on the routing and cut layers only: the flavours of
+  # one cell differ in their threshold-voltage implant shapes alone.
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} {
+      continue
+    }
+    lappend shapes "obs:[$layer getName]:[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
+  }
+  dict set ::footprints $name $shapes
+  return $shapes
+}
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+      lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]" [master_footprint [$inst getMaster]]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }

@@ -9,6 +9,9 @@ import odb
 SUPPLY = ("POWER", "GROUND")
 TRUNK_LAYER = "M5"
 PIN_REACH_NM = 500
+# Blocked strip between two split windows, and the least room left beside a pin
+SPLIT_GAP_NM = 16
+PIN_MARGIN_NM = 36
 
 
 def log(text):
@@ -78,11 +81,11 @@ def add_fence(block, nets):
     top_level = tech.findLayer(TRUNK_LAYER).getRoutingLevel()
     layers = [layer for layer in tech.getLayers()
               if layer.getType() == "ROUTING" and 0 < layer.getRoutingLevel() < top_level]
-    windows = []
+    pins = []
     for net in nets:
         boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
-        windows += [(box.xMin() - PIN_REACH_NM, box.yMin() - PIN_REACH_NM,
-                     box.xMax() + PIN_REACH_NM, box.yMax() + PIN_REACH_NM) for box in boxes]
+        pins += [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes]
+    windows = split_windows(pins)
     core = block.getCoreArea()
     x_low, y_low, x_high, y_high = core.xMin(), core.yMin(), core.xMax(), core.yMax()
     # Cut the core outside the windows into rectangles, band by band
@@ -118,6 +121,69 @@ def add_fence(block, nets):
     log(f"fence: {len(windows)} pin windows, {len(rects)} blockages on each of "
         f"{', '.join(layer.getName() for layer in layers)}")
     return fence
+
+
+def split_windows(pins):
+    # One window a pin, none touching another
+    # The rules report accepts a shape only inside the window of one pin of
+    # its own net. Where two pins' windows overlap (a buffer's input and
+    # output, or neighbouring buffers), a shape could run from one window
+    # into the other, or a net could come down in the other pin's window
+    # and run along M2 to M4 to its own pin. Each pair of overlapping
+    # windows is therefore cut apart halfway between the two pins, with a
+    # blocked strip of SPLIT_GAP_NM between them, so that every open region
+    # below the trunk's layers is part of one pin's window.
+    windows = [[x0 - PIN_REACH_NM, y0 - PIN_REACH_NM, x1 + PIN_REACH_NM, y1 + PIN_REACH_NM] for x0, y0, x1, y1 in pins]
+    starts = [window[0] for window in windows]
+    order = sorted(range(len(pins)), key=lambda index: starts[index])
+    half = SPLIT_GAP_NM // 2
+    split = 0
+    joined = 0
+    for position, first in enumerate(order):
+        for second in order[position + 1:]:
+            if starts[second] >= windows[first][2] + SPLIT_GAP_NM:
+                break
+            a, b = windows[first], windows[second]
+            if a[0] >= b[2] + SPLIT_GAP_NM or b[0] >= a[2] + SPLIT_GAP_NM \
+                    or a[1] >= b[3] + SPLIT_GAP_NM or b[1] >= a[3] + SPLIT_GAP_NM:
+                continue
+            p, q = pins[first], pins[second]
+            x_gap = max(q[0] - p[2], p[0] - q[2])
+            y_gap = max(q[1] - p[3], p[1] - q[3])
+            if max(x_gap, y_gap) < SPLIT_GAP_NM + 2 * PIN_MARGIN_NM:
+                # Too close to split without crowding a pin: left joined
+                joined += 1
+                continue
+            if x_gap >= y_gap:
+                left, right = (a, b) if p[2] <= q[0] else (b, a)
+                low_pin, high_pin = (p, q) if p[2] <= q[0] else (q, p)
+                middle = (low_pin[2] + high_pin[0]) // 2
+                left[2] = min(left[2], middle - half)
+                right[0] = max(right[0], middle + half)
+            else:
+                low, high = (a, b) if p[3] <= q[1] else (b, a)
+                low_pin, high_pin = (p, q) if p[3] <= q[1] else (q, p)
+                middle = (low_pin[3] + high_pin[1]) // 2
+                low[3] = min(low[3], middle - half)
+                high[1] = max(high[1], middle + half)
+            split += 1
+    # Check the result: every window holds its pin and touches no other
+    for index, (window, pin) in enumerate(zip(windows, pins)):
+        if not (window[0] < pin[0] and window[1] < pin[1] and pin[2] < window[2] and pin[3] < window[3]):
+            raise SystemExit(f"trunk_alone: the window of the pin at {pin} nm no longer holds it")
+    for position, first in enumerate(order):
+        for second in order[position + 1:]:
+            a, b = windows[first], windows[second]
+            if starts[second] >= a[2] + SPLIT_GAP_NM:
+                break
+            p, q = pins[first], pins[second]
+            if max(q[0] - p[2], p[0] - q[2], q[1] - p[3], p[1] - q[3]) < SPLIT_GAP_NM + 2 * PIN_MARGIN_NM:
+                continue
+            if a[0] < b[2] + SPLIT_GAP_NM and b[0] < a[2] + SPLIT_GAP_NM \
+                    and a[1] < b[3] + SPLIT_GAP_NM and b[1] < a[3] + SPLIT_GAP_NM:
+                raise SystemExit(f"trunk_alone: windows {a} and {b} nm still touch")
+    log(f"fence: {split} pairs of overlapping pin windows split, {joined} pairs of pins too close to split")
+    return [tuple(window) for window in windows]
 
 
 def remove_fence(block, fence):
