@@ -80,8 +80,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold with the scan paths
+# Setup is repaired to a margin of 5 ps: in trial C the repair's own estimate
+# read +2.2 ps after its one threshold-voltage swap, and the routed and
+# extracted block read -1.0 ps on a neighbouring branch of the same net
+# (3.2 ps apart), so a repair to 0 ps does not hold once routed.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200
 free_shift_paths
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 hold_shift_paths
