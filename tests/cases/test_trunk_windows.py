@@ -30,6 +30,11 @@ def touching(a, b, gap):
     return a[0] < b[2] + gap and b[0] < a[2] + gap and a[1] < b[3] + gap and b[1] < a[3] + gap
 
 
+def full_window(space, pin):
+    reach = space["PIN_REACH_NM"]
+    return (pin[0] - reach, pin[1] - reach, pin[2] + reach, pin[3] + reach)
+
+
 def holds(window, pin):
     return window[0] < pin[0] and window[1] < pin[1] and pin[2] < window[2] and pin[3] < window[3]
 
@@ -55,8 +60,7 @@ def test_far_pins_keep_full_windows():
     space = load()
     far = (5018, 34, 5074, 236)
     windows = space["split_windows"]([BUFFER_A, far])
-    reach = space["PIN_REACH_NM"]
-    assert windows[1] == (far[0] - reach, far[1] - reach, far[2] + reach, far[3] + reach)
+    assert windows == [full_window(space, BUFFER_A), full_window(space, far)]
 
 
 def test_stacked_pins_split_in_y():
@@ -72,8 +76,7 @@ def test_abutting_pins_stay_joined():
     space = load()
     neighbour = (990, 34, 1008, 236)
     windows = space["split_windows"]([BUFFER_Y, neighbour])
-    reach = space["PIN_REACH_NM"]
-    assert windows[1] == (neighbour[0] - reach, neighbour[1] - reach, neighbour[2] + reach, neighbour[3] + reach)
+    assert windows == [full_window(space, BUFFER_Y), full_window(space, neighbour)]
 
 
 def test_split_that_cuts_a_pin_stops():
