@@ -103,12 +103,14 @@ $(BUILD)/grouted.odb: $(BUILD)/grouted.stamp
 
 # The clock trunk routes first, alone, so its pins rise straight to M5
 $(BUILD)/trunk.stamp: $(BUILD)/grouted.odb FORCE
-	@$(STAGE) $@ $< flow/trunk.tcl scripts/trunk_alone.py $(COMMON)
+	@$(STAGE) $@ $< flow/trunk.tcl flow/trunk_repair.tcl flow/trunk_route.tcl scripts/trunk_alone.py scripts/odb_shapes.py $(COMMON)
 $(BUILD)/trunk.odb: $(BUILD)/trunk.stamp
 	openroad -python -exit scripts/rules_report.py $(BUILD)/grouted.odb --before-routing --out $(BUILD)/grouted_rules
 	openroad -python -exit scripts/trunk_alone.py hide $(BUILD)/grouted.odb $(BUILD)/trunk_hidden.odb --guides $(BUILD)/trunk_guides.json
 	$(RUN) flow/trunk.tcl $(BUILD)/logs/trunk.log
-	openroad -python -exit scripts/trunk_alone.py show $(BUILD)/trunk_routed.odb $@ --guides $(BUILD)/trunk_guides.json
+	openroad -python -exit scripts/trunk_alone.py repair $(BUILD)/trunk_routed.odb $(BUILD)/trunk_repair.odb --guides $(BUILD)/trunk_guides.json --count $(BUILD)/trunk_repair.txt
+	$(RUN) flow/trunk_repair.tcl $(BUILD)/logs/trunk_repair.log
+	openroad -python -exit scripts/trunk_alone.py show $(BUILD)/trunk_repaired.odb $@ --guides $(BUILD)/trunk_guides.json
 	openroad -python -exit scripts/rules_report.py $@ --out $(BUILD)/trunk_rules || true
 	@grep "trunk wire below M5" $(BUILD)/trunk_rules.txt
 

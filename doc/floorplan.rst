@@ -16,34 +16,36 @@ You build the floorplan with ``make floorplan``, the placed design with
 an OpenROAD script in ``flow/`` that reads the previous stage's database
 from ``build/flow/`` and writes its own:
 
-==================  ====================  ===================================
-Script              Database              Contents
-==================  ====================  ===================================
-synthesis (ORFS)    ``synth.v``           mapped netlist, flat
-``floorplan.tcl``   ``floorplan.odb``     die, rows, macros, keep-outs,
-                                          taps, pins
-``scan.tcl``        ``scan.odb``          plain flops swapped for scan flops
-``pdn.tcl``         ``pdn.odb``           power grid, stacks narrowed
-                                          to one M6 track
-``rules.tcl``       ``rules.odb``         reserved M7 tracks, padding list
-``global.tcl``      ``global.odb``        timing-driven global placement,
-                                          the Wiener unit held in a
-                                          region of channel 2
-``chains.tcl``      ``chains.odb``        eight chains stitched by location
-``place.tcl``       ``placed.odb``        port buffers, repair, legal
-                                          placement, reports
-``cts.tcl``         ``cts.odb``           clock trees, gate clones
-``resize.tcl``      ``resized.odb``       setup and hold repair on the tree
-``groute.tcl``      ``grouted.odb``       global routes, repair on them
-``trunk.tcl``       ``trunk.odb``         detailed routes of the clock
-                                          trunk alone
-``droute.tcl``      ``routed.odb``        detailed routes of all nets
-``extract.tcl``     ``routed.spef``       extraction and timing report
-``eco.tcl``         ``eco_placed.odb``    timing ECO on the routed block:
-                                          repair, legalization
-``eco_route.tcl``   ``eco.odb``           routes of the changed nets
-``finish.tcl``      ``final.odb``         fill, final DEF and netlist
-==================  ====================  ===================================
+====================  ====================  ===================================
+Script                Database              Contents
+====================  ====================  ===================================
+synthesis (ORFS)      ``synth.v``           mapped netlist, flat
+``floorplan.tcl``     ``floorplan.odb``     die, rows, macros, keep-outs,
+                                            taps, pins
+``scan.tcl``          ``scan.odb``          plain flops swapped for scan flops
+``pdn.tcl``           ``pdn.odb``           power grid, stacks narrowed
+                                            to one M6 track
+``rules.tcl``         ``rules.odb``         reserved M7 tracks, padding list
+``global.tcl``        ``global.odb``        timing-driven global placement,
+                                            the Wiener unit held in a
+                                            region of channel 2
+``chains.tcl``        ``chains.odb``        eight chains stitched by location
+``place.tcl``         ``placed.odb``        port buffers, repair, legal
+                                            placement, reports
+``cts.tcl``           ``cts.odb``           clock trees, gate clones
+``resize.tcl``        ``resized.odb``       setup and hold repair on the tree
+``groute.tcl``        ``grouted.odb``       global routes, repair on them
+``trunk.tcl``         ``trunk.odb``         detailed routes of the clock
+                                            trunk alone
+``trunk_repair.tcl``  (same)                trunk nets outside their own
+                                            pins' windows routed again
+``droute.tcl``        ``routed.odb``        detailed routes of all nets
+``extract.tcl``       ``routed.spef``       extraction and timing report
+``eco.tcl``           ``eco_placed.odb``    timing ECO on the routed block:
+                                            repair, legalization
+``eco_route.tcl``     ``eco.odb``           routes of the changed nets
+``finish.tcl``        ``final.odb``         fill, final DEF and netlist
+====================  ====================  ===================================
 
 Synthesis runs the flow's own script with one hook,
 ``flow/synth_canonicalize.tcl``, which maps the RTL's register arrays to
@@ -403,6 +405,23 @@ on in a scratch build (trial C, on the Wiener region's placement):
   everywhere in the core except within 0.5 um of the trunk's pins, the
   rules report's pin access (2,678 blockages a layer), and removes exactly
   those blockages before the main routing.
+* Since trial D, ``scripts/trunk_alone.py`` also cuts each pair of
+  overlapping pin windows apart halfway between the two pins, with a
+  blocked strip of 16 nm, so that every open region below M5 belongs to one
+  pin (483 pairs split; 3 pairs of pins closer than 88 nm stay joined;
+  3,170 blockages a layer). The rules report accepts a shape only inside
+  the window of one pin of its own net, and a blockage belongs to no net:
+  with shared windows a net came down in the window of the neighbouring pin
+  (often the same buffer's output) and ran along M2 to M4 to its own pin.
+  ``tests/cases/test_trunk_windows.py`` tests the split.
+* Also since trial D, the trunk routing runs ten iterations (it left 3
+  markers after two), and ``scripts/trunk_alone.py repair`` then finds the
+  trunk nets with a shape below M5 outside their own pins' windows, removes
+  their wires and fences M1 to M4 again with only those nets' own windows
+  open, plus holes of 0.15 um around every other trunk net's shapes below
+  M5 (with holes of 0.03 um the blockages stood too close to the kept wires:
+  9,987 markers in the first iteration); ``flow/trunk_repair.tcl`` routes
+  them alone. The main routing follows as before.
 
 ====================================  ================  =======  =========
 Trunk stage (run 14's placement       Shapes below M5   Of them  Trunk
@@ -417,6 +436,11 @@ narrow M6 pads                        175               116      0
 narrow M6 pads and the M1-M4 fence    54                26       0
 both, from the power grid on          56                23       1
 (trial C)
+trial C's global route, windows       7                 6        3
+split (trial D)
+the same, ten iterations              6                 6        0
+the same, and the repair of the two   0                 0        0
+nets left (trial D)
 ====================================  ================  =======  =========
 
 The middle three rows changed trial B's database after global route, so
@@ -429,10 +453,13 @@ trial C against -28.5 ps with the stock stacks. Trial C then routed with
 no marker, kept its 56 trunk shapes through the main routing and the ECO,
 and passed sign-off's grid, routing, DRC (118 sampled windows) and LVS
 sections; but its setup after the ECO read -1.0 ps at SS on the flow's
-extraction, against +10.2 ps for run 15 (*Trial C* in ``runs/``). Both
-changes are in the flow from the commit after release 1.1 and have not
-yet been built from a clean checkout; release 1.1 (runs 15 and 16) has the
-stock stacks and the unfenced trunk stage.
+extraction, against +10.2 ps for run 15 (*Trial C* in ``runs/``). Trial D
+split the windows on trial C's global route: 7 shapes after the trunk
+stage and 13 after the main routing (0 markers), where one trunk net's
+marker against VSS was repaired below M5 (*Trial D* in the same record).
+Release 1.1 (runs 15 and 16) has the stock stacks and the unfenced trunk
+stage; the changes are in the flow from commit 24e8a59 on (the split and
+the ECO's margin from 5f97ad9 and 61d5702).
 
 The detailed router needs about 37 GB at this size, so only one routing
 run fits on the machine at a time. It stops after 25 iterations: in run
@@ -494,9 +521,18 @@ judged at global route*.
 The last violations are repaired by ``flow/eco.tcl`` on the routed
 database. It reads the parasitics that ``flow/extract.tcl`` wrote in a
 session of its own (extraction drops the router's patches from the
-database in memory), repairs setup and then hold with the shift paths
-free, legalizes only the cells that it added or resized (the others are
-locked), and removes the wires of every net whose pins changed or moved.
+database in memory), repairs setup to a margin of 5 ps and then hold with
+the shift paths free, legalizes only the cells that it added or resized
+(the others are locked), and removes the wires of every net whose pins
+changed or moved. A cell counts as changed by its layout (size, pin shapes
+and obstructions on the routing and cut layers), not by its name, so a
+threshold-voltage swap keeps its nets' wires. Both come from trial C's ECO
+(*Trial D* in ``runs/trial_c.rst``): it swapped one gate to SLVT on the
+estimate of +2.2 ps, rerouted that gate's three nets, the 30-pin net of a
+BUFx10 among them, and the routed block read -1.0 ps at SS on another
+branch of that net. Keeping the three nets' wires alone still read
+-1.0 ps, so the estimate, not the new route, was short; with the margin
+(three swaps) the same routed block ended at +6.8 ps.
 ``flow/eco_route.tcl`` routes those nets again in a session of its own,
 through ``scripts/eco_route.sh``: in a trial on run 11's routed block the
 router stopped with DRT-1231 (a pin without an access point) on a

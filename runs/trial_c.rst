@@ -117,3 +117,74 @@ part of a clean-checkout run, judge the 56 shapes left
 (per-net windows, for example routing each trunk net with only its own
 windows open, or pin access planned to M5 on the buffers' own pins), and
 read the IR drop of the narrowed stacks at sign-off.
+
+Trial D: split pin windows and the ECO's setup margin
+-----------------------------------------------------
+
+Two scratch builds from trial C's databases, at commit 46a12d0 with the
+changes of 5f97ad9 and 61d5702 applied; not clean runs.
+
+**The ECO.** The worst path after trial C's ECO (sign-off style report on
+the ECO block, SS, the flow's extraction) runs from
+``u_wiener.reciprocal_base[13]`` through ``place7476`` (BUFx10, 29 loads,
+52 ps of wire to one of them) to ``u_wiener.final_high_part[1][17]``,
+-1.0 ps. Before the ECO the same endpoint read -0.5 ps through another
+branch of that net, the OR2 gate ``_153820_``; the ECO swapped that gate
+to SLVT on an estimate of +2.2 ps and, since the net record named the
+cell's master, removed and rerouted the gate's three nets (107 nets
+changed). Three runs of the ECO on the same routed block:
+
+===========================================  ==========  ==========  =========
+ECO                                          Nets        Setup at    Hold at
+                                             rerouted    SS (ps)     FF (ps)
+===========================================  ==========  ==========  =========
+trial C (net record by master name, margin   107         -1.0        not read
+0 ps)
+cells compared by layout, margin 0 ps        104         -1.0        not read
+cells compared by layout, margin 5 ps        104         **+6.8**    +5.0
+(three VT swaps)
+===========================================  ==========  ==========  =========
+
+Keeping the swapped gate's wires did not move the slack, so the repair's
+estimate, not the new route, was short by 3.2 ps; the margin of 5 ps
+covers that. Each run added 49 hold buffers on scan inputs and routed with
+0 markers (11.5 minutes, 8 threads, last run).
+
+**The split windows.** ``scripts/trunk_alone.py hide`` on trial C's
+global-route database split 483 pairs of overlapping pin windows and left
+3 pairs of pins closer than 88 nm joined (3,170 blockages a layer, against
+2,678). The trunk stage (11.8 minutes, 6 threads) then left 7 shapes below
+M5 and 3 markers (one short, one metal spacing, one cut spacing); the main
+routing (35.5 minutes, 6 threads) ended with 0 markers and 13 shapes:
+
+* ``clock_tree_8_net`` and ``clock_tree_18_net``: an M4 bridge of 0.12 um
+  between two VIA45, 6 shapes, at the same places as in trial C;
+* ``clock_group_56_net``: an M2 wire of 0.6 um, 1 shape;
+* ``clock_tree_21_net``: 6 shapes where the main routing repaired the
+  trunk stage's spacing marker against VSS below M5.
+
+The trunk stage again from the same hidden database with ten iterations
+in place of two (9.4 minutes): 0 markers, and 6 shapes, the two M4
+bridges alone. Each bridge joins two M6 wires of its net on neighbouring
+tracks (``clock_tree_8_net`` at y = 124.304 and 124.368 um beside a VDD
+strap's stack at x = 50.768 um): M5 would need two VIA56 cuts 0.064 um
+apart and M7 is reserved there, so the router jogs on M4 inside another
+trunk net's window, where the shared fence is open.
+
+A repair pass then took those two nets' wires away and fenced M1 to M4
+again with only their own pins' windows open and holes around every other
+trunk net's shapes below M5. With holes of 0.03 um the first iteration
+reported 9,987 markers, nearly all metal spacing and end-of-line rules on
+M4 between the blockages and the kept wires, and was stopped; with holes of
+0.15 um it routed the two nets in 13.4 minutes (4 threads) with 0 markers,
+and the rules report on the shown database counted **0 trunk shapes below
+M5**. The pass is ``scripts/trunk_alone.py repair`` and
+``flow/trunk_repair.tcl``; its fence equals the scratch prototype's
+(17,615 blockages, compared entry by entry).
+
+Not run on trial D: the main routing after the repair (a main routing of
+the ten-iteration trunk was killed by the out-of-memory handler while a
+sign-off run went on), the ECO on trial D's routing, the rest of the flow
+and any sign-off section. The split windows and the ECO's margin went into
+the clean run that followed (run 17); the ten iterations and the repair
+came after it.

@@ -1,10 +1,14 @@
-"""Clock trunk alone before the detailed router."""
+"""Clock trunk alone before the detailed router: hide the other nets, repair the trunk, show them again."""
 
 import argparse
 import json
 import os
+import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_shapes import path_shapes, wire_patches  # noqa: E402
 
 SUPPLY = ("POWER", "GROUND")
 TRUNK_LAYER = "M5"
@@ -12,6 +16,8 @@ PIN_REACH_NM = 500
 # Blocked strip between two split windows, and the least room left beside a pin
 SPLIT_GAP_NM = 16
 PIN_MARGIN_NM = 36
+# Room kept open around another trunk net's shapes below M5 in the repair
+HOLE_NM = 150
 
 
 def log(text):
@@ -86,15 +92,26 @@ def add_fence(block, nets):
         boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
         pins += [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes]
     windows = split_windows(pins)
-    core = block.getCoreArea()
+    rects = free_rects(block.getCoreArea(), windows)
+    fence = []
+    for layer in layers:
+        for rect in sorted(rects):
+            odb.dbObstruction.create(block, layer, *rect)
+            fence.append([layer.getName(), *rect])
+    log(f"fence: {len(windows)} pin windows, {len(rects)} blockages on each of "
+        f"{', '.join(layer.getName() for layer in layers)}")
+    return fence
+
+
+def free_rects(core, opens):
+    # Cut the core outside the open boxes into rectangles, band by band
     x_low, y_low, x_high, y_high = core.xMin(), core.yMin(), core.xMax(), core.yMax()
-    # Cut the core outside the windows into rectangles, band by band
-    edges = sorted({y_low, y_high} | {y for window in windows for y in (window[1], window[3])
+    edges = sorted({y_low, y_high} | {y for window in opens for y in (window[1], window[3])
                                       if y_low < y < y_high})
     rects = []
     running = {}
     for band_low, band_high in zip(edges, edges[1:]):
-        covered = sorted((window[0], window[2]) for window in windows
+        covered = sorted((window[0], window[2]) for window in opens
                          if window[1] <= band_low and window[3] >= band_high)
         free = set()
         x = x_low
@@ -113,14 +130,7 @@ def add_fence(block, nets):
         for span in free:
             running.setdefault(span, band_low)
     rects += [(span[0], start, span[1], y_high) for span, start in running.items()]
-    fence = []
-    for layer in layers:
-        for rect in sorted(rects):
-            odb.dbObstruction.create(block, layer, *rect)
-            fence.append([layer.getName(), *rect])
-    log(f"fence: {len(windows)} pin windows, {len(rects)} blockages on each of "
-        f"{', '.join(layer.getName() for layer in layers)}")
-    return fence
+    return rects
 
 
 def split_windows(pins):
@@ -202,6 +212,90 @@ def remove_fence(block, fence):
     log(f"fence: {removed} blockages removed")
 
 
+def low_shapes(wire, top_level):
+    # Each shape of a routed net below the trunk's layers: (routing layers, box)
+    # A via counts as in the rules report, when its bottom layer lies below;
+    # it keeps a hole open on each of its routing layers below.
+    shapes = []
+    for layer, shape in path_shapes(wire):
+        box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+        if shape.isVia():
+            via = shape.getTechVia() or shape.getVia()
+            below = [end for end in (via.getBottomLayer(), via.getTopLayer()) if end.getRoutingLevel() < top_level]
+            if via.getBottomLayer().getRoutingLevel() < top_level:
+                shapes.append((below, box))
+        elif layer.getRoutingLevel() < top_level:
+            shapes.append(([layer], box))
+    for layer, box in wire_patches(wire):
+        if layer.getRoutingLevel() < top_level:
+            shapes.append(([layer], box))
+    return shapes
+
+
+def pin_boxes(net):
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes]
+
+
+def repair(block, guides_path, count_path):
+    # Route again, each alone in its own pin windows, the trunk nets that left them
+    # With the windows shared by all trunk nets, the router can still come
+    # down in another net's window (in trial D, two nets bridged two M6
+    # tracks with an M4 jog there). The nets with a shape below M5 outside
+    # their own pins' windows lose their wires; the fence is rebuilt to open
+    # only their own pins' windows, split as in hide, and holes of HOLE_NM
+    # around every other trunk net's shapes below M5, so that the kept wires
+    # touch no blockage. The guides file then lists this fence in place of
+    # the first, for show to remove.
+    with open(guides_path) as source:
+        saved = json.load(source)
+    tech = block.getDb().getTech()
+    top_level = tech.findLayer(TRUNK_LAYER).getRoutingLevel()
+    layers = [layer for layer in tech.getLayers()
+              if layer.getType() == "ROUTING" and 0 < layer.getRoutingLevel() < top_level]
+    nets = trunk_nets(block)
+    breaching = []
+    for net in nets:
+        wire = net.getWire()
+        if wire is None:
+            raise SystemExit(f"trunk_alone: trunk net {net.getName()} is not routed")
+        areas = [(x0 - PIN_REACH_NM, y0 - PIN_REACH_NM, x1 + PIN_REACH_NM, y1 + PIN_REACH_NM)
+                 for x0, y0, x1, y1 in pin_boxes(net)]
+        if any(not any(area[0] <= box[0] and area[1] <= box[1] and box[2] <= area[2] and box[3] <= area[3]
+                       for area in areas) for _, box in low_shapes(wire, top_level)):
+            breaching.append(net)
+    log(f"repair: {len(breaching)} trunk nets with shapes below {TRUNK_LAYER} outside their own pins' windows"
+        + (f": {', '.join(net.getName() for net in breaching)}" if breaching else ""))
+    with open(count_path + ".tmp", "w") as out:
+        out.write(f"{len(breaching)}\n")
+    if breaching:
+        remove_fence(block, saved["fence"])
+        ids = {net.getId() for net in breaching}
+        holes = {layer.getName(): [] for layer in layers}
+        for net in nets:
+            if net.getId() in ids:
+                continue
+            for below, box in low_shapes(net.getWire(), top_level):
+                for layer in below:
+                    holes[layer.getName()].append((box[0] - HOLE_NM, box[1] - HOLE_NM,
+                                                   box[2] + HOLE_NM, box[3] + HOLE_NM))
+        windows = split_windows([box for net in breaching for box in pin_boxes(net)])
+        for net in breaching:
+            odb.dbWire_destroy(net.getWire())
+        fence = []
+        for layer in layers:
+            rects = free_rects(block.getCoreArea(), windows + holes[layer.getName()])
+            for rect in sorted(rects):
+                odb.dbObstruction.create(block, layer, *rect)
+                fence.append([layer.getName(), *rect])
+            log(f"repair: {layer.getName()}: {len(holes[layer.getName()])} holes, {len(rects)} blockages")
+        saved["fence"] = fence
+        with open(guides_path + ".tmp", "w") as out:
+            json.dump(saved, out)
+        os.replace(guides_path + ".tmp", guides_path)
+    os.replace(count_path + ".tmp", count_path)
+
+
 def show(block, guides_path):
     # Give the hidden nets back to the router with their guides
     with open(guides_path) as source:
@@ -228,18 +322,24 @@ def show(block, guides_path):
 
 
 parser = argparse.ArgumentParser(description="Hide every net but the clock trunk from the router, or show them again.")
-parser.add_argument("step", choices=("hide", "show"))
+parser.add_argument("step", choices=("hide", "repair", "show"))
 parser.add_argument("database")
 parser.add_argument("output")
 parser.add_argument("--guides", required=True, help="file that keeps the hidden nets' guides")
+parser.add_argument("--count", help="repair: file for the number of nets to route again")
 args = parser.parse_args()
+if args.step == "repair" and not args.count:
+    parser.error("repair needs --count")
 
 log(f"reading {args.database}")
 db = odb.read_db(odb.dbDatabase.create(), args.database)
 if db is None or db.getChip() is None:
     raise SystemExit(f"trunk_alone: cannot read {args.database}")
 block = db.getChip().getBlock()
-{"hide": hide, "show": show}[args.step](block, args.guides)
+if args.step == "repair":
+    repair(block, args.guides, args.count)
+else:
+    {"hide": hide, "show": show}[args.step](block, args.guides)
 odb.write_db(db, args.output + ".tmp")
 os.replace(args.output + ".tmp", args.output)
 log(f"saved {args.output}")
