@@ -27,9 +27,9 @@ report_tns -digits 1
 # Record every net's pins, their places and their cells' layouts
 # A cell stands in a net's record by its layout (size, pin shapes and
 # obstructions), not by its name: a threshold-voltage swap keeps the layout,
-# so its nets keep their wires. Trial C's ECO rerouted the 30-pin net of a
-# gate that it had only swapped to SLVT, and the new route's detour cost
-# setup on the path that the swap had repaired.
+# so its nets keep their wires. Trial C's ECO rerouted three nets, a 30-pin
+# one among them, of a gate that it had only swapped to SLVT; rerouting a
+# net whose pins did not move only risks new detours.
 set ::footprints [dict create]
 proc master_footprint {master} {
   set name [$master getName]
