@@ -9,12 +9,12 @@ its power grid on M9 and time it with its Liberty models. The files are
 described in *Mesite-DBE hand-off views*, and what the ports do is specified
 in *Mesite-DBE interface*.
 
-Release 1.1 (run 16, commit 23188f8, *Release 1.1*) superseded release
-1.0: it ends SIGNOFF PASS, with 0 router markers, clean LVS and DRC, setup
-+10.2 ps and hold +3.2 ps; only the rules report's trunk count (593) stays
-open. The tables below were not read again from release 1.1's files and
-still give release 1.0's figures; the release 1.1 record gives the new
-ones, with the hand-off set's checksums. The figures on this page come from release
+Release 1.2 (run 17, commit 61d5702, *Release 1.2*) superseded releases
+1.1 and 1.0: it ends SIGNOFF PASS, with 0 router markers, clean LVS and
+DRC, setup +6.5 ps and hold +2.8 ps; only the rules report's trunk count
+(13) stays open. The tables below were not read again from release 1.1's
+or 1.2's files and still give release 1.0's figures; the release records
+give the new ones, with the hand-off sets' checksums. The figures on this page come from release
 1.0, run 14, built from commit 155fecf by ``make signoff`` from a clean
 checkout (*Release 1.0*). Run 14 reproduced run 13's figures (commit
 fc43585): the same slacks, counts, markers and sign-off figures, and the

@@ -232,9 +232,11 @@ that list to the top's clock ports first.
 Counts at release
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1 (run 16, commit 23188f8) wrote a new set; its checksums and
-model-check result (32 rows pass) are in *Release 1.1*, and the counts
-below were not read again from it. These are the counts of release 1.0 (run 14, commit 155fecf), from ``make
+Releases 1.1 (run 16, commit 23188f8) and 1.2 (run 17, commit 61d5702)
+wrote new sets; their checksums and model-check results (32 rows pass in
+each) are in *Release 1.1* and *Release 1.2*, and the counts below were not
+read again from them (release 1.2's rules report counts 13 trunk shapes,
+copied in ``runs/rules_release_1_2.txt``). These are the counts of release 1.0 (run 14, commit 155fecf), from ``make
 views`` on its final database; run 13 gave the same. An excerpt of the
 released report is ``runs/rules_release_1_0.txt``.
 

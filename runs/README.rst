@@ -72,6 +72,13 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
                  rows removed, full
                  sign-off and
                  --release
+17   same        release 1.2: clean    +6.5      0          +2.8        0         0              96,579 cells,
+     netlist,    checkout, narrow M6                        (shift, SS) (global)                 trunk 13 shapes
+     narrow      pads, fenced trunk                                                              below M5
+     pads,       with split windows,
+     fence,      ECO margin 5 ps;
+     ECO margin  full sign-off and
+     (61d5702)   --release
 ===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
 
 Two trials between runs 13 and 14 were judged at global route and not
@@ -87,6 +94,14 @@ outside pin access: trunk shapes below M5 423 -> 56 after the trunk stage,
 56 after the main routing and after the ECO, 0 markers after both, global
 route's repaired setup -16.6 ps against -28.5 (*Mesite-DBE floorplan and
 flow*, clock trunk; ``trial_c.rst``).
+
+Trial D (scratch, from trial C's databases) split the overlapping pin
+windows (trunk stage 7 shapes, main routing 13, 0 markers), found the ECO's
+lost 1.0 ps to be the repair's estimate (+6.8 ps with a margin of 5 ps on
+the same routed block), and after release 1.2 took the trunk stage to 0
+shapes and 0 markers with ten iterations and a repair pass for the two
+nets left; that repair has not been through the main routing yet
+(``trial_c.rst``).
 
 Records:
 
@@ -114,10 +129,14 @@ Records:
   (run 16), both verdicts, the figures, the checksums and what is open;
   ``rules_release_1_1.txt`` is an excerpt of its rules report.
 * ``trial_c.rst``: the narrow M6 stack pads and the fenced trunk routing
-  in a scratch build, stage by stage.
+  in a scratch build, stage by stage (trial C), then the split pin
+  windows, the ECO's margin and the trunk repair pass (trial D).
+* ``release_1_2.rst``: release 1.2 (run 17), both verdicts, the figures,
+  the checksums and what is open; ``rules_release_1_2.txt`` is a copy
+  of its rules report.
 
-``layout.png`` shows the routed block of run 14 (release 1.0; run 13 draws
-the same picture byte for byte) after the ECO, with the clock
+``layout.png`` shows the finished block of run 17 (release 1.2, commit
+61d5702) after the ECO and fill, with the clock
 wires on M5 and M6 in white and the filler cells left out, and
 ``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell

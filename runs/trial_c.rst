@@ -182,9 +182,10 @@ M5**. The pass is ``scripts/trunk_alone.py repair`` and
 ``flow/trunk_repair.tcl``; its fence equals the scratch prototype's
 (17,615 blockages, compared entry by entry).
 
-Not run on trial D: the main routing after the repair (a main routing of
-the ten-iteration trunk was killed by the out-of-memory handler while a
-sign-off run went on), the ECO on trial D's routing, the rest of the flow
-and any sign-off section. The split windows and the ECO's margin went into
+Not run to the end on trial D: the main routing after the repair (a main
+routing of the ten-iteration trunk was killed by the out-of-memory handler
+while a sign-off run went on, and the one after the repair was stopped by
+hand in its second iteration to free the machine for a clean run), the ECO
+on trial D's routing, the rest of the flow and any sign-off section. The split windows and the ECO's margin went into
 the clean run that followed (run 17); the ten iterations and the repair
 came after it.
