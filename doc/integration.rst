@@ -10,18 +10,17 @@ described in *Mesite-DBE hand-off views*, and what the ports do is specified
 in *Mesite-DBE interface*.
 
 Release 1.2 (run 17, commit 61d5702, *Release 1.2*) superseded releases
-1.1 and 1.0: it ends SIGNOFF PASS, with 0 router markers, clean LVS and
-DRC, setup +6.5 ps and hold +2.8 ps; only the rules report's trunk count
-(13) stays open. The tables below were not read again from release 1.1's
-or 1.2's files and still give release 1.0's figures; the release records
-give the new ones, with the hand-off sets' checksums. The figures on this page come from release
-1.0, run 14, built from commit 155fecf by ``make signoff`` from a clean
-checkout (*Release 1.0*). Run 14 reproduced run 13's figures (commit
-fc43585): the same slacks, counts, markers and sign-off figures, and the
-same layout picture byte for byte. The tables that name run 13 were not
-read again from run 14's files, except where they say so; each table
-names the run and file that its figures were read from, so that a later
-run's figures can take their place.
+1.1 and 1.0. It ends SIGNOFF PASS, with 0 router markers, clean LVS and
+DRC, setup +6.5 ps and hold +2.8 ps, and only the rules report's trunk
+count (13) stays open. The figures of release 1.2 on this page were read
+from run 17's build, which ``make signoff`` made from a clean checkout.
+This covers the tables of the outline, the pins, the port budgets, the
+supply straps, the feed points, the static drop, the clocks, the scan
+chains and the timing models, and the open list. The table of model arcs
+was checked against run 17's models. The one figure not read from run 17
+is the CI time in the open list, which run 17 did not measure. Each table
+names the run and file that its figures were read from, and the release
+record gives the hand-off set's checksums.
 
 Placing the block
 -----------------
@@ -29,7 +28,7 @@ Placing the block
 The outline is fixed. Later runs keep the same die and core.
 
 ===============  =========================================  ======================
-Item             Value                                      Read from (run 13)
+Item             Value                                      Read from (run 17)
 ===============  =========================================  ======================
 die              300.996 x 189.540 um (57,051 um2)          abstract ``SIZE``
 core             298.836 x 187.380 um, lower left corner    sign-off report,
@@ -84,8 +83,9 @@ south  M5     ``scan_in[0]`` to ``[7]``           x = 151.500 to 166.092    2.06
 south  M5     ``scan_out[0]`` to ``[7]``          x = 168.156 to 182.748    2.06 to 2.11
 =====  =====  ==================================  ========================  ============
 
-Read from the ``final.def`` and abstract of run 13, commit fc43585. Every
-pin, those of the west edge included, stands where it stood in run 12.
+Read from the ``final.def`` and abstract of run 17, commit 61d5702, which
+agree on every pin. The die, the core and every pin stand where they stood
+in run 13.
 
 Port budgets
 ^^^^^^^^^^^^
@@ -111,13 +111,15 @@ register ring  ``ring_in_data``,       ``ring_out_data``,      ``ring_clk``  2.0
                ``ring_in_valid``       ``ring_out_valid``
 =============  ======================  ======================  ============  ======  ======
 
-The budgets are set in ``constraints/func.sdc`` (run 13, commit fc43585).
-Sign-off timed the block with a ``BUFx2_ASAP7_75t_R`` on every input, a
-``BUFx4_ASAP7_75t_R`` on each clock pin and 4 fF on every output. In scan
-shift every signal port has a budget of 2.0 ns of the 10 ns cycle on its own
-clock. The resets and the scan ports have no budget in the functional mode.
-Each of them is bounded only by one cycle of its clock between the pin and
-its register, with no hold check.
+The budgets are set in ``constraints/func.sdc``. The figures above were
+read from ``mesite_dbe_func.sdc`` of run 17 (commit 61d5702), and those of
+scan shift below from its ``mesite_dbe_shift.sdc``. Sign-off timed the
+block with a ``BUFx2_ASAP7_75t_R`` on every input, a ``BUFx4_ASAP7_75t_R``
+on each clock pin and 4 fF on every output. In scan shift every signal port
+has a budget of 2.0 ns of the 10 ns cycle on its own clock. The resets and
+the scan ports have no budget in the functional mode. Each of them is
+bounded only by one cycle of its clock between the pin and its register,
+with no hold check.
 
 Routing over the block
 ----------------------
@@ -131,7 +133,7 @@ strip 0.096 um wide, centred on the track, so that a 0.032 um wire of yours
 on the track keeps the layer's spacing of 0.032 um to the obstruction. The
 strip of the first track runs from the die edge to x = 0.064 um. The
 block's own M7 shapes (grid straps and short signal wires) stand only on
-the other tracks, and the rules report of run 13 found no block shape on a
+the other tracks, and the rules report of run 17 found no block shape on a
 reserved track.
 
 M8 and M9 carry only the block's power grid. The abstract puts no
@@ -157,7 +159,7 @@ M9     vertical    1.6     5.0       x = 4.58 + 5.0 k,     x = 2.08 + 5.0 k,    
                                      60 straps to 299.58   60 straps to 297.08   187.46
 =====  ==========  ======  ========  ====================  ====================  ==============
 
-Read from the abstract of run 13, commit fc43585.
+Read from the abstract of run 17, commit 61d5702.
 
 Feed points
 ^^^^^^^^^^^
@@ -177,7 +179,8 @@ VDD   24.580 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 VSS   27.080 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 ====  ================================  =======================================
 
-Read from the sign-off configuration of run 13, commit fc43585.
+Read from the IR analysis of run 17's sign-off run (commit 61d5702), which
+fed both rails at these points.
 
 Static drop
 ^^^^^^^^^^^
@@ -191,16 +194,16 @@ take only what the block leaves.
 Rail  Block's worst drop   Share of    Left for the top   Worst point
                            the 3%
 ====  ===================  ==========  =================  ==================================
-VDD   13.2 mV (1.89%)      63%         7.8 mV (1.11%)     accumulator SRAM
-                                                          ``u_ola.g_macro[0]``
-                                                          at (291.6, 167.5) um
-VSS   13.0 mV (1.86%)      62%         8.0 mV (1.14%)     inverse transpose SRAM
+VDD   13.1 mV (1.87%)      62%         7.9 mV (1.13%)     spectrum SRAM
+                                                          ``u_spectrum.g_half[0].g_bank[0]``
+                                                          at (194.1, 167.5) um
+VSS   12.9 mV (1.84%)      61%         8.1 mV (1.16%)     inverse transpose SRAM
                                                           ``u_inv.u_transpose.g_macro[1]``
                                                           at (210.9, 124.5) um
 ====  ===================  ==========  =================  ==================================
 
-Read from the sign-off report of run 13, commit fc43585. The drop was computed
-at 156.0 mW, the workload's power at TT, which is about 0.22 A per rail. Of
+Read from the sign-off report of run 17, commit 61d5702. The drop was computed
+at 155.9 mW, the workload's power at TT, which is about 0.22 A per rail. Of
 that power, 120.9 mW is in the SRAMs. Sign-off adds the specification's
 estimated macro power to each SRAM on top of the SRAM model's own figure,
 and that model is typical only, so both the power and the drop are
@@ -221,10 +224,10 @@ Clock         Corner  Model,    Model,    Mean      Insertion  Skew
                       earliest  latest    arrival   (ps)       (ps)
                       (ps)      (ps)      (ps)
 ============  ======  ========  ========  ========  =========  ======
-``clk``       SS      164.7     230.3     227.4     267.1      61.5
-``clk``       FF      113.1     161.9     149.0     179.1      46.8
-``ring_clk``  SS      67.2      86.6      93.7      107.4      16.0
-``ring_clk``  FF      44.1      56.5      57.0      66.3       10.9
+``clk``       SS      159.0     224.1     220.7     259.1      59.1
+``clk``       FF      109.2     157.4     144.0     174.0      45.2
+``ring_clk``  SS      70.8      86.0      96.0      108.9      10.3
+``ring_clk``  FF      45.7      55.4      57.7      66.0       7.1
 ============  ======  ========  ========  ========  =========  ======
 
 The model columns are the ``min_clock_tree_path`` and
@@ -235,9 +238,9 @@ and skew come from the project's clock report on the block after the ECO
 with its extracted parasitics, over every register and SRAM clock pin. The
 last three columns were timed with the functional constraints, which put a
 ``BUFx4_ASAP7_75t_R`` on the pin, and the clock report also applies their
-5% derate. All are from run 13, commit fc43585. The pin capacitance of
-``clk`` is 11.43 fF at SS and 11.93 fF at FF, and that of ``ring_clk``
-5.32 fF and 5.82 fF.
+5% derate. All are from run 17, commit 61d5702. The pin capacitance of
+``clk`` is 10.35 fF at SS and 10.84 fF at FF, and that of ``ring_clk``
+6.17 fF and 6.66 fF.
 
 The port budgets count from the mean arrival at the block's registers.
 They hold as given when your registers on these interfaces see the clock
@@ -324,16 +327,16 @@ Chain   Input                  Output                 Clock         Length
 7       ``scan_in[7]``         ``scan_out[7]``        ``ring_clk``  442
 ======  =====================  =====================  ============  ============
 
-Read from the chain stitching log of run 13, commit fc43585, 12,580 flops
+Read from the chain stitching log of run 17, commit 61d5702, 12,580 flops
 in all. Both clocks shift at 100 MHz, and a full load of the longest chains
 takes 17.3 us. The ASAP7 scan flop has only an inverting output, so every
 stage inverts. Each chain has an even length, so a bit appears on
 ``scan_out`` with the value with which it entered, after L rising edges of
 its clock for a chain of length L. The project's scan shift check
-(*Gate-level checks*) passed on run 13's final netlist with no mismatch on
+(*Gate-level checks*) passed on run 17's final netlist with no mismatch on
 any chain, and sign-off timed the shift mode with a setup slack of
-+7.33 ns at SS and a hold slack of +5.2 ps at FF. Capture and test
-patterns have not been run.
++7.40 ns at SS and a hold slack of +2.8 ps at SS and +5.0 ps at FF.
+Capture and test patterns have not been run.
 
 The timing models cover the functional mode only. Time scan shift flat,
 with ``mesite_dbe.v`` or ``mesite_dbe_pg.v``, the SPEF and
@@ -349,11 +352,11 @@ File                       Corner  Conditions
 ``mesite_dbe_fast.lib``    FF      0.77 V, 0 C
 =========================  ======  ================
 
-Each model was written from the final database of run 14 (release 1.0),
-commit 155fecf,
-with that corner's libraries, the extracted parasitics and the functional
-constraints without their driving cells and output loads (*Mesite-DBE
-hand-off views*, section *Timing models*). It contains the clock arcs listed
+Each model was written from the final database of run 17 (release 1.2),
+commit 61d5702, with that corner's libraries, the extracted parasitics and
+the functional constraints without their driving cells and output loads
+(*Mesite-DBE hand-off views*, section *Timing models*). The conditions
+above are those in the models' headers. It contains the clock arcs listed
 under `Clocks`_ and the pin capacitances, and it has no power data. Its arcs
 count from the block's pins, so your own driver, wire and load on each pin
 are timed by your tools.
@@ -368,35 +371,30 @@ Open at hand-off
 ----------------
 
 The sign-off command's full run on the release build ended ``SIGNOFF
-OPEN`` with 25 sections passed and routing, drc and lvs open; the release
-run (``--release``) ended ``SIGNOFF FAIL`` on the same three. The items of
-the open list stand with run 14's figures (commit 155fecf), the same as run
-13's:
+PASS`` with 28 sections passed, and the release run (``--release``) ended
+``SIGNOFF PASS`` with 29. Routing, drc and lvs, which were open in release
+1.0, passed in run 17. The router left 0 markers after the ECO
+(``eco_drc.rpt``). In run 17's sign-off report the trace of the GDS's metal
+and vias found 0 shorts and 0 opens, and the DRC deck ran its 258 rules on
+118 of the die's 589 windows with no violation, apart from 44,540 markers
+in 14 rules that stock blocks also break, which sign-off does not judge.
+Two items stay open:
 
 ==============  ========================================================  ==========================================
 Item            Figure                                                    What it means for you
 ==============  ========================================================  ==========================================
-routing         36 router markers after the ECO, 28 M6 spacing and 8 M6   The markers lie inside the block on M6,
-                shorts between signal wires and the grid's M4 to M7 via   under the abstract's obstruction.
-                stacks, all in one window of 27 x 12 um (x = 190.2 to
-                217.4 um, y = 75.7 to 87.6 um) over the third macros of
-                the spectrum and inverse-transpose columns
-lvs             2 shorts in the GDS, VSS to ``_003789_``, ``_089481_``    The GDS must not go to tape-out until
-                and ``net5998``, VDD to ``net6930`` and ``net6932``,      they are removed. They lie in the
-                from the router's M6 shorts in that window                routing window above and do not touch
-                                                                          the pins or the abstract.
-drc             2 of M6.AUX.3 (M6 may not bend) at (217.21, 82.59) and    The same as for lvs. Every other rule of
-                (217.26, 82.59) um, a router jog in that window           the 258 passed, on 118 of the die's 589
-                                                                          windows that the deck sampled.
-rules report    645 clock trunk shapes below M5 outside pin access        The clock trunk rule of the SoC's rule
-                (M4 dives with their VIA45 under the grid's M7 strap      set is not met. The reserved M7 tracks
-                pairs, M5 track changes beside the macros' pin            are clean.
-                keep-outs, pin stacks along M2 or M3), padding 0,
-                shapes on reserved M7 tracks 0
+rules report    13 clock trunk shapes below M5 outside pin access (3 M4   The clock trunk rule of the SoC's rule
+                wires with 5 VIA45, 1 M3 wire with 1 VIA34, 2 M2 wires    set is not met. The reserved M7 tracks
+                with 1 VIA23), padding 0, shapes on reserved M7 tracks 0  are clean.
 CI time         28 min 31 s from a clean checkout on an idle machine at   None.
                 commit e4f2e98, 16.5 min of it in global placement,
                 against the aim of 20 minutes
 ==============  ========================================================  ==========================================
+
+The rules report row was read from ``mesite_dbe_rules.txt`` of run 17
+(commit 61d5702), and the causes of its shapes are given in *Release 1.2*,
+section *Figures*. The CI time still gives release 1.0's figure, because
+run 17 was not a CI run and was not timed as one.
 
 The GDS has no metal fill and no decap cells, and its SRAMs are empty cells
 whose layout must come from the memory supplier (*Mesite-DBE hand-off

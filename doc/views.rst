@@ -233,27 +233,27 @@ Counts at release
 ~~~~~~~~~~~~~~~~~
 
 Releases 1.1 (run 16, commit 23188f8) and 1.2 (run 17, commit 61d5702)
-wrote new sets; their checksums and model-check results (32 rows pass in
-each) are in *Release 1.1* and *Release 1.2*, and the counts below were not
-read again from them (release 1.2's rules report counts 13 trunk shapes,
-copied in ``runs/rules_release_1_2.txt``). These are the counts of release 1.0 (run 14, commit 155fecf), from ``make
-views`` on its final database; run 13 gave the same. An excerpt of the
-released report is ``runs/rules_release_1_0.txt``.
+wrote new sets, and their checksums are in *Release 1.1* and *Release 1.2*.
+The counts below and the model check results under `Results of release
+1.2`_ were read from run 17's files. The counts are those of
+``mesite_dbe_rules.txt`` in run 17's set, from ``make views`` on its final
+database, and the whole report is copied in ``runs/rules_release_1_2.txt``.
+The run times under `Run times`_ were not measured on run 17, and the
+other tables on this page give no figures of a run.
 
 =====================================  ==============
-Count                                  Release 1.0
+Count                                  Release 1.2
 =====================================  ==============
-trunk wire below M5                    645
+trunk wire below M5                    13
 padding violations                     0
 block shapes on reserved M7 tracks     0
 verdict                                ``FAIL``
 =====================================  ==============
 
-Most of the trunk shapes are M4 wires with their VIA45 (206 wires and 300
-vias). The rest reach down to M3 (61 wires and 34 VIA34) and M2 (24 wires
-and 20 VIA23). Run 12 had 1,156, and the causes of the remaining shapes are
-given in *Run 13: macro offset, slew at both corners, trunk routed first*,
-section *Clock trunk*.
+Of the 13 trunk shapes, 8 are M4 wires with their VIA45 (3 wires and 5
+vias). The rest reach down to M3 (1 wire and 1 VIA34) and M2 (2 wires and
+1 VIA23). Release 1.0 had 645 and release 1.1 had 593. The causes of the
+remaining shapes are given in *Release 1.2*, section *Figures*.
 
 Model check
 -----------
@@ -360,75 +360,75 @@ read::
 
 A copy with the fast model under its own library name stops the slow model
 session (``has no cell mesite_dbe in library mesite_dbe_slow``), which the
-check also reports as a miss and fails on.
+check also reports as a miss and fails on. ``make model-check-bad`` was not
+run on run 17's views.
 
-Results of release 1.0
+Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are from the model check on the final database and views of
-run 14 (release 1.0, commit 155fecf), with the default settings above; run
-13's views gave the same table. The script was run directly with OpenROAD,
-not through ``make model-check``, so that no view was rebuilt. Every row
+These figures are from ``make model-check`` on the final database and
+views of run 17 (release 1.2, commit 61d5702), with the default settings
+above, as written to ``build/views_check/model_check.txt``. Every row
 passed. Slacks and differences are in ps.
 
 ================  =======  ======  ========  =========  ==========  ======
 Interface         Ports    Check   Model     Database   Difference  Limit
 ================  =======  ======  ========  =========  ==========  ======
 **slow**
-pixel in          inputs   setup   284.55    257.65     26.90       26.90
-pixel in          inputs   hold    -155.74   -167.05    11.31       11.31
-pixel in          outputs  setup   -163.92   -163.92    0.00        0
-pixel in          outputs  hold    534.02    387.61     146.41      211.31
-pixel out         inputs   setup   302.65    274.62     28.03       28.03
-pixel out         inputs   hold    -119.22   -134.94    15.72       15.72
-pixel out         outputs  setup   -90.90    -90.90     0.00        0
-pixel out         outputs  hold    310.27    293.27     17.00       52.57
-trajectory        inputs   setup   349.98    328.78     21.20       21.20
-trajectory        inputs   hold    -127.21   -143.80    16.59       16.59
-trajectory        outputs  setup   -162.57   -162.57    0.00        0
-trajectory        outputs  hold    503.97    349.21     154.76      218.36
-ring              inputs   setup   2482.96   2452.42    30.54       30.54
-ring              inputs   hold    -12.21    -20.18     7.97        7.97
-ring              outputs  setup   2634.17   2634.17    0.00        0
-ring              outputs  hold    158.18    149.10     9.08        28.52
+pixel in          inputs   setup   297.82    270.94     26.88       26.88
+pixel in          inputs   hold    -122.96   -138.74    15.78       15.78
+pixel in          outputs  setup   -99.08    -99.08     0.00        0
+pixel in          outputs  hold    478.91    371.49     107.42      162.59
+pixel out         inputs   setup   307.72    282.56     25.16       25.16
+pixel out         inputs   hold    -95.46    -111.85    16.39       16.39
+pixel out         outputs  setup   -46.53    -46.53     0.00        0
+pixel out         outputs  hold    295.13    277.90     17.23       50.92
+trajectory        inputs   setup   390.06    371.38     18.68       18.68
+trajectory        inputs   hold    -120.70   -136.96    16.26       16.26
+trajectory        outputs  setup   -67.67    -67.67     0.00        0
+trajectory        outputs  hold    425.35    367.92     57.43       104.75
+ring              inputs   setup   2525.89   2497.94    27.95       27.95
+ring              inputs   hold    -17.57    -25.88     8.31        8.31
+ring              outputs  setup   2566.60   2566.60    0.00        0
+ring              outputs  hold    176.87    164.78     12.09       33.36
 **fast**
-pixel in          inputs   setup   390.74    374.88     15.86       15.86
-pixel in          inputs   hold    -113.47   -120.92    7.45        7.45
-pixel in          outputs  setup   63.04     63.04      0.00        0
-pixel in          outputs  hold    331.58    228.45     103.13      143.51
-pixel out         inputs   setup   428.84    412.80     16.04       16.04
-pixel out         inputs   hold    -94.35    -104.68    10.33       10.33
-pixel out         outputs  setup   119.11    119.11     0.00        0
-pixel out         outputs  hold    188.23    179.38     8.85        29.71
-trajectory        inputs   setup   409.31    396.64     12.67       12.67
-trajectory        inputs   hold    -111.93   -122.26    10.33       10.33
-trajectory        outputs  setup   49.52     49.52      0.00        0
-trajectory        outputs  hold    316.38    209.43     106.95      146.05
-ring              inputs   setup   2738.52   2722.99    15.53       15.53
-ring              inputs   hold    -23.71    -28.19     4.48        4.48
-ring              outputs  setup   2793.07   2793.07    0.00        0
-ring              outputs  hold    86.52     82.26      4.26        15.23
+pixel in          inputs   setup   396.53    380.53     16.00       16.00
+pixel in          inputs   hold    -108.23   -118.71    10.48       10.48
+pixel in          outputs  setup   111.55    111.55     0.00        0
+pixel in          outputs  hold    287.92    217.84     70.08       105.61
+pixel out         inputs   setup   408.08    393.03     15.05       15.05
+pixel out         inputs   hold    -81.44    -92.07     10.63       10.63
+pixel out         outputs  setup   172.96    172.96     0.00        0
+pixel out         outputs  hold    175.10    166.75     8.35        27.81
+trajectory        inputs   setup   432.20    420.96     11.24       11.24
+trajectory        inputs   hold    -100.40   -110.49    10.09       10.09
+trajectory        outputs  setup   122.94    122.94     0.00        0
+trajectory        outputs  hold    252.90    215.05     37.85       67.01
+ring              inputs   setup   2746.36   2731.26    15.10       15.10
+ring              inputs   hold    -28.06    -32.73     4.67        4.67
+ring              outputs  setup   2755.37   2755.37    0.00        0
+ring              outputs  hold    96.15     90.66      5.49        17.19
 ================  =======  ======  ========  =========  ==========  ======
 
 At every row with an exact limit, the inputs and the output setup, the
 difference equals its limit to 0.01 ps.
 
 The model's setup and hold arcs are exactly the database's figures without
-derates, so at the top the model is optimistic on inputs by 8.0 to 30.5 ps
-at SS and by 4.5 to 16.0 ps at FF. You should add the row's difference as
+derates, so at the top the model is optimistic on inputs by 8.3 to 28.0 ps
+at SS and by 4.7 to 16.0 ps at FF. You should add the row's difference as
 margin on the paths into the block, or time those interfaces flat with
 ``mesite_dbe.v``, the SPEF and ``mesite_dbe_func.sdc``.
 
 Output setup now agrees exactly. Each clock-to-output arc holds the
 database's latest arrival without derates, and the top's 5% late derate on
 the model's cell brings it to the database's derated arrival. For
-``pix_in_ready`` at SS the database gives 578.02 ps without derates and
-606.92 ps with them, and the model gives 606.92 ps. Run 12's models,
+``pix_in_ready`` at SS the model and the database both give a slack of
+-99.08 ps. Run 12's models,
 written with the 4 fF load, were 6.2 to 6.3 ps pessimistic on these rows at
 SS and 3.1 to 3.2 ps at FF.
 
-Hold at the outputs is optimistic by 4 to 155 ps, most on ``traj_ready`` and
-``pix_in_ready``. Besides the short path from their own flop, both have a
+Hold at the outputs is optimistic by 5 to 107 ps, most on ``pix_in_ready``
+and ``traj_ready``. Besides the short path from their own flop, both have a
 long path from the core reset synchronizer, and the model's one arc holds
 that long path. For hold at the block's outputs, use the database column of
 the table or time those paths flat.
@@ -467,6 +467,12 @@ each mode's constraints   40 to 45 s  354 (functional) and 370 (shift) port
                                       delays with a reference pin
 ========================  ==========  ===========================================
 
+These times were not measured again on run 17, because its logs record no
+run times. On its final database (96,579 standard cells, 22 SRAMs, 6,296
+taps) the finishing stage placed 818,865 fillers, the GDS is 183 MB and
+the abstract 98 kB with its M7 obstruction in 1,568 pieces. Its models and
+constraints have the arc and port delay counts of the table.
+
 The extraction was run on a small routed design only, where its SPEF was
 the same as the stock flow's apart from the date. Its time at full size is
 not known yet.
@@ -474,7 +480,8 @@ not known yet.
 On run 14's final database the model check took 2 min 41 s, with its four
 sessions run one after another on two threads each, beside the sign-off
 runs. The rules report took
-34 s on run 12's final database and was not timed on run 13's.
+34 s on run 12's final database and was not timed on run 13's. Run 17's
+files record neither time.
 
 Known limits
 ------------

@@ -94,8 +94,8 @@ release 1.2 reached 0 at the trunk stage of a scratch build and has not
 been through the main routing or a clean run. Also open: CI at 28.5
 minutes against the aim of 20, most of it in global placement (not
 measured again since e4f2e98). The integration notes and the views page
-in `doc/` still carry release 1.0's figures in their tables (each says
-so). No limit of the locked file was found to misstate the requirements.
+in `doc/` give release 1.2's figures, except the CI time and the views'
+run times, which run 17 did not measure (each page says so). No limit of the locked file was found to misstate the requirements.
 
 ### RTL freeze
 
