@@ -458,8 +458,11 @@ split the windows on trial C's global route: 7 shapes after the trunk
 stage and 13 after the main routing (0 markers), where one trunk net's
 marker against VSS was repaired below M5 (*Trial D* in the same record).
 Release 1.1 (runs 15 and 16) has the stock stacks and the unfenced trunk
-stage; the changes are in the flow from commit 24e8a59 on (the split and
-the ECO's margin from 5f97ad9 and 61d5702).
+stage. Release 1.2 (run 17, commit 61d5702) has the narrow pads, the split
+windows and the ECO's margin, and ended with 13 shapes. Release 1.3 (run
+18, commit 2a698d7) adds the ten iterations and the repair pass: 6 shapes
+after the trunk routing, 0 after the repair, the main routing and the ECO,
+with no marker at any stage (*Release 1.3* in ``runs/``).
 
 The detailed router needs about 37 GB at this size, so only one routing
 run fits on the machine at a time. It stops after 25 iterations: in run

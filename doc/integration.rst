@@ -9,8 +9,11 @@ its power grid on M9 and time it with its Liberty models. The files are
 described in *Mesite-DBE hand-off views*, and what the ports do is specified
 in *Mesite-DBE interface*.
 
-Release 1.2 (run 17, commit 61d5702, *Release 1.2*) superseded releases
-1.1 and 1.0. It ends SIGNOFF PASS, with 0 router markers, clean LVS and
+Release 1.3 (run 18, commit 2a698d7, *Release 1.3*) changed only the clock
+trunk's wiring against release 1.2: the same placement and clock tree,
+timing within 0.8 ps of the figures here, and a rules report with no
+trunk shape below M5. Release 1.2 (run 17, commit 61d5702, *Release 1.2*)
+superseded releases 1.1 and 1.0. It ends SIGNOFF PASS, with 0 router markers, clean LVS and
 DRC, setup +6.5 ps and hold +2.8 ps, and only the rules report's trunk
 count (13) stays open. The figures of release 1.2 on this page were read
 from run 17's build, which ``make signoff`` made from a clean checkout.

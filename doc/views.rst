@@ -241,19 +241,21 @@ database, and the whole report is copied in ``runs/rules_release_1_2.txt``.
 The run times under `Run times`_ were not measured on run 17, and the
 other tables on this page give no figures of a run.
 
-=====================================  ==============
-Count                                  Release 1.2
-=====================================  ==============
-trunk wire below M5                    13
-padding violations                     0
-block shapes on reserved M7 tracks     0
-verdict                                ``FAIL``
-=====================================  ==============
+=====================================  ==============  ==============
+Count                                  Release 1.2     Release 1.3
+=====================================  ==============  ==============
+trunk wire below M5                    13              0
+padding violations                     0               0
+block shapes on reserved M7 tracks     0               0
+verdict                                ``FAIL``        ``PASS``
+=====================================  ==============  ==============
 
 Of the 13 trunk shapes, 8 are M4 wires with their VIA45 (3 wires and 5
 vias). The rest reach down to M3 (1 wire and 1 VIA34) and M2 (2 wires and
 1 VIA23). Release 1.0 had 645 and release 1.1 had 593. The causes of the
-remaining shapes are given in *Release 1.2*, section *Figures*.
+remaining shapes are given in *Release 1.2*, section *Figures*. Release
+1.3 (run 18, commit 2a698d7) routed those nets again in the trunk stage, and
+its set's report, copied in ``runs/rules_release_1_3.txt``, counts none.
 
 Model check
 -----------

@@ -79,6 +79,13 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
      fence,      ECO margin 5 ps;
      ECO margin  full sign-off and
      (61d5702)   --release
+18   same,       release 1.3: clean    +6.4      0          +2.5        0         0              96,580 cells,
+     trunk       checkout, trunk                            (shift, SS) (global)                 trunk 0 shapes
+     repair      stage with ten                                                                  below M5
+     pass        iterations and the
+     (2a698d7)   repair pass; full
+                 sign-off and
+                 --release
 ===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
 
 Two trials between runs 13 and 14 were judged at global route and not
@@ -100,8 +107,8 @@ windows (trunk stage 7 shapes, main routing 13, 0 markers), found the ECO's
 lost 1.0 ps to be the repair's estimate (+6.8 ps with a margin of 5 ps on
 the same routed block), and after release 1.2 took the trunk stage to 0
 shapes and 0 markers with ten iterations and a repair pass for the two
-nets left; that repair has not been through the main routing yet
-(``trial_c.rst``).
+nets left (``trial_c.rst``). Run 18 carried that through the main
+routing and the ECO with 0 shapes and 0 markers.
 
 Records:
 
@@ -134,9 +141,12 @@ Records:
 * ``release_1_2.rst``: release 1.2 (run 17), both verdicts, the figures,
   the checksums and what is open; ``rules_release_1_2.txt`` is a copy
   of its rules report.
+* ``release_1_3.rst``: release 1.3 (run 18), the trunk by stage, both
+  verdicts, the figures, the checksums and what is open;
+  ``rules_release_1_3.txt`` is a copy of its rules report.
 
-``layout.png`` shows the finished block of run 17 (release 1.2, commit
-61d5702) after the ECO and fill, with the clock
+``layout.png`` shows the finished block of run 18 (release 1.3, commit
+2a698d7) after the ECO and fill, with the clock
 wires on M5 and M6 in white and the filler cells left out, and
 ``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell

@@ -10,92 +10,81 @@ with 22 SRAM macros, for ASAP7 at 1.06 GHz.
 
 ![Layout](runs/layout.png)
 
-The picture shows the finished block of release 1.2 (run 17, commit
-61d5702) after the ECO and fill (macros in blue with their pin edge in red,
+The picture shows the finished block of release 1.3 (run 18, commit
+2a698d7) after the ECO and fill (macros in blue with their pin edge in red,
 cell density in green without the filler cells, the clock wires on M5 and
 M6 in white), drawn by `scripts/draw_layout.py`. The Wiener unit fills the
 middle of channel 2.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 (tag `release-1.2`) was built from commit 61d5702 by one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run 17), with
+Release 1.3 (tag `release-1.3`) was built from commit 2a698d7 by one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run 18), with
 `signoff run signoff/mesite_dbe.toml --release` on the same build:
 
     SIGNOFF PASS mesite_dbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mesite_dbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The first line is the record run, the second the release run. The block
-is **signed off by the `signoff` command**. The hand-off criteria are not
-all met: the project's rules report fails on 13 clock trunk shapes below M5
-(593 in release 1.1), so `make signoff` fails. Release 1.2 differs from
-release 1.1 in three flow changes: the grid's stacks end in single-cut
-VIA56 and VIA67 with a one-track M6 pad (pdngen's pads closed three or four
-M6 tracks each, so the trunk dived to M4 under every strap pair), the
-trunk's own routing is fenced to M5 and M6 outside one window per pin, and
-the ECO keeps the wires of threshold-voltage swaps and repairs setup to
-a margin of 5 ps. The record *Release 1.2* in `runs/` gives the tool's lines, the
-figures, the hand-off set's checksums and what is open; releases 1.1 (run
-16, commit 23188f8) and 1.0 (run 14, commit 155fecf) have records of their
-own.
-
-After release 1.2 the trunk routing runs ten iterations and a repair pass
-routes again, each alone in its own pins' windows, the trunk nets still
-outside them: in a scratch build (trial D) the trunk stage then ended with
-0 shapes below M5 and 0 markers. That change (commit 59a0ab9) has not been
-through a full run, so `main` beyond release 1.2 is not signed off.
+is **signed off by the `signoff` command**, and the project's own checks
+pass as well: the rules report counts no clock trunk shape below M5, no
+padding violation and no shape on a reserved M7 track, so the hand-off
+criteria are met and `make signoff` exits 0. Release 1.3 differs from release 1.2 in the trunk stage
+alone: the trunk routing runs ten iterations, and a repair pass routes
+again, each alone in its own pins' windows, the two trunk nets that had
+jogged on M4 inside another net's window. The records *Release 1.3* and
+*Release 1.2* in `runs/` give the tool's lines, the figures, the hand-off
+sets' checksums and what is open; releases 1.1 (run 16, commit 23188f8)
+and 1.0 (run 14, commit 155fecf) have records of their own.
 
 ## Targets and results
 
-Figures come from run 17 (commit 61d5702, release 1.2) unless the commit
+Figures come from run 18 (commit 2a698d7, release 1.3) unless the commit
 column names another. `signoff/pending` lists each open item with its
 figure and cause.
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
-| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | 61d5702 | met |
-| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | 61d5702 | met |
-| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | 61d5702 | met |
-| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | 61d5702 | met |
+| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | 2a698d7 | met |
+| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | 2a698d7 | met |
+| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | 2a698d7 | met |
+| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | 2a698d7 | met |
 | Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 dB at width 14, +4.63 dB at 16 | 524c2e3 | met |
-| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 93,156 placed before the tree, 96,579 routed (0.98 to 1.02 times the corrected plan) | 61d5702 | met |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over at SS, TT or FF in either mode | 61d5702 | met |
-| Power (workload) | reported | 155.9 mW at TT, of which SRAMs 120.9 mW, clock 7.5 mW, leakage 3.0 mW | 61d5702 | figure |
-| Setup at SS, 943 ps | no negative slack | +6.5 ps in func mode (sign-off extraction), +167.0 ps TT, +231.8 ps FF; shift +7.40 ns | 61d5702 | met |
-| Hold at SS, TT and FF | no negative slack | func +19.1, +13.5, +5.0 ps; shift +2.8, +7.1, +5.0 ps | 61d5702 | met |
-| Clock skew, `clk` | at most 80 ps, SRAM pins included | 59.1 ps at SS, 45.2 ps at FF (own report, ECO block, extracted); port skew 29.5 ps at SS (limit 47.15) | 61d5702 | met |
-| Clock insertion, `clk` | at most 350 ps | 259.1 ps at SS, 174.0 ps at FF (own report) | 61d5702 | met |
-| SLVT share | at most 35% of instances | 10.6% after placement | 61d5702 | met |
-| Outline, starting utilization, aspect | die at most 57,100 um2; 50%, about 1.6:1 | die 301.0 x 189.5 um (57,051 um2), 50.3%, core 298.8 x 187.4 um (1.595) | 61d5702 | met |
-| Static IR drop | 3% per rail | VDD 1.87% (13.1 mV), VSS 1.84% (12.9 mV), fed every 50 um on M9 | 61d5702 | met |
-| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 13 (593 in release 1.1, 645 in release 1.0; 0 after the trunk stage in trial D with the repair pass of 59a0ab9, not a full run), padding 0, reserved M7 0 | 61d5702 | open |
-| Router markers | none | 0 after the main routing and after the ECO (36 in release 1.0) | 61d5702 | met |
-| LVS | clean | pass (metal and vias traced to every pin; no device deck in the kit) | 61d5702 | met |
-| DRC | clean | pass, 258 rules on the 118 windows that sign-off samples | 61d5702 | met |
-| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 61d5702 | met |
-| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 61d5702 | met |
+| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 93,156 placed before the tree, 96,580 routed (0.98 to 1.02 times the corrected plan) | 2a698d7 | met |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over at SS, TT or FF in either mode | 2a698d7 | met |
+| Power (workload) | reported | 155.9 mW at TT, of which SRAMs 120.9 mW, clock 7.5 mW, leakage 3.0 mW | 2a698d7 | figure |
+| Setup at SS, 943 ps | no negative slack | +6.4 ps in func mode (sign-off extraction), +167.7 ps TT, +231.2 ps FF; shift +7.40 ns | 2a698d7 | met |
+| Hold at SS, TT and FF | no negative slack | func +19.2, +13.6, +5.0 ps; shift +2.5, +7.9, +5.0 ps | 2a698d7 | met |
+| Clock skew, `clk` | at most 80 ps, SRAM pins included | 59.0 ps at SS, 45.2 ps at FF (own report, ECO block, extracted); port skew 29.6 ps at SS (limit 47.15) | 2a698d7 | met |
+| Clock insertion, `clk` | at most 350 ps | 259.1 ps at SS, 174.0 ps at FF (own report) | 2a698d7 | met |
+| SLVT share | at most 35% of instances | 10.6% after placement | 2a698d7 | met |
+| Outline, starting utilization, aspect | die at most 57,100 um2; 50%, about 1.6:1 | die 301.0 x 189.5 um (57,051 um2), 50.3%, core 298.8 x 187.4 um (1.595) | 2a698d7 | met |
+| Static IR drop | 3% per rail | VDD 1.87% (13.1 mV), VSS 1.84% (12.9 mV), fed every 50 um on M9 | 2a698d7 | met |
+| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 0 (13 in release 1.2, 593 in release 1.1, 645 in release 1.0), padding 0, reserved M7 0 | 2a698d7 | met |
+| Router markers | none | 0 after the main routing and after the ECO (36 in release 1.0) | 2a698d7 | met |
+| LVS | clean | pass (metal and vias traced to every pin; no device deck in the kit) | 2a698d7 | met |
+| DRC | clean | pass, 258 rules on the 118 windows that sign-off samples | 2a698d7 | met |
+| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 2a698d7 | met |
+| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 2a698d7 | met |
 | CI time | well inside 180 minutes, aim 20 | 28 min 31 s from a clean checkout on an idle machine, 16.5 of them in global placement | e4f2e98 | open against the aim |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
 constraints of both modes, the flow from synthesis through the clock tree,
 routing, the ECO, fill and GDS, the hand-off set of `make views` with the
-rules report, the timing model check, and the project's own checks but
-one. Release 1.2 ends SIGNOFF PASS from a clean checkout: timing closes in
-both modes at every corner, routing, DRC and LVS are clean, and IR drop,
-power, the grid and every logic section pass. The outline is fixed at the
-die of the specification's limit.
+rules report, the timing model check, and each of the project's own checks.
+Release 1.3 ends SIGNOFF PASS from a clean checkout: timing closes in both
+modes at every corner, routing, DRC and LVS are clean, IR drop, power, the
+grid and every logic section pass, and the rules report passes with no
+trunk shape below M5. The outline is fixed at the die of the
+specification's limit.
 
-What is open: the rules report's clock trunk count, 13 shapes below M5 in
-release 1.2 (two M4 jogs between neighbouring M6 tracks, one M2 wire
-through a split window's strip, one net repaired below M5 by the main
-routing), so the hand-off criteria are not met; the repair pass after
-release 1.2 reached 0 at the trunk stage of a scratch build and has not
-been through the main routing or a clean run. Also open: CI at 28.5
-minutes against the aim of 20, most of it in global placement (not
-measured again since e4f2e98). The integration notes and the views page
-in `doc/` give release 1.2's figures, except the CI time and the views'
-run times, which run 17 did not measure (each page says so). No limit of the locked file was found to misstate the requirements.
+What is open: CI at 28.5 minutes against the aim of 20, most of it in
+global placement (not measured again since e4f2e98). The integration notes
+and the views page in `doc/` give release 1.2's figures (run 17, the same
+placement and clock tree), except the CI time and the views' run times,
+which were not measured again (each page says so). No limit of the locked
+file was found to misstate the requirements.
 
 ### RTL freeze
 
