@@ -159,10 +159,10 @@ What is open
 =====================  =====================================================
 Item                   Figure and cause
 =====================  =====================================================
-CI time                28 min 31 s (commit e4f2e98), against an aim of 20;
-                       not measured again on this release (run 18's
-                       synthesis took 5.0 min and its global placement
-                       20.5 min beside other jobs, which is no CI figure)
+CI time                32 min 34 s from a clean checkout of 48a88d2 (this
+                       release's records) on the otherwise idle machine,
+                       against an aim of 20; global placement took 17.7
+                       min of it (28 min 31 s at e4f2e98)
 =====================  =====================================================
 
 Not run in this release: an LVS with devices (the kit has no deck; sign-off

@@ -66,7 +66,7 @@ figure and cause.
 | DRC | clean | pass, 258 rules on the 118 windows that sign-off samples | 2a698d7 | met |
 | Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 2a698d7 | met |
 | Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 2a698d7 | met |
-| CI time | well inside 180 minutes, aim 20 | 28 min 31 s from a clean checkout on an idle machine, 16.5 of them in global placement | e4f2e98 | open against the aim |
+| CI time | well inside 180 minutes, aim 20 | 32 min 34 s from a clean checkout with an empty HOME on an idle machine, 17.7 of them in global placement (28 min 31 s at e4f2e98) | 48a88d2 | open against the aim |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
@@ -79,8 +79,9 @@ grid and every logic section pass, and the rules report passes with no
 trunk shape below M5. The outline is fixed at the die of the
 specification's limit.
 
-What is open: CI at 28.5 minutes against the aim of 20, most of it in
-global placement (not measured again since e4f2e98). The integration notes
+What is open: CI at 32.6 minutes (commit 48a88d2) against the aim of 20,
+most of it in global placement (17.7 minutes) and synthesis with the
+package installation (8.5 minutes). The integration notes
 and the views page in `doc/` give release 1.2's figures (run 17, the same
 placement and clock tree), except the CI time and the views' run times,
 which were not measured again (each page says so). No limit of the locked
