@@ -21,7 +21,7 @@ This covers the tables of the outline, the pins, the port budgets, the
 supply straps, the feed points, the static drop, the clocks, the scan
 chains and the timing models, and the open list. The table of model arcs
 was checked against run 17's models. The one figure not read from run 17
-is the CI time in the open list, which run 17 did not measure. Each table
+is the CI time in the open list, measured at commit 48a88d2. Each table
 names the run and file that its figures were read from, and the release
 record gives the hand-off set's checksums.
 
@@ -389,15 +389,17 @@ Item            Figure                                                    What i
 rules report    13 clock trunk shapes below M5 outside pin access (3 M4   The clock trunk rule of the SoC's rule
                 wires with 5 VIA45, 1 M3 wire with 1 VIA34, 2 M2 wires    set is not met. The reserved M7 tracks
                 with 1 VIA23), padding 0, shapes on reserved M7 tracks 0  are clean.
-CI time         28 min 31 s from a clean checkout on an idle machine at   None.
-                commit e4f2e98, 16.5 min of it in global placement,
+CI time         32 min 34 s from a clean checkout on an idle machine at   None.
+                commit 48a88d2, 17.7 min of it in global placement,
                 against the aim of 20 minutes
 ==============  ========================================================  ==========================================
 
 The rules report row was read from ``mesite_dbe_rules.txt`` of run 17
 (commit 61d5702), and the causes of its shapes are given in *Release 1.2*,
-section *Figures*. The CI time still gives release 1.0's figure, because
-run 17 was not a CI run and was not timed as one.
+section *Figures*. Release 1.3 (run 18, commit 2a698d7) routed those
+nets again and its rules report counts no trunk shape, so the trunk rule
+is met there. The CI time was measured after release 1.3, on the commit
+that holds its records.
 
 The GDS has no metal fill and no decap cells, and its SRAMs are empty cells
 whose layout must come from the memory supplier (*Mesite-DBE hand-off
