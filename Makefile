@@ -13,7 +13,11 @@ CONFIG         := signoff/mesite_dbe.toml
 # overwrites DONT_USE_CELLS, so the whole list goes on make's command line.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) \
+# The platform's Makefile lists the synthesis netlist and its SDC as two
+# targets of one recipe, so under a parallel make (CI runs 'make -j2 test')
+# Yosys ran twice (4.4 and 3.8 min in CI at 48a88d2). ORFS therefore runs
+# serially; the netlist is the same.
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
 	PROJECT_ROOT=$(CURDIR) \
