@@ -21,7 +21,7 @@ This covers the tables of the outline, the pins, the port budgets, the
 supply straps, the feed points, the static drop, the clocks, the scan
 chains and the timing models, and the open list. The table of model arcs
 was checked against run 17's models. The one figure not read from run 17
-is the CI time in the open list, measured at commit 48a88d2. Each table
+is the CI time in the open list, measured at commit 19d4f35. Each table
 names the run and file that its figures were read from, and the release
 record gives the hand-off set's checksums.
 
@@ -381,7 +381,7 @@ PASS`` with 28 sections passed, and the release run (``--release``) ended
 and vias found 0 shorts and 0 opens, and the DRC deck ran its 258 rules on
 118 of the die's 589 windows with no violation, apart from 44,540 markers
 in 14 rules that stock blocks also break, which sign-off does not judge.
-Two items stay open:
+These items stay open:
 
 ==============  ========================================================  ==========================================
 Item            Figure                                                    What it means for you
@@ -389,17 +389,25 @@ Item            Figure                                                    What i
 rules report    13 clock trunk shapes below M5 outside pin access (3 M4   The clock trunk rule of the SoC's rule
                 wires with 5 VIA45, 1 M3 wire with 1 VIA34, 2 M2 wires    set is not met. The reserved M7 tracks
                 with 1 VIA23), padding 0, shapes on reserved M7 tracks 0  are clean.
-CI time         32 min 34 s from a clean checkout on an idle machine at   None.
-                commit 48a88d2, 17.7 min of it in global placement,
+CI time         27 min 51 s from a clean checkout on an idle machine at   None.
+                commit 19d4f35, 17.3 min of it in global placement,
                 against the aim of 20 minutes
+hold margin     least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few ps
+                its chain's first flop) and +5.0 ps (func, FF), after     worse than the block alone: the sign-off
+                the specification's 8 ps hold uncertainty (run 18)       tool's notes (``signoff help closing``,
+                                                                          section *asap7, at 20,000 cells and
+                                                                          more*) give 4 to 6 ps on another block.
+                                                                          Time hold flat with the SPEF and the
+                                                                          netlist; ``scan_in[0]``'s margin also
+                                                                          follows your input delay.
 ==============  ========================================================  ==========================================
 
 The rules report row was read from ``mesite_dbe_rules.txt`` of run 17
 (commit 61d5702), and the causes of its shapes are given in *Release 1.2*,
 section *Figures*. Release 1.3 (run 18, commit 2a698d7) routed those
 nets again and its rules report counts no trunk shape, so the trunk rule
-is met there. The CI time was measured after release 1.3, on the commit
-that holds its records.
+is met there. The CI time was measured after release 1.3, on a commit
+that changes only how the platform's make is called (Yosys runs once).
 
 The GDS has no metal fill and no decap cells, and its SRAMs are empty cells
 whose layout must come from the memory supplier (*Mesite-DBE hand-off

@@ -144,6 +144,8 @@ Records:
 * ``release_1_3.rst``: release 1.3 (run 18), the trunk by stage, both
   verdicts, the figures, the checksums and what is open;
   ``rules_release_1_3.txt`` is a copy of its rules report.
+* ``ci_time.rst``: CI's time by step at 48a88d2 and 19d4f35, the profile
+  of global placement and nine trials on its first timing-driven point.
 
 ``layout.png`` shows the finished block of run 18 (release 1.3, commit
 2a698d7) after the ECO and fill, with the clock

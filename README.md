@@ -66,7 +66,7 @@ figure and cause.
 | DRC | clean | pass, 258 rules on the 118 windows that sign-off samples | 2a698d7 | met |
 | Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 2a698d7 | met |
 | Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 2a698d7 | met |
-| CI time | well inside 180 minutes, aim 20 | 32 min 34 s from a clean checkout with an empty HOME on an idle machine, 17.7 of them in global placement (28 min 31 s at e4f2e98) | 48a88d2 | open against the aim |
+| CI time | well inside 180 minutes, aim 20 | 27 min 51 s from a clean checkout with an empty HOME on an idle machine, 17.3 of them in global placement (32 min 34 s at 48a88d2, where Yosys ran twice) | 19d4f35 | open against the aim |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
@@ -79,9 +79,14 @@ grid and every logic section pass, and the rules report passes with no
 trunk shape below M5. The outline is fixed at the die of the
 specification's limit.
 
-What is open: CI at 32.6 minutes (commit 48a88d2) against the aim of 20,
-most of it in global placement (17.7 minutes) and synthesis with the
-package installation (8.5 minutes). The integration notes
+What is open: CI at 27.9 minutes (commit 19d4f35) against the aim of 20,
+most of it in global placement (17.3 minutes), where the placer's first
+timing-driven point spends 14.5 minutes replacing the synthesis buffer
+trees; nine trials on that step found no change that cuts it without
+losing timing or routability (record *CI time* in `runs/`). The least hold slacks
+(+2.5 ps in shift at SS, +5.0 ps in func at FF) leave little room for
+flat timing at a top, which the sign-off tool's notes put at 4 to 6 ps
+worse than a block alone; the integration notes list it. The integration notes
 and the views page in `doc/` give release 1.2's figures (run 17, the same
 placement and clock tree), except the CI time and the views' run times,
 which were not measured again (each page says so). No limit of the locked
