@@ -363,7 +363,9 @@ read::
 A copy with the fast model under its own library name stops the slow model
 session (``has no cell mesite_dbe in library mesite_dbe_slow``), which the
 check also reports as a miss and fails on. ``make model-check-bad`` was not
-run on run 17's views.
+run on run 17's views. On run 18's views (release 1.3) it failed the 16
+slow rows and passed the 16 fast ones, with the first row at 396.54 ps
+against 270.92 ps (difference 125.62 ps, limit 26.88 ps).
 
 Results of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -150,8 +150,13 @@ Timing models
 ``make model-check`` on run 18's final database and views passed all 32
 rows within 2 ps of their limits; for example the slow pixel-in input
 setup model 297.80 ps against 270.92 ps in the database, a difference of
-26.88 ps, the derate limit. ``make model-check-bad`` was not run on this
-release.
+26.88 ps, the derate limit. ``make model-check-bad`` was run on run 18's
+views after the release (2026-12-24, ``make -o views model-check-bad`` on
+the release build, at commit 663dc58): with the fast model in place of the
+slow one, the check failed all 16 slow rows (the first, slow pixel-in
+input setup, 396.54 ps against 270.92 ps, a difference of 125.62 ps
+against the limit of 26.88 ps), passed the 16 fast rows and exited 1, so
+the target passed.
 
 What is open
 ------------
@@ -167,5 +172,5 @@ CI time                32 min 34 s from a clean checkout of 48a88d2 (this
 
 Not run in this release: an LVS with devices (the kit has no deck; sign-off
 traced metal and vias to the cells' pins), DRC outside the 118 windows that
-sign-off samples, timing of the SRAMs at SS or FF (their views are typical
-only), and ``make model-check-bad``.
+sign-off samples, and timing of the SRAMs at SS or FF (their views are
+typical only).
