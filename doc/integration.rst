@@ -383,24 +383,27 @@ and vias found 0 shorts and 0 opens, and the DRC deck ran its 258 rules on
 in 14 rules that stock blocks also break, which sign-off does not judge.
 These items stay open:
 
-==============  ========================================================  ==========================================
-Item            Figure                                                    What it means for you
-==============  ========================================================  ==========================================
-rules report    13 clock trunk shapes below M5 outside pin access (3 M4   The clock trunk rule of the SoC's rule
-                wires with 5 VIA45, 1 M3 wire with 1 VIA34, 2 M2 wires    set is not met. The reserved M7 tracks
-                with 1 VIA23), padding 0, shapes on reserved M7 tracks 0  are clean.
-CI time         27 min 51 s from a clean checkout on an idle machine at   None.
-                commit 19d4f35, 17.3 min of it in global placement,
-                against the aim of 20 minutes
-hold margin     least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few ps
-                its chain's first flop) and +5.0 ps (func, FF), after     worse than the block alone: the sign-off
-                the specification's 8 ps hold uncertainty (run 18)       tool's notes (``signoff help closing``,
-                                                                          section *asap7, at 20,000 cells and
-                                                                          more*) give 4 to 6 ps on another block.
-                                                                          Time hold flat with the SPEF and the
-                                                                          netlist; ``scan_in[0]``'s margin also
-                                                                          follows your input delay.
-==============  ========================================================  ==========================================
+============  ========================================================  ==========================================
+Item          Figure                                                    What it means for you
+============  ========================================================  ==========================================
+rules report  13 clock trunk shapes below M5 outside pin access (3 M4   The clock trunk rule of the SoC's rule set
+              wires with 5 VIA45, 1 M3 wire with 1 VIA34, 2 M2 wires    is not met. The reserved M7 tracks are
+              with 1 VIA23), padding 0, shapes on reserved M7 tracks 0  clean.
+CI time       27 min 51 s from a clean checkout on an idle machine at   None.
+              commit 19d4f35, 17.3 min of it in global placement,
+              against the aim of 20 minutes
+hold margin   least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few
+              its chain's first flop) and +5.0 ps (func, FF), after     ps worse than the block alone: the sign-
+              the specification's 8 ps hold uncertainty (run 18)        off tool's notes (``signoff help
+                                                                        closing``, section *asap7, at 20,000 cells
+                                                                        and more*) give 4 to 6 ps on another
+                                                                        block. Time hold flat with the SPEF and
+                                                                        the netlist; ``scan_in[0]``'s margin also
+                                                                        follows your input delay. A larger margin
+                                                                        from the ECO alone failed in a trial
+                                                                        (record *Hold margin* in the repository's
+                                                                        ``runs/``).
+============  ========================================================  ==========================================
 
 The rules report row was read from ``mesite_dbe_rules.txt`` of run 17
 (commit 61d5702), and the causes of its shapes are given in *Release 1.2*,

@@ -73,14 +73,14 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
                  sign-off and
                  --release
 17   same        release 1.2: clean    +6.5      0          +2.8        0         0              96,579 cells,
-     netlist,    checkout, narrow M6                        (shift, SS) (global)                 trunk 13 shapes
+     netlist,    checkout, narrow M6                        (shift SS)  (global)                 trunk 13 shapes
      narrow      pads, fenced trunk                                                              below M5
      pads,       with split windows,
      fence,      ECO margin 5 ps;
      ECO margin  full sign-off and
      (61d5702)   --release
 18   same,       release 1.3: clean    +6.4      0          +2.5        0         0              96,580 cells,
-     trunk       checkout, trunk                            (shift, SS) (global)                 trunk 0 shapes
+     trunk       checkout, trunk                            (shift SS)  (global)                 trunk 0 shapes
      repair      stage with ten                                                                  below M5
      pass        iterations and the
      (2a698d7)   repair pass; full
@@ -146,6 +146,9 @@ Records:
   ``rules_release_1_3.txt`` is a copy of its rules report.
 * ``ci_time.rst``: CI's time by step at 48a88d2 and 19d4f35, the profile
   of global placement and nine trials on its first timing-driven point.
+* ``hold_margin.rst``: an ECO trial with a hold margin of 10 ps on run 18's
+  routed database (332 hold buffers, one endpoint left at -4.97 ps,
+  incremental global route congested); not taken into the flow.
 
 ``layout.png`` shows the finished block of run 18 (release 1.3, commit
 2a698d7) after the ECO and fill, with the clock

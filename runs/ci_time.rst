@@ -14,19 +14,19 @@ the flow.
 Steps
 -----
 
-==========================================  ==========  ==========  =====================================
-Step                                         48a88d2     19d4f35     Source
-==========================================  ==========  ==========  =====================================
-Package installation and synthesis (Yosys,   8.7 min     4.5 min     CI log, ``orfs`` logs and results'
-then the platform's database)                                        times
-Floorplan, scan swap, power grid, rules      3.6 min     3.7 min     stage databases' times
-Global placement                             17.7 min    17.3 min    stage databases' times
-Scan chains, ``--early``, floorplan and      2.5 min     2.4 min     stage databases' times, CI log
-scan check
-Function checks (pytest, design, bench,      beside the  beside the  CI log (``make -j2``)
-coverage, mutants)                           flow        flow
-Total                                        32.6 min    27.9 min    CI log
-==========================================  ==========  ==========  =====================================
+=======================================  ==========  ==========  =========================
+Step                                     48a88d2     19d4f35     Source
+=======================================  ==========  ==========  =========================
+Package installation and synthesis       8.7 min     4.5 min     CI log, ``orfs`` logs and
+(Yosys, then the platform's database)                            results' times
+Floorplan, scan swap, power grid, rules  3.6 min     3.7 min     stage databases' times
+Global placement                         17.7 min    17.3 min    stage databases' times
+Scan chains, ``--early``, floorplan      2.5 min     2.4 min     stage databases' times,
+and scan check                                                   CI log
+Function checks (pytest, design,         beside the  beside the  CI log (``make -j2``)
+bench, coverage, mutants)                flow        flow
+Total                                    32.6 min    27.9 min    CI log
+=======================================  ==========  ==========  =========================
 
 At 19d4f35 the global placement and scan chain databases were
 byte-identical to run 18's (release 1.3), the function checks passed
@@ -55,21 +55,21 @@ A profile of the stage as committed (8 threads, idle machine, 19:50 to
 20:08 UTC) took 17 min 18 s, and its database was byte-identical to run
 18's. Time by phase, from a time stamp on every log line:
 
-==============================================  =========
-Phase                                            Time
-==============================================  =========
-Reading, region, initial placement               25 s
-Nesterov to the first timing-driven point        21 s
-  (iteration 266, overflow 0.634)
-First timing-driven point                        14 min 31 s
-  repair_design (1,332 buffers in 401 nets)      37 s
-  timing update before the rebuffer              2 min 3 s
-  rebuffer: 8,007 buffers removed, 3,435 added   11 min 43 s
-Nesterov to the second point (overflow 0.193)    10 s
-Second timing-driven point                       1 min 34 s
-  rebuffer: 3,496 removed, 4,302 added           40 s
-Rest of Nesterov, region removal, save           17 s
-==============================================  =========
+==============================================  ===========
+Phase                                           Time
+==============================================  ===========
+Reading, region, initial placement              25 s
+Nesterov to the first timing-driven point       21 s
+(iteration 266, overflow 0.634)
+First timing-driven point, in all               14 min 31 s
+- repair_design (1,332 buffers in 401 nets)     37 s
+- timing update before the rebuffer             2 min 3 s
+- rebuffer: 8,007 buffers removed, 3,435 added  11 min 43 s
+Nesterov to the second point (overflow 0.193)   10 s
+Second timing-driven point, in all              1 min 34 s
+- rebuffer: 3,496 removed, 4,302 added          40 s
+Rest of Nesterov, region removal, save          17 s
+==============================================  ===========
 
 The first point's rebuffer removes the 6,684 buffers that synthesis put
 into the netlist (2,844 trees, up to 13 deep; the largest,
@@ -83,32 +83,33 @@ that the first one built, in 40 s.
 
 Trials, each from the same database, each changing one thing:
 
-=====  =================================================  ==============================================
-Trial  Change                                             Result
-=====  =================================================  ==============================================
-A      timing-driven point at overflow 0.20 only          first rebuffer at the same pace (62,300 pins
-                                                          in 4 min 13 s, 4 min 0 s as committed); stopped
-B, C   points at 0.40 and 0.20, at 0.30 and 0.20          same pace (4 min 10 s and 4 min 18 s); stopped
-D      ``remove_buffers`` before placement                the first point's repair_design had not ended
-                                                          after 10 min (``repairNet`` → ``findDelays``);
-                                                          stopped
-E      ``scan_en`` and ``test_mode`` free of case          repair_design buffered ``scan_en`` (2,442
-       analysis during placement                          buffers); rebuffer at the same pace (3 min 59 s),
-                                                          so the 12,675-pin scan enable is not the cause;
-                                                          stopped
-H      the nine synthesis trees of 300 sinks or more      rebuffer 10 min 49 s (beside trial N); worst
-       (941 buffers) held dont-touch during placement     slack at the first point -610 ps against
-                                                          -78.5 ps; stopped
-N      no timing-driven mode                              placement 1 min; after detailed placement and
-                                                          repair -64.1 ps (TNS -7.8 ns) against -5.4 ps
-                                                          (-16.5 ps) in run 18; after the clock tree
-                                                          -114.1 ps against -38.4 ps; global route stopped
-                                                          with GRT-0228 (edge usage 65,535 against 3,300)
-P      N's placement, ``remove_buffers`` and              repair_design had not ended after 5 min
-       repair_design, then timing-driven placement        (Prim-Dijkstra trees of the unbuffered nets);
-       from unplaced cells                                stopped
-Q      ``set_routing_alpha 0`` during placement           rebuffer at the same pace; stopped
-=====  =================================================  ==============================================
+=====  ===========================================  =================================================
+Trial  Change                                       Result
+=====  ===========================================  =================================================
+A      timing-driven point at overflow 0.20 only    first rebuffer at the same pace (62,300 pins
+                                                    in 4 min 13 s, 4 min 0 s as committed); stopped
+B, C   points at 0.40 and 0.20,                     same pace (4 min 10 s and 4 min 18 s);
+       at 0.30 and 0.20                             stopped
+D      ``remove_buffers`` before placement          the first point's repair_design had not ended
+                                                    after 10 min (``repairNet`` → ``findDelays``);
+                                                    stopped
+E      ``scan_en`` and ``test_mode`` free of        repair_design buffered ``scan_en`` (2,442
+       case analysis during placement               buffers); rebuffer at the same pace (3 min 59 s),
+                                                    so the 12,675-pin scan enable is not the cause;
+                                                    stopped
+H      the nine synthesis trees of 300 sinks or     rebuffer 10 min 49 s (beside trial N); worst
+       more (888 buffers) held dont-touch during    slack at the first point -610 ps against
+       placement                                    -78.5 ps; stopped
+N      no timing-driven mode                        placement 1 min; after detailed placement and
+                                                    repair -64.1 ps (TNS -7.8 ns) against -5.4 ps
+                                                    (-16.5 ps) in run 18; after the clock tree
+                                                    -114.1 ps against -38.4 ps; global route stopped
+                                                    with GRT-0228 (edge usage 65,535 against 3,300)
+P      N's placement, ``remove_buffers`` and        repair_design had not ended after 5 min
+       repair_design, then timing-driven placement  (Prim-Dijkstra trees of the unbuffered nets);
+       from unplaced cells                          stopped
+Q      ``set_routing_alpha 0`` during placement     rebuffer at the same pace; stopped
+=====  ===========================================  =================================================
 
 None of the trials cut the first rebuffer without a large loss of timing
 or routability, so global placement stays as signed off. Any change to it

@@ -67,14 +67,14 @@ The trunk's global guides have no box below M5 away from a pin
 (``grouted_rules.txt``: 0), so run 12's 1,156 shapes came from the
 detailed router. Routed alone, the trunk gave:
 
-==================================  =========  ========  =================
-Trunk routing                       Markers    Shapes    M4 and VIA45
-                                    after 3    below M5
+==================================  ==========  ========  =================
+Trunk routing                       Markers     Shapes    M4 and VIA45
+                                    after 3     below M5
                                     iterations
-==================================  =========  ========  =================
-doubled spacing on every layer      57         665       550
-doubled spacing on M5 only          37         502       409
-==================================  =========  ========  =================
+==================================  ==========  ========  =================
+doubled spacing on every layer      57          665       550
+doubled spacing on M5 only          37          502       409
+==================================  ==========  ========  =================
 
 The first try was stopped ten minutes into its main routing, and the tree, repair
 and global route were built again with the new rule. The remaining

@@ -86,7 +86,8 @@ trees; nine trials on that step found no change that cuts it without
 losing timing or routability (record *CI time* in `runs/`). The least hold slacks
 (+2.5 ps in shift at SS, +5.0 ps in func at FF) leave little room for
 flat timing at a top, which the sign-off tool's notes put at 4 to 6 ps
-worse than a block alone; the integration notes list it. The integration notes
+worse than a block alone; the integration notes list it, and an ECO trial
+with a 10 ps hold margin failed (record *Hold margin* in `runs/`). The integration notes
 and the views page in `doc/` give release 1.2's figures (run 17, the same
 placement and clock tree), except the CI time and the views' run times,
 which were not measured again (each page says so). No limit of the locked
