@@ -36,6 +36,11 @@ jogged on M4 inside another net's window. The records *Release 1.3* and
 *Release 1.2* in `runs/` give the tool's lines, the figures, the hand-off
 sets' checksums and what is open; releases 1.1 (run 16, commit 23188f8)
 and 1.0 (run 14, commit 155fecf) have records of their own.
+Commits after 2a698d7 change records and docs, and one flow file: the
+Makefile runs the platform's make serially (commit 19d4f35), so that Yosys
+runs once under CI's parallel make. The netlist is the same, and CI at
+19d4f35 rebuilt global placement and the scan chains byte for byte as in
+run 18.
 
 ## Targets and results
 
