@@ -65,6 +65,10 @@ $(BUILD)/pdn.stamp: $(BUILD)/scan.odb FORCE
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
 	$(RUN) flow/pdn.tcl $(BUILD)/logs/pdn.log
 
+# The grid check runs beside the later stages
+$(BUILD)/pdn_check.txt: $(BUILD)/pdn.odb flow/pdn_check.tcl
+	$(RUN) flow/pdn_check.tcl $(BUILD)/logs/pdn_check.log
+
 $(BUILD)/rules.stamp: $(BUILD)/pdn.odb FORCE
 	@$(STAGE) $@ $< flow/rules.tcl $(COMMON)
 $(BUILD)/rules.odb: $(BUILD)/rules.stamp
@@ -80,7 +84,7 @@ $(BUILD)/global.stamp: $(BUILD)/rules.odb $(BUILD)/cell_units.txt FORCE
 $(BUILD)/global.odb: $(BUILD)/global.stamp
 	$(RUN) flow/global.tcl $(BUILD)/logs/global.log
 
-$(BUILD)/chains.stamp: $(BUILD)/global.odb FORCE
+$(BUILD)/chains.stamp: $(BUILD)/global.odb $(BUILD)/pdn_check.txt FORCE
 	@$(STAGE) $@ $< flow/chains.tcl $(COMMON)
 $(BUILD)/chains.odb: $(BUILD)/chains.stamp
 	$(RUN) flow/chains.tcl $(BUILD)/logs/chains.log
@@ -235,9 +239,11 @@ function-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # What CI runs
-# The function checks and the flow share no files, so they run side by side.
+# The function checks and the flow share no files, so they run side by side,
+# and the flow's two spare jobs take the grid check and the checks of the
+# placed database.
 test:
-	$(MAKE) -j2 test-function test-flow
+	$(MAKE) -j4 test-function test-flow
 
 test-function:
 	python3 -m pytest -q tests/cases
@@ -245,8 +251,7 @@ test-function:
 
 test-flow:
 	$(MAKE) global
-	$(MAKE) early-global
-	$(MAKE) check-global
+	$(MAKE) -Otarget early-global check-global
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/orfs $(BUILD)/logs

@@ -79,10 +79,39 @@ if {[dict size $wiener_names]} {
 }
 puts "global: [llength [$group getInsts]] Wiener cells in the region $wiener_box um"
 
+# Free the supply pins during placement
+# At every buffer that the placer's timing-driven points remove, the resizer
+# invalidates the delays of every pin on VDD and VSS (about 100,000 each),
+# which took 12 of the stage's 17 minutes. The pins are connected again
+# afterwards in reverse, which restores each net's order of pins.
+set supply_pins {}
+foreach net_name {VDD VSS} {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    lappend supply_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net_name]
+  }
+}
+foreach pin $supply_pins {
+  lassign $pin inst_name mterm_name net_name
+  [[$block findInst $inst_name] findITerm $mterm_name] disconnect
+}
+puts "global: [llength $supply_pins] supply pins freed"
+
 # Place globally, driven by timing
 global_placement -timing_driven -density 0.60
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
+
+# Connect the supply pins of the remaining instances again
+set connected 0
+foreach pin [lreverse $supply_pins] {
+  lassign $pin inst_name mterm_name net_name
+  set inst [$block findInst $inst_name]
+  if {$inst ne "NULL"} {
+    [$inst findITerm $mterm_name] connect [$block findNet $net_name]
+    incr connected
+  }
+}
+puts "global: $connected supply pins connected again"
 
 # Remove the region
 foreach inst [$group getInsts] {

@@ -172,9 +172,4 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $narrowed stacks narrowed to one M6 track"
 
-# Check the grid
-foreach net_name {VDD VSS} {
-  check_power_grid -net $net_name -floorplanning -dont_require_terminals
-}
-
 save_stage pdn
