@@ -20,8 +20,7 @@ from run 17's build, which ``make signoff`` made from a clean checkout.
 This covers the tables of the outline, the pins, the port budgets, the
 supply straps, the feed points, the static drop, the clocks, the scan
 chains and the timing models, and the open list. The table of model arcs
-was checked against run 17's models. The one figure not read from run 17
-is the CI time in the open list, measured at commit 19d4f35. Each table
+was checked against run 17's models. Each table
 names the run and file that its figures were read from, and the release
 record gives the hand-off set's checksums.
 
@@ -389,9 +388,6 @@ Item          Figure                                                    What it 
 rules report  13 clock trunk shapes below M5 outside pin access (3 M4   The clock trunk rule of the SoC's rule set
               wires with 5 VIA45, 1 M3 wire with 1 VIA34, 2 M2 wires    is not met. The reserved M7 tracks are
               with 1 VIA23), padding 0, shapes on reserved M7 tracks 0  clean.
-CI time       27 min 51 s from a clean checkout on an idle machine at   None.
-              commit 19d4f35, 17.3 min of it in global placement,
-              against the aim of 20 minutes
 hold margin   least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few
               its chain's first flop) and +5.0 ps (func, FF), after     ps worse than the block alone: the sign-
               the specification's 8 ps hold uncertainty (run 18)        off tool's notes (``signoff help
@@ -409,8 +405,9 @@ The rules report row was read from ``mesite_dbe_rules.txt`` of run 17
 (commit 61d5702), and the causes of its shapes are given in *Release 1.2*,
 section *Figures*. Release 1.3 (run 18, commit 2a698d7) routed those
 nets again and its rules report counts no trunk shape, so the trunk rule
-is met there. The CI time was measured after release 1.3, on a commit
-that changes only how the platform's make is called (Yosys runs once).
+is met there. CI, which had been listed here at 27.9 minutes against its
+aim of 20, took 13.5 minutes at commit 5115666, a flow change that leaves
+every database the same (record *CI time* in the repository's ``runs/``).
 
 The GDS has no metal fill and no decap cells, and its SRAMs are empty cells
 whose layout must come from the memory supplier (*Mesite-DBE hand-off

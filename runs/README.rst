@@ -144,8 +144,10 @@ Records:
 * ``release_1_3.rst``: release 1.3 (run 18), the trunk by stage, both
   verdicts, the figures, the checksums and what is open;
   ``rules_release_1_3.txt`` is a copy of its rules report.
-* ``ci_time.rst``: CI's time by step at 48a88d2 and 19d4f35, the profile
-  of global placement and nine trials on its first timing-driven point.
+* ``ci_time.rst``: CI's time by step at 48a88d2, 19d4f35 and 5115666, the
+  profile of global placement, nine trials on its first timing-driven
+  point, and the cause found at last (the supply nets' delays invalidated
+  at every removed buffer) with its fix.
 * ``hold_margin.rst``: an ECO trial with a hold margin of 10 ps on run 18's
   routed database (332 hold buffers, one endpoint left at -4.97 ps,
   incremental global route congested); not taken into the flow.

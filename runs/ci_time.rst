@@ -1,32 +1,34 @@
 CI time: where it goes and what was tried
 =========================================
 
-CI (``make test``) aims at 20 minutes. At commit 48a88d2 it took 32 min
-34 s from a clean checkout with an empty HOME on an otherwise idle machine,
-and at commit 19d4f35, which runs Yosys once, 27 min 51 s (1,671 s, exit
-0), measured the same way. This record splits that time by step from the
-CI log and the files' times, and gives the trials on the largest step,
-global placement. The trials ran
-on 2026-12-24 from the rules-stage database of run 18 (release 1.3, commit
-2a698d7), in scratch folders outside the repository; none of them changed
-the flow.
+CI (``make test``) aims at 20 minutes. Measured from a clean checkout with
+an empty HOME on an otherwise idle machine, it took 32 min 34 s at commit
+48a88d2, 27 min 51 s at commit 19d4f35, which runs Yosys once, and 13 min
+29 s (809 s, exit 0) at commit 5115666, where global placement frees the
+supply pins while the placer runs. This record splits that time by step
+from the CI log and the files' times, gives the profile of global
+placement, the trials on it and the cause that was found at last. The
+trials ran on 2026-12-24 from the rules-stage database of run 18 (release
+1.3, commit 2a698d7), in scratch folders outside the repository.
 
 Steps
 -----
 
-=======================================  ==========  ==========  =========================
-Step                                     48a88d2     19d4f35     Source
-=======================================  ==========  ==========  =========================
-Package installation and synthesis       8.7 min     4.5 min     CI log, ``orfs`` logs and
-(Yosys, then the platform's database)                            results' times
-Floorplan, scan swap, power grid, rules  3.6 min     3.7 min     stage databases' times
-Global placement                         17.7 min    17.3 min    stage databases' times
-Scan chains, ``--early``, floorplan      2.5 min     2.4 min     stage databases' times,
-and scan check                                                   CI log
-Function checks (pytest, design,         beside the  beside the  CI log (``make -j2``)
-bench, coverage, mutants)                flow        flow
-Total                                    32.6 min    27.9 min    CI log
-=======================================  ==========  ==========  =========================
+=======================================  ==========  ==========  ==========  =========================
+Step                                     48a88d2     19d4f35     5115666     Source
+=======================================  ==========  ==========  ==========  =========================
+Package installation and synthesis       8.7 min     4.5 min     4.9 min     CI log, ``orfs`` logs and
+(Yosys, then the platform's database)                                        results' times
+Floorplan, scan swap, power grid, rules  3.6 min     3.7 min     1.9 min     stage databases' times
+Grid check (``check_power_grid``)        in the      in the      2.0 min,    stage log's time
+                                         grid stage  grid stage  beside
+Global placement                         17.7 min    17.3 min    4.8 min     stage databases' times
+Scan chains, ``--early``, floorplan      2.5 min     2.4 min     1.9 min     stage databases' times,
+and scan check                                                               CI log
+Function checks (pytest, design,         beside the  beside the  beside the  CI log
+bench, coverage, mutants)                flow        flow        flow
+Total                                    32.6 min    27.9 min    13.5 min    CI log
+=======================================  ==========  ==========  ==========  =========================
 
 At 19d4f35 the global placement and scan chain databases were
 byte-identical to run 18's (release 1.3), the function checks passed
@@ -111,11 +113,81 @@ P      N's placement, ``remove_buffers`` and        repair_design had not ended 
 Q      ``set_routing_alpha 0`` during placement     rebuffer at the same pace; stopped
 =====  ===========================================  =================================================
 
-None of the trials cut the first rebuffer without a large loss of timing
-or routability, so global placement stays as signed off. Any change to it
-changes the placement, and so needs a new clean run and a new release
-before it could land.
+None of these trials cut the first rebuffer without a large loss of
+timing or routability, and none of them looked at what each rebuilt tree
+cost. The next section does.
 
-Not tried: a synthesis script that leaves fewer buffer trees (it changes
-the netlist of the frozen RTL, and trial D suggests repair_design would
-then take the time instead); other OpenROAD versions.
+The cause: the supply nets
+--------------------------
+
+Trial T printed a line for each driver pin that the first point's
+rebuffer visits (``set_debug_level RSZ rebuffer 1``), with a time stamp to
+the millisecond. Of the rebuffer's 617 s over 89,881 driver pins, 2,845
+drivers took 50 ms or more each, 609 s in all (up to 7.6 s for
+``u_ola.inv_en``), about as many as the synthesis buffer trees (2,844),
+and 87,015 took under 10 ms each, 14 s in all. Trial T2 added the estimator's debug lines
+(``set_debug_level EST estimate_parasitics 1``), which name each net whose
+delays the resizer invalidates after a change:
+
+.. code-block:: text
+
+   [DEBUG EST-estimate_parasitics] net VDD delays from fanin invalidated
+   [DEBUG EST-estimate_parasitics] net VSS delays from fanin invalidated
+
+Both lines came once for every removed buffer (439 each by the 26,700th
+driver, when 439 buffers had been removed), and each took about 80 ms:
+removing a buffer disconnects its supply pins, so both supply nets count
+as changed, and the invalidation visits every one of their 101,000 pins.
+The timing graph has no supply pin, so the work changes no delay.
+
+The global placement stage now disconnects every VDD and VSS pin before
+the placer starts and connects the pins of the remaining instances again
+when it ends, in reverse order, which restores each net's order of pins
+(the database lists a net's pins newest first). New buffers stay
+unconnected until the next stage's ``global_connect``, as before. A first
+trial (W) freed the standard cells' pins only: it placed every instance
+exactly as run 18 did, but left the SRAMs' pins elsewhere in the supply
+nets' lists. Freeing every pin (trial W2) gave a global.odb byte-identical
+to run 18's. Times of trial W2, alone on the machine, against the profile
+above:
+
+==============================================  ===========  ===========
+Phase                                           Run 18's     Trial W2
+                                                stage
+==============================================  ===========  ===========
+Reading, region, freeing the pins, initial      46 s         44 s
+placement, Nesterov to the first point
+First timing-driven point, in all               14 min 31 s  1 min 47 s
+- repair_design                                 37 s         23 s
+- timing update before the rebuffer             2 min 3 s    7 s
+- rebuffer: 8,007 buffers removed, 3,435 added  11 min 43 s  49 s
+Nesterov to the second point                    10 s         9 s
+Second timing-driven point, in all              1 min 34 s   1 min 38 s
+Rest, connecting the pins again, save           17 s         27 s
+Stage                                           17 min 18 s  4 min 45 s
+==============================================  ===========  ===========
+
+Commit 5115666 takes this into the flow, with two smaller changes: the
+grid check runs from the saved grid in a target of its own
+(``flow/pdn_check.tcl``), beside the rules stage and global placement, and
+CI's make runs with ``-j4`` so that the flow's spare jobs take the grid
+check and, at the end, ``--early`` and the floorplan and scan check side by
+side. The grid stage's database is byte-identical without the check. The
+check still fails on a bad grid: with VDD's 1,904 M7 to M8 vias removed
+from run 18's grid it stopped with ``[ERROR PSM-0069] Check connectivity
+failed on VDD`` and exit 1, and wrote no pass file.
+
+CI at commit 5115666, from a clean clone with an empty HOME on the idle
+machine (2026-12-24, 23:40 to 23:54 UTC), took 13 min 29 s and exited 0.
+Every stage database from the floorplan to the scan chains was
+byte-identical to run 18's. The function checks passed (pytest 102 passed
+and 3 expected failures; design, bench, coverage and mutants pass),
+``--early`` passed placement, constrained, exceptions and sdc, and the
+floorplan and scan check passed. The ``lock`` section was not applicable,
+as before, because the clone had no locked copy beside it.
+
+The later stages that repair with the resizer (detailed placement's
+repair, the tree's repair, global routing's repair and the ECO) still pay
+the same cost whenever they remove a buffer. They are outside CI and were
+not changed: a change there must be shown byte-identical, or judged in a
+full run, before it can land.

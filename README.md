@@ -36,17 +36,19 @@ jogged on M4 inside another net's window. The records *Release 1.3* and
 *Release 1.2* in `runs/` give the tool's lines, the figures, the hand-off
 sets' checksums and what is open; releases 1.1 (run 16, commit 23188f8)
 and 1.0 (run 14, commit 155fecf) have records of their own.
-Commits after 2a698d7 change records and docs, and one flow file: the
-Makefile runs the platform's make serially (commit 19d4f35), so that Yosys
-runs once under CI's parallel make. The netlist is the same, and CI at
-19d4f35 rebuilt global placement and the scan chains byte for byte as in
-run 18.
+Commits after 2a698d7 change records and docs, and the flow in two
+commits that leave every database the same. Commit 19d4f35 runs the
+platform's make serially, so that Yosys runs once under CI's parallel
+make. Commit 5115666 frees the supply pins during global placement, which
+cut the stage from 17.3 to 4.8 minutes, and runs the grid check beside the
+later stages. CI at 5115666 rebuilt every database from the floorplan to
+the scan chains byte for byte as in run 18.
 
 ## Targets and results
 
 Figures come from run 18 (commit 2a698d7, release 1.3) unless the commit
 column names another. `signoff/pending` lists each open item with its
-figure and cause.
+figure and cause; it has no row since CI met its aim.
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
@@ -71,7 +73,7 @@ figure and cause.
 | DRC | clean | pass, 258 rules on the 118 windows that sign-off samples | 2a698d7 | met |
 | Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 2a698d7 | met |
 | Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 2a698d7 | met |
-| CI time | well inside 180 minutes, aim 20 | 27 min 51 s from a clean checkout with an empty HOME on an idle machine, 17.3 of them in global placement (32 min 34 s at 48a88d2, where Yosys ran twice) | 19d4f35 | open against the aim |
+| CI time | well inside 180 minutes, aim 20 | 13 min 29 s from a clean checkout with an empty HOME on an idle machine, 4.8 of them in global placement (27 min 51 s at 19d4f35, 32 min 34 s at 48a88d2) | 5115666 | met |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
@@ -84,17 +86,20 @@ grid and every logic section pass, and the rules report passes with no
 trunk shape below M5. The outline is fixed at the die of the
 specification's limit.
 
-What is open: CI at 27.9 minutes (commit 19d4f35) against the aim of 20,
-most of it in global placement (17.3 minutes), where the placer's first
-timing-driven point spends 14.5 minutes replacing the synthesis buffer
-trees; nine trials on that step found no change that cuts it without
-losing timing or routability (record *CI time* in `runs/`). The least hold slacks
-(+2.5 ps in shift at SS, +5.0 ps in func at FF) leave little room for
-flat timing at a top, which the sign-off tool's notes put at 4 to 6 ps
-worse than a block alone; the integration notes list it, and an ECO trial
-with a 10 ps hold margin failed (record *Hold margin* in `runs/`). The integration notes
-and the views page in `doc/` give release 1.2's figures (run 17, the same
-placement and clock tree), except the CI time and the views' run times,
+CI now meets its aim of 20 minutes (13.5 minutes at commit 5115666). Its
+largest step, global placement, had spent 12 of its 17 minutes
+invalidating the delays of the supply nets' pins at every buffer that the
+placer's resizer removed; freeing the supply pins while the placer runs
+removed that cost and left the placement byte for byte the same (record
+*CI time* in `runs/`).
+
+What is open: the least hold slacks (+2.5 ps in shift at SS, +5.0 ps in
+func at FF) leave little room for flat timing at a top, which the sign-off
+tool's notes put at 4 to 6 ps worse than a block alone; the integration
+notes list it, and an ECO trial with a 10 ps hold margin failed (record
+*Hold margin* in `runs/`). The integration notes and the views page in
+`doc/` give release 1.2's figures (run 17, the same placement and clock
+tree), except the CI time, measured at 5115666, and the views' run times,
 which were not measured again (each page says so). No limit of the locked
 file was found to misstate the requirements.
 
@@ -118,8 +123,8 @@ the test command:
 It runs, side by side, the pytest cases (the model's tests and the own
 checks on small bad and good inputs) with `signoff run
 signoff/mesite_dbe.toml --only lock,design,bench,coverage,mutants`, and the flow
-through global placement with `signoff run --early` on that database and
-the floorplan and scan check.
+through global placement with the grid check, then `signoff run --early` on
+that database beside the floorplan and scan check.
 
 | Command | What it does |
 |---|---|
