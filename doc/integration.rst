@@ -9,20 +9,16 @@ its power grid on M9 and time it with its Liberty models. The files are
 described in *Mesite-DBE hand-off views*, and what the ports do is specified
 in *Mesite-DBE interface*.
 
-Release 1.3 (run 18, commit 2a698d7, *Release 1.3*) changed only the clock
-trunk's wiring against release 1.2: the same placement and clock tree,
-timing within 0.8 ps of the figures here, and a rules report with no
-trunk shape below M5. Release 1.2 (run 17, commit 61d5702, *Release 1.2*)
-superseded releases 1.1 and 1.0. It ends SIGNOFF PASS, with 0 router markers, clean LVS and
-DRC, setup +6.5 ps and hold +2.8 ps, and only the rules report's trunk
-count (13) stays open. The figures of release 1.2 on this page were read
-from run 17's build, which ``make signoff`` made from a clean checkout.
-This covers the tables of the outline, the pins, the port budgets, the
-supply straps, the feed points, the static drop, the clocks, the scan
-chains and the timing models, and the open list. The table of model arcs
-was checked against run 17's models. Each table
-names the run and file that its figures were read from, and the release
-record gives the hand-off set's checksums.
+The figures on this page were read from run 18's build, which
+``make signoff`` made from a clean checkout of commit 2a698d7. That build
+is release 1.3 (*Release 1.3*), which supersedes releases 1.2, 1.1 and
+1.0. Its sign-off run ended ``SIGNOFF PASS`` with 0 router markers, clean
+LVS and DRC, setup +6.4 ps and hold +2.5 ps, and its rules report counts
+no clock trunk shape below M5. Release 1.3 keeps the placement and the
+clock tree of release 1.2 (run 17) and differs only in the detailed wiring
+of the clock trunk. Each table of figures names the file that they were
+read from, and the release record gives the hand-off set's checksums. A
+run 19 at a later commit is rebuilding the block.
 
 Placing the block
 -----------------
@@ -30,7 +26,7 @@ Placing the block
 The outline is fixed. Later runs keep the same die and core.
 
 ===============  =========================================  ======================
-Item             Value                                      Read from (run 17)
+Item             Value                                      Read from (run 18)
 ===============  =========================================  ======================
 die              300.996 x 189.540 um (57,051 um2)          abstract ``SIZE``
 core             298.836 x 187.380 um, lower left corner    sign-off report,
@@ -85,7 +81,7 @@ south  M5     ``scan_in[0]`` to ``[7]``           x = 151.500 to 166.092    2.06
 south  M5     ``scan_out[0]`` to ``[7]``          x = 168.156 to 182.748    2.06 to 2.11
 =====  =====  ==================================  ========================  ============
 
-Read from the ``final.def`` and abstract of run 17, commit 61d5702, which
+Read from the ``final.def`` and abstract of run 18, commit 2a698d7, which
 agree on every pin. The die, the core and every pin stand where they stood
 in run 13.
 
@@ -114,11 +110,13 @@ register ring  ``ring_in_data``,       ``ring_out_data``,      ``ring_clk``  2.0
 =============  ======================  ======================  ============  ======  ======
 
 The budgets are set in ``constraints/func.sdc``. The figures above were
-read from ``mesite_dbe_func.sdc`` of run 17 (commit 61d5702), and those of
+read from ``mesite_dbe_func.sdc`` of run 18 (commit 2a698d7), and those of
 scan shift below from its ``mesite_dbe_shift.sdc``. Sign-off timed the
 block with a ``BUFx2_ASAP7_75t_R`` on every input, a ``BUFx4_ASAP7_75t_R``
 on each clock pin and 4 fF on every output. In scan shift every signal port
-has a budget of 2.0 ns of the 10 ns cycle on its own clock. The resets and
+but the resets has a budget of 2.0 ns of the 10 ns cycle on its own clock,
+and each reset is bounded by one shift cycle (10 ns) from its pin, with no
+hold check. The resets and
 the scan ports have no budget in the functional mode. Each of them is
 bounded only by one cycle of its clock between the pin and its register,
 with no hold check.
@@ -135,7 +133,7 @@ strip 0.096 um wide, centred on the track, so that a 0.032 um wire of yours
 on the track keeps the layer's spacing of 0.032 um to the obstruction. The
 strip of the first track runs from the die edge to x = 0.064 um. The
 block's own M7 shapes (grid straps and short signal wires) stand only on
-the other tracks, and the rules report of run 17 found no block shape on a
+the other tracks, and the rules report of run 18 found no block shape on a
 reserved track.
 
 M8 and M9 carry only the block's power grid. The abstract puts no
@@ -161,7 +159,7 @@ M9     vertical    1.6     5.0       x = 4.58 + 5.0 k,     x = 2.08 + 5.0 k,    
                                      60 straps to 299.58   60 straps to 297.08   187.46
 =====  ==========  ======  ========  ====================  ====================  ==============
 
-Read from the abstract of run 17, commit 61d5702.
+Read from the abstract of run 18, commit 2a698d7.
 
 Feed points
 ^^^^^^^^^^^
@@ -181,7 +179,7 @@ VDD   24.580 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 VSS   27.080 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 ====  ================================  =======================================
 
-Read from the IR analysis of run 17's sign-off run (commit 61d5702), which
+Read from the IR analysis of run 18's sign-off run (commit 2a698d7), which
 fed both rails at these points.
 
 Static drop
@@ -204,7 +202,7 @@ VSS   12.9 mV (1.84%)      61%         8.1 mV (1.16%)     inverse transpose SRAM
                                                           at (210.9, 124.5) um
 ====  ===================  ==========  =================  ==================================
 
-Read from the sign-off report of run 17, commit 61d5702. The drop was computed
+Read from the sign-off report of run 18, commit 2a698d7. The drop was computed
 at 155.9 mW, the workload's power at TT, which is about 0.22 A per rail. Of
 that power, 120.9 mW is in the SRAMs. Sign-off adds the specification's
 estimated macro power to each SRAM on top of the SRAM model's own figure,
@@ -226,7 +224,7 @@ Clock         Corner  Model,    Model,    Mean      Insertion  Skew
                       earliest  latest    arrival   (ps)       (ps)
                       (ps)      (ps)      (ps)
 ============  ======  ========  ========  ========  =========  ======
-``clk``       SS      159.0     224.1     220.7     259.1      59.1
+``clk``       SS      159.0     224.1     220.8     259.1      59.0
 ``clk``       FF      109.2     157.4     144.0     174.0      45.2
 ``ring_clk``  SS      70.8      86.0      96.0      108.9      10.3
 ``ring_clk``  FF      45.7      55.4      57.7      66.0       7.1
@@ -240,7 +238,7 @@ and skew come from the project's clock report on the block after the ECO
 with its extracted parasitics, over every register and SRAM clock pin. The
 last three columns were timed with the functional constraints, which put a
 ``BUFx4_ASAP7_75t_R`` on the pin, and the clock report also applies their
-5% derate. All are from run 17, commit 61d5702. The pin capacitance of
+5% derate. All are from run 18, commit 2a698d7. The pin capacitance of
 ``clk`` is 10.35 fF at SS and 10.84 fF at FF, and that of ``ring_clk``
 6.17 fF and 6.66 fF.
 
@@ -265,6 +263,9 @@ data and valid outputs, ready outputs              rising edge of their clock to
 ``test_mode``, ``scan_en``                         none, because the functional mode holds
                                                    them at 0
 =================================================  ===========================================
+
+The arcs were read from ``mesite_dbe_slow.lib`` and ``mesite_dbe_fast.lib``
+of run 18, which have the same arcs.
 
 Resets
 ------
@@ -329,15 +330,15 @@ Chain   Input                  Output                 Clock         Length
 7       ``scan_in[7]``         ``scan_out[7]``        ``ring_clk``  442
 ======  =====================  =====================  ============  ============
 
-Read from the chain stitching log of run 17, commit 61d5702, 12,580 flops
+Read from the chain stitching log of run 18, commit 2a698d7, 12,580 flops
 in all. Both clocks shift at 100 MHz, and a full load of the longest chains
 takes 17.3 us. The ASAP7 scan flop has only an inverting output, so every
 stage inverts. Each chain has an even length, so a bit appears on
 ``scan_out`` with the value with which it entered, after L rising edges of
 its clock for a chain of length L. The project's scan shift check
-(*Gate-level checks*) passed on run 17's final netlist with no mismatch on
+(*Gate-level checks*) passed on run 18's final netlist with no mismatch on
 any chain, and sign-off timed the shift mode with a setup slack of
-+7.40 ns at SS and a hold slack of +2.8 ps at SS and +5.0 ps at FF.
++7.40 ns at SS and a hold slack of +2.5 ps at SS and +5.0 ps at FF.
 Capture and test patterns have not been run.
 
 The timing models cover the functional mode only. Time scan shift flat,
@@ -354,8 +355,8 @@ File                       Corner  Conditions
 ``mesite_dbe_fast.lib``    FF      0.77 V, 0 C
 =========================  ======  ================
 
-Each model was written from the final database of run 17 (release 1.2),
-commit 61d5702, with that corner's libraries, the extracted parasitics and
+Each model was written from the final database of run 18 (release 1.3),
+commit 2a698d7, with that corner's libraries, the extracted parasitics and
 the functional constraints without their driving cells and output loads
 (*Mesite-DBE hand-off views*, section *Timing models*). The conditions
 above are those in the models' headers. It contains the clock arcs listed
@@ -375,39 +376,38 @@ Open at hand-off
 The sign-off command's full run on the release build ended ``SIGNOFF
 PASS`` with 28 sections passed, and the release run (``--release``) ended
 ``SIGNOFF PASS`` with 29. Routing, drc and lvs, which were open in release
-1.0, passed in run 17. The router left 0 markers after the ECO
-(``eco_drc.rpt``). In run 17's sign-off report the trace of the GDS's metal
+1.0, passed in run 18. The router left 0 markers after the ECO
+(``eco_drc.rpt``). In run 18's sign-off report the trace of the GDS's metal
 and vias found 0 shorts and 0 opens, and the DRC deck ran its 258 rules on
-118 of the die's 589 windows with no violation, apart from 44,540 markers
+118 of the die's 589 windows with no violation, apart from 44,530 markers
 in 14 rules that stock blocks also break, which sign-off does not judge.
-These items stay open:
+This item stays open:
 
 ============  ========================================================  ==========================================
 Item          Figure                                                    What it means for you
 ============  ========================================================  ==========================================
-rules report  13 clock trunk shapes below M5 outside pin access (3 M4   The clock trunk rule of the SoC's rule set
-              wires with 5 VIA45, 1 M3 wire with 1 VIA34, 2 M2 wires    is not met. The reserved M7 tracks are
-              with 1 VIA23), padding 0, shapes on reserved M7 tracks 0  clean.
 hold margin   least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few
-              its chain's first flop) and +5.0 ps (func, FF), after     ps worse than the block alone: the sign-
-              the specification's 8 ps hold uncertainty (run 18)        off tool's notes (``signoff help
+              its chain's first flop) and +5.0 ps (func, FF), after     ps worse than the block alone. The
+              the specification's 8 ps hold uncertainty (run 18)        sign-off tool's notes (``signoff help
                                                                         closing``, section *asap7, at 20,000 cells
                                                                         and more*) give 4 to 6 ps on another
                                                                         block. Time hold flat with the SPEF and
-                                                                        the netlist; ``scan_in[0]``'s margin also
-                                                                        follows your input delay. A larger margin
-                                                                        from the ECO alone failed in a trial
-                                                                        (record *Hold margin* in the repository's
-                                                                        ``runs/``).
+                                                                        the netlist. The margin of ``scan_in[0]``
+                                                                        also follows your input delay. A larger
+                                                                        margin from the ECO alone failed in a
+                                                                        trial (record *Hold margin* in the
+                                                                        repository's ``runs/``).
 ============  ========================================================  ==========================================
 
-The rules report row was read from ``mesite_dbe_rules.txt`` of run 17
-(commit 61d5702), and the causes of its shapes are given in *Release 1.2*,
-section *Figures*. Release 1.3 (run 18, commit 2a698d7) routed those
-nets again and its rules report counts no trunk shape, so the trunk rule
-is met there. CI, which had been listed here at 27.9 minutes against its
-aim of 20, took 13.5 minutes at commit 5115666, a flow change that leaves
-every database the same (record *CI time* in the repository's ``runs/``).
+The hold figures were read from the sign-off report of run 18, commit
+2a698d7. The rules report is no longer open. In release 1.2 it counted 13
+clock trunk shapes below M5, whose causes are given in *Release 1.2*,
+section *Figures*. Release 1.3 routed those nets again, and the
+``mesite_dbe_rules.txt`` of run 18 counts 0 trunk shapes, 0 padding
+violations and 0 shapes on reserved M7 tracks, so the trunk rule is met.
+CI, which had been listed here at 27.9 minutes against its aim of 20, took
+13.5 minutes at commit 5115666, a flow change that leaves every database
+the same (record *CI time* in the repository's ``runs/``).
 
 The GDS has no metal fill and no decap cells, and its SRAMs are empty cells
 whose layout must come from the memory supplier (*Mesite-DBE hand-off

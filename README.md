@@ -97,10 +97,10 @@ What is open: the least hold slacks (+2.5 ps in shift at SS, +5.0 ps in
 func at FF) leave little room for flat timing at a top, which the sign-off
 tool's notes put at 4 to 6 ps worse than a block alone; the integration
 notes list it, and an ECO trial with a 10 ps hold margin failed (record
-*Hold margin* in `runs/`). The integration notes and the views page in
-`doc/` give release 1.2's figures (run 17, the same placement and clock
-tree), except the CI time, measured at 5115666, and the views' run times,
-which were not measured again (each page says so). No limit of the locked
+*Hold margin* in `runs/`). The integration notes in `doc/` give release
+1.3's figures (run 18). The views page gives release 1.2's model check
+figures (run 17, the same placement and clock tree) and run times that
+were not measured again (it says so). No limit of the locked
 file was found to misstate the requirements.
 
 ### RTL freeze
