@@ -172,4 +172,78 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $narrowed stacks narrowed to one M6 track"
 
+# Carry the M7 straps past their end cuts
+# pdngen trims a strap to its last connection. Where no rail rises to a
+# strap's end (beside the top row of SRAMs and near the lower left corner),
+# that connection is an M8 strap, and the array's end cut keeps 4 nm of M7
+# at the strap's end, where V7.M7.EN.1 needs 11 nm on two opposite sides.
+# Each such end is extended to 16 nm past its cut.
+set m7 [[ord::get_db_tech] findLayer M7]
+set v7 [[ord::get_db_tech] findLayer V7]
+proc short_strap_ends {swire} {
+  global m7 v7
+  set cuts [dict create]
+  set straps {}
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach cut [$via getBoxes] {
+        if {[$cut getTechLayer] eq $v7} {
+          dict lappend cuts [expr {$x + [$cut xMin]}] \
+            [list [expr {$y + [$cut yMin]}] [expr {$x + [$cut xMax]}] [expr {$y + [$cut yMax]}]]
+        }
+      }
+    } elseif {[$box getTechLayer] eq $m7} {
+      lappend straps $box
+    }
+  }
+  set short {}
+  foreach strap $straps {
+    set bottom [$strap yMin]
+    set top [$strap yMax]
+    dict for {left column} $cuts {
+      if {$left < [$strap xMin] || $left >= [$strap xMax]} {
+        continue
+      }
+      foreach cut $column {
+        lassign $cut low right high
+        if {$right > [$strap xMax] || $low < [$strap yMin] || $high > [$strap yMax]} {
+          continue
+        }
+        if {$high > [$strap yMax] - 11} {
+          set top [expr {max($top, $high + 16)}]
+        }
+        if {$low < [$strap yMin] + 11} {
+          set bottom [expr {min($bottom, $low - 16)}]
+        }
+      }
+    }
+    if {$top != [$strap yMax] || $bottom != [$strap yMin]} {
+      lappend short [list $strap $bottom $top]
+    }
+  }
+  return $short
+}
+set extended 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach entry [short_strap_ends $swire] {
+      lassign $entry strap bottom top
+      puts [format "pdn: %s M7 strap at x %.3f um extended to %.3f to %.3f um" $net_name \
+        [expr {[$strap xMin] / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
+      odb::dbSBox_create $swire $m7 [$strap xMin] $bottom [$strap xMax] $top [$strap getWireShapeType]
+      odb::dbSBox_destroy $strap
+      incr extended
+    }
+    if {[llength [short_strap_ends $swire]]} {
+      error "pdn: M7 strap ends of $net_name still end within 11 nm of a V7 cut"
+    }
+  }
+}
+puts "pdn: $extended M7 strap ends extended"
+
 save_stage pdn
