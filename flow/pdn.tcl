@@ -186,16 +186,9 @@ proc short_strap_ends {swire} {
   set straps {}
   foreach box [$swire getWires] {
     if {[$box isVia]} {
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$box getTechVia]
-      }
-      lassign [$box getViaXY] x y
-      foreach cut [$via getBoxes] {
-        if {[$cut getTechLayer] eq $v7} {
-          dict lappend cuts [expr {$x + [$cut xMin]}] \
-            [list [expr {$y + [$cut yMin]}] [expr {$x + [$cut xMax]}] [expr {$y + [$cut yMax]}]]
-        }
+      foreach cut [via_shapes $box $v7] {
+        lassign $cut left low right high
+        dict lappend cuts $left [list $low $right $high]
       }
     } elseif {[$box getTechLayer] eq $m7} {
       lappend straps $box

@@ -64,15 +64,8 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       set shapes {}
       if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
-        lassign [$box getViaXY] via_x via_y
-        foreach via_box [$via getBoxes] {
-          if {[$via_box getTechLayer] eq $m7} {
-            lappend shapes [list [expr {$via_x + [$via_box xMin]}] [expr {$via_x + [$via_box xMax]}]]
-          }
+        foreach shape [via_shapes $box $m7] {
+          lappend shapes [list [lindex $shape 0] [lindex $shape 2]]
         }
       } elseif {[$box getTechLayer] eq $m7} {
         lappend shapes [list [$box xMin] [$box xMax]]

@@ -48,3 +48,20 @@ proc hold_shift_paths {} {
   set_false_path -hold -from [get_ports {scan_in[*]}]
   set_false_path -hold -to [get_ports {scan_out[*]}]
 }
+
+# List a special via's shapes on one layer, at the via's place
+proc via_shapes {box layer} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  lassign [$box getViaXY] x y
+  set shapes {}
+  foreach shape [$via getBoxes] {
+    if {[$shape getTechLayer] eq $layer} {
+      lappend shapes [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+        [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+    }
+  }
+  return $shapes
+}
