@@ -148,6 +148,9 @@ Records:
   profile of global placement, nine trials on its first timing-driven
   point, and the cause found at last (the supply nets' delays invalidated
   at every removed buffer) with its fix.
+* ``drc_windows.rst``: the drc check on other draws of windows of run
+  18's GDS (seeds 2 to 5), the eight M7 strap ends that break V7.M7.EN.1,
+  their cause in pdngen's trimming and the grid stage's fix.
 * ``hold_margin.rst``: an ECO trial with a hold margin of 10 ps on run 18's
   routed database (332 hold buffers, one endpoint left at -4.97 ps,
   incremental global route congested); not taken into the flow.

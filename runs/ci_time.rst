@@ -186,6 +186,11 @@ and 3 expected failures; design, bench, coverage and mutants pass),
 floorplan and scan check passed. The ``lock`` section was not applicable,
 as before, because the clone had no locked copy beside it.
 
+Commit 1295b0e later added a repair of the grid's M7 strap ends to the
+grid stage (record *DRC beyond the sampled windows*), which made that stage
+18 s longer in run 19 (74 s against 56 s in CI at 5115666). CI was not
+measured again after it.
+
 The later stages that repair with the resizer (detailed placement's
 repair, the tree's repair, global routing's repair and the ECO) still pay
 the same cost whenever they remove a buffer. They are outside CI and were
