@@ -381,11 +381,17 @@ PASS`` with 28 sections passed, and the release run (``--release``) ended
 and vias found 0 shorts and 0 opens, and the DRC deck ran its 258 rules on
 118 of the die's 589 windows with no violation, apart from 44,530 markers
 in 14 rules that stock blocks also break, which sign-off does not judge.
-This item stays open:
+Other draws of windows (``--seed``) found 4 markers of V7.M7.EN.1 in
+release 1.3's GDS, at M7 strap ends beside SRAMs. A scan of every V7 cut
+found 8 such ends, given in the record *DRC beyond the sampled windows* in
+the repository's ``runs/``. These items stay open:
 
 ============  ========================================================  ==========================================
 Item          Figure                                                    What it means for you
 ============  ========================================================  ==========================================
+DRC           8 V7 cuts with 4 nm of M7 at a strap end, where           Your DRC run on the block will flag them.
+              V7.M7.EN.1 asks for 11 nm (release 1.3)                   The flow's grid stage extends those ends
+                                                                        from commit 1295b0e on.
 hold margin   least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few
               its chain's first flop) and +5.0 ps (func, FF), after     ps worse than the block alone. The
               the specification's 8 ps hold uncertainty (run 18)        sign-off tool's notes (``signoff help

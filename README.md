@@ -93,7 +93,11 @@ placer's resizer removed; freeing the supply pins while the placer runs
 removed that cost and left the placement byte for byte the same (record
 *CI time* in `runs/`).
 
-What is open: the least hold slacks (+2.5 ps in shift at SS, +5.0 ps in
+What is open: release 1.3's GDS breaks V7.M7.EN.1 at eight M7 strap
+ends, which sign-off's default draw of DRC windows missed and its draws
+with seeds 2 and 5 found (record *DRC beyond the sampled windows* in
+`runs/`). The grid stage extends those ends from commit 1295b0e on, and a
+new clean run is needed to release the fix. The least hold slacks (+2.5 ps in shift at SS, +5.0 ps in
 func at FF) leave little room for flat timing at a top, which the sign-off
 tool's notes put at 4 to 6 ps worse than a block alone; the integration
 notes list it, and an ECO trial with a 10 ps hold margin failed (record
