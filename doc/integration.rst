@@ -13,12 +13,15 @@ The figures on this page were read from run 18's build, which
 ``make signoff`` made from a clean checkout of commit 2a698d7. That build
 is release 1.3 (*Release 1.3*), which supersedes releases 1.2, 1.1 and
 1.0. Its sign-off run ended ``SIGNOFF PASS`` with 0 router markers, clean
-LVS and DRC, setup +6.4 ps and hold +2.5 ps, and its rules report counts
+LVS, DRC clean on the windows it drew, setup +6.4 ps and hold +2.5 ps,
+and its rules report counts
 no clock trunk shape below M5. Release 1.3 keeps the placement and the
 clock tree of release 1.2 (run 17) and differs only in the detailed wiring
 of the clock trunk. Each table of figures names the file that they were
-read from, and the release record gives the hand-off set's checksums. A
-run 19 at a later commit is rebuilding the block.
+read from, and the release record gives the hand-off set's checksums. Release
+1.4 (run 19, commit 3a1fb59) repeats every figure on this page. Its GDS
+differs from release 1.3's only at the eight M7 strap ends described under
+`Open at hand-off`_, so you should use release 1.4's set.
 
 Placing the block
 -----------------
@@ -384,14 +387,12 @@ in 14 rules that stock blocks also break, which sign-off does not judge.
 Other draws of windows (``--seed``) found 4 markers of V7.M7.EN.1 in
 release 1.3's GDS, at M7 strap ends beside SRAMs. A scan of every V7 cut
 found 8 such ends, given in the record *DRC beyond the sampled windows* in
-the repository's ``runs/``. These items stay open:
+the repository's ``runs/``. Release 1.4 extends those ends, and the draws
+of seeds 2 and 5 pass on it. This item stays open:
 
 ============  ========================================================  ==========================================
 Item          Figure                                                    What it means for you
 ============  ========================================================  ==========================================
-DRC           8 V7 cuts with 4 nm of M7 at a strap end, where           Your DRC run on the block will flag them.
-              V7.M7.EN.1 asks for 11 nm (release 1.3)                   The flow's grid stage extends those ends
-                                                                        from commit 1295b0e on.
 hold margin   least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few
               its chain's first flop) and +5.0 ps (func, FF), after     ps worse than the block alone. The
               the specification's 8 ps hold uncertainty (run 18)        sign-off tool's notes (``signoff help

@@ -232,17 +232,18 @@ that list to the top's clock ports first.
 Counts at release
 ~~~~~~~~~~~~~~~~~
 
-Releases 1.1 (run 16, commit 23188f8) and 1.2 (run 17, commit 61d5702)
-wrote new sets, and their checksums are in *Release 1.1* and *Release 1.2*.
-The counts below and the model check results under `Results of release
-1.2`_ were read from run 17's files. The counts are those of
+Each release from 1.1 on wrote a new set, and its checksums are in its
+release record. The counts of release 1.2 below were read from
 ``mesite_dbe_rules.txt`` in run 17's set, from ``make views`` on its final
 database, and the whole report is copied in ``runs/rules_release_1_2.txt``.
-The run times under `Run times`_ were not measured on run 17, and the
+Releases 1.3 (run 18) and 1.4 (run 19, commit 3a1fb59) have the same
+rules report, copied in ``runs/rules_release_1_3.txt``. The model check
+results under `Results of release 1.4`_ were read from run 19's files. The
+run times under `Run times`_ were not measured on runs 17 to 19, and the
 other tables on this page give no figures of a run.
 
 =====================================  ==============  ==============
-Count                                  Release 1.2     Release 1.3
+Count                                  Release 1.2     Release 1.3, 1.4
 =====================================  ==============  ==============
 trunk wire below M5                    13              0
 padding violations                     0               0
@@ -367,51 +368,53 @@ run on run 17's views. On run 18's views (release 1.3) it failed the 16
 slow rows and passed the 16 fast ones, with the first row at 396.54 ps
 against 270.92 ps (difference 125.62 ps, limit 26.88 ps).
 
-Results of release 1.2
+Results of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 
 These figures are from ``make model-check`` on the final database and
-views of run 17 (release 1.2, commit 61d5702), with the default settings
-above, as written to ``build/views_check/model_check.txt``. Every row
-passed. Slacks and differences are in ps.
+views of run 19 (release 1.4, commit 3a1fb59), with the default settings
+above, as written to ``build/views_check/model_check.txt``. Run 18
+(release 1.3) gave the same rows, since the two releases share their
+netlist, parasitics and models. Every row passed. Slacks and differences
+are in ps.
 
 ================  =======  ======  ========  =========  ==========  ======
 Interface         Ports    Check   Model     Database   Difference  Limit
 ================  =======  ======  ========  =========  ==========  ======
 **slow**
-pixel in          inputs   setup   297.82    270.94     26.88       26.88
-pixel in          inputs   hold    -122.96   -138.74    15.78       15.78
-pixel in          outputs  setup   -99.08    -99.08     0.00        0
-pixel in          outputs  hold    478.91    371.49     107.42      162.59
-pixel out         inputs   setup   307.72    282.56     25.16       25.16
-pixel out         inputs   hold    -95.46    -111.85    16.39       16.39
-pixel out         outputs  setup   -46.53    -46.53     0.00        0
-pixel out         outputs  hold    295.13    277.90     17.23       50.92
-trajectory        inputs   setup   390.06    371.38     18.68       18.68
-trajectory        inputs   hold    -120.70   -136.96    16.26       16.26
-trajectory        outputs  setup   -67.67    -67.67     0.00        0
-trajectory        outputs  hold    425.35    367.92     57.43       104.75
-ring              inputs   setup   2525.89   2497.94    27.95       27.95
-ring              inputs   hold    -17.57    -25.88     8.31        8.31
-ring              outputs  setup   2566.60   2566.60    0.00        0
+pixel in          inputs   setup   297.80    270.92     26.88       26.88
+pixel in          inputs   hold    -122.98   -138.76    15.78       15.78
+pixel in          outputs  setup   -99.17    -99.17     0.00        0
+pixel in          outputs  hold    479.00    371.58     107.42      162.59
+pixel out         inputs   setup   308.28    283.08     25.20       25.20
+pixel out         inputs   hold    -95.45    -111.85    16.40       16.40
+pixel out         outputs  setup   -46.47    -46.47     0.00        0
+pixel out         outputs  hold    295.68    278.42     17.26       51.01
+trajectory        inputs   setup   389.87    371.21     18.66       18.66
+trajectory        inputs   hold    -120.71   -136.97    16.26       16.26
+trajectory        outputs  setup   -67.66    -67.66     0.00        0
+trajectory        outputs  hold    425.34    367.79     57.55       104.87
+ring              inputs   setup   2525.90   2497.95    27.95       27.95
+ring              inputs   hold    -17.59    -25.93     8.34        8.34
+ring              outputs  setup   2566.59   2566.59    0.00        0
 ring              outputs  hold    176.87    164.78     12.09       33.36
 **fast**
-pixel in          inputs   setup   396.53    380.53     16.00       16.00
-pixel in          inputs   hold    -108.23   -118.71    10.48       10.48
-pixel in          outputs  setup   111.55    111.55     0.00        0
-pixel in          outputs  hold    287.92    217.84     70.08       105.61
-pixel out         inputs   setup   408.08    393.03     15.05       15.05
-pixel out         inputs   hold    -81.44    -92.07     10.63       10.63
-pixel out         outputs  setup   172.96    172.96     0.00        0
-pixel out         outputs  hold    175.10    166.75     8.35        27.81
-trajectory        inputs   setup   432.20    420.96     11.24       11.24
+pixel in          inputs   setup   396.54    380.54     16.00       16.00
+pixel in          inputs   hold    -108.25   -118.73    10.48       10.48
+pixel in          outputs  setup   111.46    111.46     0.00        0
+pixel in          outputs  hold    287.98    217.90     70.08       105.64
+pixel out         inputs   setup   408.59    393.51     15.08       15.08
+pixel out         inputs   hold    -81.43    -92.07     10.64       10.64
+pixel out         outputs  setup   172.99    172.99     0.00        0
+pixel out         outputs  hold    175.61    167.23     8.38        27.90
+trajectory        inputs   setup   431.94    420.71     11.23       11.23
 trajectory        inputs   hold    -100.40   -110.49    10.09       10.09
-trajectory        outputs  setup   122.94    122.94     0.00        0
-trajectory        outputs  hold    252.90    215.05     37.85       67.01
+trajectory        outputs  setup   122.92    122.92     0.00        0
+trajectory        outputs  hold    252.89    214.85     38.04       67.23
 ring              inputs   setup   2746.36   2731.26    15.10       15.10
-ring              inputs   hold    -28.06    -32.73     4.67        4.67
-ring              outputs  setup   2755.37   2755.37    0.00        0
-ring              outputs  hold    96.15     90.66      5.49        17.19
+ring              inputs   hold    -28.06    -32.75     4.69        4.69
+ring              outputs  setup   2755.36   2755.36    0.00        0
+ring              outputs  hold    96.15     90.66      5.49        17.20
 ================  =======  ======  ========  =========  ==========  ======
 
 At every row with an exact limit, the inputs and the output setup, the

@@ -86,6 +86,14 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
      (2a698d7)   repair pass; full
                  sign-off and
                  --release
+19   same,       release 1.4: clean    +6.4      0          +2.5        0         0              96,580 cells,
+     grid        checkout, M7 strap                         (shift SS)  (global)                 trunk 0 shapes
+     strap       ends carried past                                                               below M5
+     ends        their cuts, supply
+     (3a1fb59)   pins freed in global
+                 placement; full
+                 sign-off and
+                 --release
 ===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
 
 Two trials between runs 13 and 14 were judged at global route and not
@@ -141,6 +149,8 @@ Records:
 * ``release_1_2.rst``: release 1.2 (run 17), both verdicts, the figures,
   the checksums and what is open; ``rules_release_1_2.txt`` is a copy
   of its rules report.
+* ``release_1_4.rst``: release 1.4 (run 19), what changed, both verdicts,
+  the DRC draws on its GDS, the checksums and what is open.
 * ``release_1_3.rst``: release 1.3 (run 18), the trunk by stage, both
   verdicts, the figures, the checksums and what is open;
   ``rules_release_1_3.txt`` is a copy of its rules report.
@@ -155,8 +165,8 @@ Records:
   routed database (332 hold buffers, one endpoint left at -4.97 ps,
   incremental global route congested); not taken into the flow.
 
-``layout.png`` shows the finished block of run 18 (release 1.3, commit
-2a698d7) after the ECO and fill, with the clock
+``layout.png`` shows the finished block of run 19 (release 1.4, commit
+3a1fb59; the same picture as run 18's) after the ECO and fill, with the clock
 wires on M5 and M6 in white and the filler cells left out, and
 ``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell

@@ -72,3 +72,12 @@ within 11 nm of a V7 cut. On run 18's scan database the stage extended the
 eight ends and the scan then found none. With the extension taken out of a
 scratch copy, the stage stopped with ``pdn: M7 strap ends of VDD still end
 within 11 nm of a V7 cut`` and exit 1.
+
+Release 1.4
+-----------
+
+Run 19 (commit 3a1fb59, release 1.4) built the block from a clean checkout
+with this fix. Its grid stage extended the same eight ends, and its
+sign-off passed. The drc check on run 19's GDS passed with seed 2 (1,920
+s) and seed 5 (1,787 s), the two draws that had found the markers in
+release 1.3.

@@ -10,16 +10,16 @@ with 22 SRAM macros, for ASAP7 at 1.06 GHz.
 
 ![Layout](runs/layout.png)
 
-The picture shows the finished block of release 1.3 (run 18, commit
-2a698d7) after the ECO and fill (macros in blue with their pin edge in red,
+The picture shows the finished block of release 1.4 (run 19, commit
+3a1fb59) after the ECO and fill (macros in blue with their pin edge in red,
 cell density in green without the filler cells, the clock wires on M5 and
 M6 in white), drawn by `scripts/draw_layout.py`. The Wiener unit fills the
 middle of channel 2.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 (tag `release-1.3`) was built from commit 2a698d7 by one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run 18), with
+Release 1.4 (tag `release-1.4`) was built from commit 3a1fb59 by one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout (run 19), with
 `signoff run signoff/mesite_dbe.toml --release` on the same build:
 
     SIGNOFF PASS mesite_dbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -29,50 +29,51 @@ The first line is the record run, the second the release run. The block
 is **signed off by the `signoff` command**, and the project's own checks
 pass as well: the rules report counts no clock trunk shape below M5, no
 padding violation and no shape on a reserved M7 track, so the hand-off
-criteria are met and `make signoff` exits 0. Release 1.3 differs from release 1.2 in the trunk stage
-alone: the trunk routing runs ten iterations, and a repair pass routes
-again, each alone in its own pins' windows, the two trunk nets that had
-jogged on M4 inside another net's window. The records *Release 1.3* and
-*Release 1.2* in `runs/` give the tool's lines, the figures, the hand-off
-sets' checksums and what is open; releases 1.1 (run 16, commit 23188f8)
-and 1.0 (run 14, commit 155fecf) have records of their own.
-Commits after 2a698d7 change records and docs, and the flow in two
-commits that leave every database the same. Commit 19d4f35 runs the
-platform's make serially, so that Yosys runs once under CI's parallel
-make. Commit 5115666 frees the supply pins during global placement, which
-cut the stage from 17.3 to 4.8 minutes, and runs the grid check beside the
-later stages. CI at 5115666 rebuilt every database from the floorplan to
-the scan chains byte for byte as in run 18.
+criteria are met and `make signoff` exits 0.
+
+Release 1.4 is release 1.3 with eight M7 strap ends of the power grid
+repaired. pdngen had trimmed them to an M8 strap's edge beside SRAMs,
+where the end cut kept 4 nm of M7 against the 11 nm of V7.M7.EN.1.
+Sign-off's default draw of DRC windows missed them, and its draws with
+seeds 2 and 5 on release 1.3 found four (record *DRC beyond the sampled
+windows*). Seeds 2 and 5 pass on release 1.4. The netlist, the placement, the
+clock tree, every sign-off figure and the hand-off set other than the GDS
+are the same as in release 1.3, and global placement now takes 5 minutes
+in place of 17 to 20 (record *CI time*). The records *Release 1.4* and
+*Release 1.3* in `runs/` give the tool's lines, the figures, the hand-off
+sets' checksums and what is open; releases 1.2 to 1.0 have records of
+their own. Release 1.3's GDS should not be used.
 
 ## Targets and results
 
-Figures come from run 18 (commit 2a698d7, release 1.3) unless the commit
-column names another. `signoff/pending` lists each open item with its
+Figures come from run 19 (commit 3a1fb59, release 1.4) unless the commit
+column names another. Every sign-off figure of run 19 equals run 18's
+(release 1.3, commit 2a698d7). `signoff/pending` lists each open item with its
 figure and cause; it has no row since CI met its aim.
 
 | Target | Specification | Measured | Commit | Status |
 |---|---|---|---|---|
-| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | 2a698d7 | met |
-| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | 2a698d7 | met |
-| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | 2a698d7 | met |
-| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | 2a698d7 | met |
+| Tile period | 2,048 cycles | 2,048 (`bench_tile_cycles`) | 3a1fb59 | met |
+| Tile latency | at most 4,800 cycles | 4,363 (`bench_tile_latency`) | 3a1fb59 | met |
+| Coverage | 90% of lines and branches | 99.66% of lines, 99.55% of branches | 3a1fb59 | met |
+| Mutants | 85% of 30 and 70% of 20 control mutants caught | 96.7% and 95.0% (29 of 30, 19 of 20) | 3a1fb59 | met |
 | Deblurring gain (model) | positive at every `DATA_WIDTH` | +4.58 dB at width 14, +4.63 dB at 16 | 524c2e3 | met |
-| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 93,156 placed before the tree, 96,580 routed (0.98 to 1.02 times the corrected plan) | 2a698d7 | met |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over at SS, TT or FF in either mode | 2a698d7 | met |
-| Power (workload) | reported | 155.9 mW at TT, of which SRAMs 120.9 mW, clock 7.5 mW, leakage 3.0 mW | 2a698d7 | figure |
-| Setup at SS, 943 ps | no negative slack | +6.4 ps in func mode (sign-off extraction), +167.7 ps TT, +231.2 ps FF; shift +7.40 ns | 2a698d7 | met |
-| Hold at SS, TT and FF | no negative slack | func +19.2, +13.6, +5.0 ps; shift +2.5, +7.9, +5.0 ps | 2a698d7 | met |
-| Clock skew, `clk` | at most 80 ps, SRAM pins included | 59.0 ps at SS, 45.2 ps at FF (own report, ECO block, extracted); port skew 29.6 ps at SS (limit 47.15) | 2a698d7 | met |
-| Clock insertion, `clk` | at most 350 ps | 259.1 ps at SS, 174.0 ps at FF (own report) | 2a698d7 | met |
-| SLVT share | at most 35% of instances | 10.6% after placement | 2a698d7 | met |
-| Outline, starting utilization, aspect | die at most 57,100 um2; 50%, about 1.6:1 | die 301.0 x 189.5 um (57,051 um2), 50.3%, core 298.8 x 187.4 um (1.595) | 2a698d7 | met |
-| Static IR drop | 3% per rail | VDD 1.87% (13.1 mV), VSS 1.84% (12.9 mV), fed every 50 um on M9 | 2a698d7 | met |
-| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 0 (13 in release 1.2, 593 in release 1.1, 645 in release 1.0), padding 0, reserved M7 0 | 2a698d7 | met |
-| Router markers | none | 0 after the main routing and after the ECO (36 in release 1.0) | 2a698d7 | met |
-| LVS | clean | pass (metal and vias traced to every pin; no device deck in the kit) | 2a698d7 | met |
-| DRC | clean | pass, 258 rules on the 118 windows that sign-off samples | 2a698d7 | met |
-| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 2a698d7 | met |
-| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 2a698d7 | met |
+| Standard cells | about 50,000 placed as first estimated, about 95,000 at `DATA_WIDTH` 14 as corrected after synthesis of the frozen RTL | 95,064 synthesized, 93,156 placed before the tree, 96,580 routed (0.98 to 1.02 times the corrected plan) | 3a1fb59 | met |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | no pin over at SS, TT or FF in either mode | 3a1fb59 | met |
+| Power (workload) | reported | 155.9 mW at TT, of which SRAMs 120.9 mW, clock 7.5 mW, leakage 3.0 mW | 3a1fb59 | figure |
+| Setup at SS, 943 ps | no negative slack | +6.4 ps in func mode (sign-off extraction), +167.7 ps TT, +231.2 ps FF; shift +7.40 ns | 3a1fb59 | met |
+| Hold at SS, TT and FF | no negative slack | func +19.2, +13.6, +5.0 ps; shift +2.5, +7.9, +5.0 ps | 3a1fb59 | met |
+| Clock skew, `clk` | at most 80 ps, SRAM pins included | 59.0 ps at SS, 45.2 ps at FF (own report, ECO block, extracted); port skew 29.6 ps at SS (limit 47.15) | 3a1fb59 | met |
+| Clock insertion, `clk` | at most 350 ps | 259.1 ps at SS, 174.0 ps at FF (own report) | 3a1fb59 | met |
+| SLVT share | at most 35% of instances | 10.6% after placement | 3a1fb59 | met |
+| Outline, starting utilization, aspect | die at most 57,100 um2; 50%, about 1.6:1 | die 301.0 x 189.5 um (57,051 um2), 50.3%, core 298.8 x 187.4 um (1.595) | 3a1fb59 | met |
+| Static IR drop | 3% per rail | VDD 1.87% (13.1 mV), VSS 1.84% (12.9 mV), fed every 50 um on M9 | 3a1fb59 | met |
+| Rules report (trunk below M5, padding, reserved M7) | all zero | trunk 0 (13 in release 1.2, 593 in release 1.1, 645 in release 1.0), padding 0, reserved M7 0 | 3a1fb59 | met |
+| Router markers | none | 0 after the main routing and after the ECO (36 in release 1.0) | 3a1fb59 | met |
+| LVS | clean | pass (metal and vias traced to every pin; no device deck in the kit) | 3a1fb59 | met |
+| DRC | clean | pass, 258 rules on the 118 windows that sign-off samples, and on the draws of seeds 2 and 5 (eight V7.M7.EN.1 strap ends of release 1.3 repaired) | 3a1fb59 | met |
+| Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 3a1fb59 | met |
+| Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 3a1fb59 | met |
 | CI time | well inside 180 minutes, aim 20 | 13 min 29 s from a clean checkout with an empty HOME on an idle machine, 4.8 of them in global placement (27 min 51 s at 19d4f35, 32 min 34 s at 48a88d2) | 5115666 | met |
 
 What is closed: the specification, the reference model, the RTL (frozen at
@@ -80,7 +81,7 @@ commit 8620f24, see below), the testbench with coverage and mutants, the
 constraints of both modes, the flow from synthesis through the clock tree,
 routing, the ECO, fill and GDS, the hand-off set of `make views` with the
 rules report, the timing model check, and each of the project's own checks.
-Release 1.3 ends SIGNOFF PASS from a clean checkout: timing closes in both
+Release 1.4 ends SIGNOFF PASS from a clean checkout: timing closes in both
 modes at every corner, routing, DRC and LVS are clean, IR drop, power, the
 grid and every logic section pass, and the rules report passes with no
 trunk shape below M5. The outline is fixed at the die of the
@@ -91,21 +92,20 @@ largest step, global placement, had spent 12 of its 17 minutes
 invalidating the delays of the supply nets' pins at every buffer that the
 placer's resizer removed; freeing the supply pins while the placer runs
 removed that cost and left the placement byte for byte the same (record
-*CI time* in `runs/`).
+*CI time* in `runs/`). The grid stage's strap repair, added after that
+measurement, made the grid stage 18 s longer.
 
-What is open: release 1.3's GDS breaks V7.M7.EN.1 at eight M7 strap
-ends, which sign-off's default draw of DRC windows missed and its draws
-with seeds 2 and 5 found (record *DRC beyond the sampled windows* in
-`runs/`). The grid stage extends those ends from commit 1295b0e on, and a
-new clean run is needed to release the fix. The least hold slacks (+2.5 ps in shift at SS, +5.0 ps in
+What is open: the least hold slacks (+2.5 ps in shift at SS, +5.0 ps in
 func at FF) leave little room for flat timing at a top, which the sign-off
 tool's notes put at 4 to 6 ps worse than a block alone; the integration
 notes list it, and an ECO trial with a 10 ps hold margin failed (record
-*Hold margin* in `runs/`). The integration notes in `doc/` give release
-1.3's figures (run 18). The views page gives release 1.2's model check
-figures (run 17, the same placement and clock tree) and run times that
-were not measured again (it says so). No limit of the locked
-file was found to misstate the requirements.
+*Hold margin* in `runs/`). The integration notes in `doc/` give run 18's
+figures, which run 19 repeats. The views page gives run 19's model check
+and run times that were not measured again (it says so). Not run: an LVS
+with devices (the kit has no deck), DRC outside the default draw of
+windows and the other draws listed in *Release 1.4*, and SRAM timing at
+SS or FF (typical views only). No limit of the locked file was found to
+misstate the requirements.
 
 ### RTL freeze
 
