@@ -188,8 +188,10 @@ as before, because the clone had no locked copy beside it.
 
 Commit 1295b0e later added a repair of the grid's M7 strap ends to the
 grid stage (record *DRC beyond the sampled windows*), which made that stage
-18 s longer in run 19 (74 s against 56 s in CI at 5115666). CI was not
-measured again after it.
+18 s longer in run 19 (74 s against 56 s in CI at 5115666). CI at commit
+8597214 (release 1.4's records), measured the same way on 2026-12-25,
+took 14 min 4 s and exited 0, with the same checks passing, and its global
+placement and scan chain databases were byte-identical to run 19's.
 
 The later stages that repair with the resizer (detailed placement's
 repair, the tree's repair, global routing's repair and the ECO) still pay

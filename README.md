@@ -74,7 +74,7 @@ figure and cause; it has no row since CI met its aim.
 | DRC | clean | pass, 258 rules on the 118 windows that sign-off samples, and on the draws of seeds 2 and 5 (eight V7.M7.EN.1 strap ends of release 1.3 repaired) | 3a1fb59 | met |
 | Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass | 3a1fb59 | met |
 | Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,580 flops, no mismatch; no control output unknown after reset | 3a1fb59 | met |
-| CI time | well inside 180 minutes, aim 20 | 13 min 29 s from a clean checkout with an empty HOME on an idle machine, 4.8 of them in global placement (27 min 51 s at 19d4f35, 32 min 34 s at 48a88d2) | 5115666 | met |
+| CI time | well inside 180 minutes, aim 20 | 14 min 4 s from a clean checkout with an empty HOME on an idle machine (13 min 29 s at 5115666, 27 min 51 s at 19d4f35, 32 min 34 s at 48a88d2) | 8597214 | met |
 
 What is closed: the specification, the reference model, the RTL (frozen at
 commit 8620f24, see below), the testbench with coverage and mutants, the
@@ -92,8 +92,8 @@ largest step, global placement, had spent 12 of its 17 minutes
 invalidating the delays of the supply nets' pins at every buffer that the
 placer's resizer removed; freeing the supply pins while the placer runs
 removed that cost and left the placement byte for byte the same (record
-*CI time* in `runs/`). The grid stage's strap repair, added after that
-measurement, made the grid stage 18 s longer.
+*CI time* in `runs/`). With the grid stage's strap repair, CI took 14
+minutes at commit 8597214.
 
 What is open: the least hold slacks (+2.5 ps in shift at SS, +5.0 ps in
 func at FF) leave little room for flat timing at a top, which the sign-off
