@@ -89,6 +89,8 @@ module dbe_wiener #(
   logic gated_clk;
   logic pending;
   logic pending_half;
+  logic queued;
+  logic queued_half;
   logic [STAGES-1:0] stage_valid;
   logic [STAGES-1:0] stage_first;
 
@@ -102,8 +104,11 @@ module dbe_wiener #(
     .gated_clk (gated_clk)
   );
 
-  // A second go before the first has launched would be lost.
-  a_one_pending: assert property (@(posedge clk) rst || !(go && pending));
+  // Two gos can wait, because a slow consumer stalls the inverse engine
+  // while the forward engine completes the next spectrum. The older-work
+  // rule of the scheduler keeps a third from coming.
+  a_two_waiting: assert property (@(posedge clk) rst || !(go && queued));
+  a_queue_order: assert property (@(posedge clk) rst || !queued || pending);
 
   // Launch at the inverse engine's phase
   logic launch_request;
@@ -117,17 +122,30 @@ module dbe_wiener #(
   assign launch_half = pending ? pending_half : go_half;
   assign launch = en && launch_request && inv_ready && inv_phase == LAUNCH_PHASE && (!stage_valid[0] || count == 10'd1023);
 
-  // Hold a go that cannot launch yet; go is taken whatever the enable.
+  // Hold gos that cannot launch yet; go is taken whatever the enable.
   always_ff @(posedge gated_clk) begin
-    if (rst)
+    if (rst) begin
       pending <= 1'b0;
-    else
-      pending <= launch_request && !launch;
+      queued <= 1'b0;
+    end else if (launch) begin
+      pending <= pending && (queued || go);
+      queued <= 1'b0;
+    end else begin
+      pending <= pending || go;
+      queued <= queued || (pending && go);
+    end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (go && !pending)
+    if (pending && launch)
+      pending_half <= queued ? queued_half : go_half;
+    else if (go && !pending)
       pending_half <= go_half;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (go && pending && !launch)
+      queued_half <= go_half;
   end
 
   // Step the sample counter
