@@ -94,9 +94,13 @@ module dbe_cdc (
   // Take a snapshot when the core offers one
   assign snap_capture = snap_req_ring & ~snap_ack & ~core_reset_ring;
 
+  // Hold the acknowledge high through a ring reset
+  // The core then withdraws a snapshot offered before or during the reset
+  // and offers a fresh one after the release, so the first capture after
+  // the reset is never older than the reset.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      snap_ack  <= 1'b0;
+      snap_ack  <= 1'b1;
       not_valid <= 1'b1;
     end else if (core_reset_ring) begin
       snap_ack  <= 1'b0;
