@@ -87,11 +87,11 @@ module dbe_regs (
   end
 
   // Accept or ignore START
-  // A stripe needs a multiple of 16 rows and at least two bands of rows;
-  // any other STRIPE_ROWS would leave the engine waiting forever, so such
-  // a START is refused like one written while busy.
+  // A stripe needs a multiple of 16 rows from 32 to 4,096. Fewer leave the
+  // engine waiting forever and more overflow its 8-bit band numbers, so
+  // such a START is refused like one written while busy.
   assign start_write    = wr_en & (wr_addr == ADDR_CTRL) & wr_data[0];
-  assign geometry_valid = (cfg_rows[3:0] == 4'd0) & (cfg_rows[15:5] != 11'd0);
+  assign geometry_valid = (cfg_rows[3:0] == 4'd0) & (cfg_rows[15:5] != 11'd0) & (cfg_rows <= 16'd4096);
 
   always_ff @(posedge clk) begin
     if (rst) begin
