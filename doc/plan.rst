@@ -19,7 +19,7 @@ given here once. The ports, the ring protocol and the registers are in
 Notation
 --------
 
-``W`` is the datapath width ``DATA_WIDTH`` (14 to 18, default 16) and
+``W`` is the datapath width ``DATA_WIDTH`` (14 to 18, default 14) and
 ``G = W - 16``. All values are two's complement integers.
 
 ``rnd(v, s)``
@@ -41,7 +41,7 @@ Stripe and tile geometry
 ------------------------
 
 A stripe is ``R = STRIPE_ROWS`` rows of 128 pixels, with ``R`` a multiple of
-16 and at least 32. It holds ``NB = R/16 - 1`` bands. Band ``b`` covers
+16 from 32 to 4,096. It holds ``NB = R/16 - 1`` bands. Band ``b`` covers
 stripe rows ``16b`` to ``16b+31`` and holds seven tiles; tile ``t`` of a band
 covers columns ``16t`` to ``16t+31``. Tiles are processed in order ``(0,0),
 (0,1), ..., (0,6), (1,0), ...``; the running tile number in a stripe is
@@ -84,7 +84,7 @@ For each tile pixel ``p`` (10 bits) at tile position ``(x, y)``:
 * real input ``xr = sat(rnd(r * w2, 33 - W), W)``.
 
 The real input therefore carries the windowed residual with ``W - 14``
-fraction bits (four at ``W = 16``). Its magnitude stays below ``2**(W-4)``,
+fraction bits (two at ``W = 16``). Its magnitude stays below ``2**(W-4)``,
 so the saturation never acts.
 
 Kernel (rasterizer)
@@ -252,10 +252,11 @@ A word's first contribution is the one from tile ``(b, t)`` at tile position
 
 The output pixel is ``clamp(rnd(acc, 4), 0, 1023)``.
 
-A stripe with zero motion passes through within rounding. A flat stripe
-comes out exactly. A ramp (the bench's ``flat_ramp`` case) comes out within
-these bounds at the reset value of ``WIENER_K``, which also shrinks the
-residual by 1/65:
+A stripe with zero motion passes through within rounding (correlation with
+the input 0.9999 or better). A flat stripe with zero motion comes out
+exactly. A 48-row ramp, pixel ``4x + 8y + 64`` at column ``x`` and row
+``y``, with zero motion comes out within these bounds at the reset value of
+``WIENER_K``, which also shrinks the residual by 1/65:
 
 ===========  =====  =====  =====  =====  =====
 ``W``        14     15     16     17     18

@@ -64,7 +64,7 @@ of these hold, and otherwise ignored with ``START_IGNORED`` set:
 
 * ``STATUS`` reads ``NOT_VALID`` 0 and ``BUSY`` 0;
 * no earlier ``START`` is still in the crossing;
-* ``STRIPE_ROWS`` is a multiple of 16 and at least 32.
+* ``STRIPE_ROWS`` is a multiple of 16 from 32 to 4,096.
 
 An accepted ``START`` clears ``START_IGNORED``. ``STATUS`` shows ``BUSY`` 1,
 ``DONE`` 0 and ``TRAJ_ORDER`` 0 from the edge after the write until a
