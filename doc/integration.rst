@@ -285,8 +285,9 @@ Reset           Minimum length    A reset of this domain alone         Ports whi
 ==============  ================  ===================================  =====================================
 ``rst_n``       32 ``clk``        abandons the stripe, cancels a       ``pix_in_ready``, ``traj_ready`` and
                 cycles            ``START`` written before the         ``pix_out_valid`` are low. The ring
-                                  release and keeps the registers.     ports work on, and ``STATUS`` reads
-                                  The ring side sets ``NOT_VALID``     ``NOT_VALID``.
+                                  release and keeps the configuration  ports work on, and ``STATUS`` reads
+                                  registers and ``START_IGNORED``.     ``NOT_VALID``.
+                                  The ring side sets ``NOT_VALID``
                                   until the first status snapshot
                                   after the release.
 ``ring_rst_n``  8 ``ring_clk``    restores the register defaults. The  ``ring_out_valid`` is low, so the

@@ -78,9 +78,16 @@ tile can start within 384 cycles. It also holds ``pix_in_ready`` low on a
 beat of row ``r >= 48`` until the tiles that read row ``r - 48`` have
 fetched it. So that every tile keeps the latency bound, the pixel source
 must deliver a band's next 488 beats within 2,000 cycles of the previous
-band's last completing beat, and the consumer must take at least one beat
-every three cycles on average while finished rows are waiting. A slower
-source or consumer loses throughput and latency but never data.
+band's last completing beat (cycles in which ``pix_in_ready`` is low do not
+count), and the consumer must take at least one beat every three cycles on
+average, counted from the first beat of a band's rows. A slower source or
+consumer loses throughput and latency but never data.
+
+Neither source may wait for output beats, the trajectory source may not
+wait for pixel beats, and the consumer may not wait for input. The engine
+holds a band's completing pixel beats until the band's samples are in, and
+some of them until the previous band's rows have been read, so such a wait
+can last for ever. The pixel source may wait for the trajectory.
 
 The engine sends the finished rows of band ``b`` (rows ``16b`` to
 ``16b+15``, and also ``16b+16`` to ``16b+31`` for the last band) once the
@@ -123,7 +130,9 @@ read of an unknown address returns 0 with ERROR.
 Address  Name                  Access  Reset        Contents
 =======  ====================  ======  ===========  ===========================
 0x00     ``ID``                RO      0x44424501   block identity and version
-0x01     ``CTRL``              WO      0            bit 0: write 1 for ``START``
+0x01     ``CTRL``              WO      0            bit 0: write 1 for
+                                                    ``START``; bits 31:1 are
+                                                    ignored
 0x02     ``STATUS``            RO      0x80         see below
 0x03     ``STRIPE_ROWS``       RW      48           rows in a stripe (15:0)
 0x04     ``STRIPE_X0``         RW      0            frame column of the stripe
@@ -177,10 +186,13 @@ and so is ``ring_out_valid``.
 =================  ===========================================================
 Reset              Minimum length and effect
 =================  ===========================================================
-``rst_n``          32 cycles of ``clk``. Abandons the stripe; the registers
-                   keep their values. A ``START`` written before the release
-                   is cancelled. You must restart both sources and the
-                   consumer at a stripe boundary before the next ``START``.
+``rst_n``          32 cycles of ``clk``. Abandons the stripe. The
+                   configuration registers and ``START_IGNORED`` keep their
+                   values; ``BUSY``, ``DONE``, ``TRAJ_ORDER`` and the four
+                   counters restart from 0. A ``START`` written before the
+                   release is cancelled. You must restart both sources and
+                   the consumer at a stripe boundary before the next
+                   ``START``.
 ``ring_rst_n``     8 cycles of ``ring_clk``. Restores the register defaults;
                    the core finishes its stripe with the configuration it
                    holds. A packet in progress at the release is neither

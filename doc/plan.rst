@@ -397,10 +397,9 @@ total                                4,730
 ==================================  ======
 
 The rasterizer's time overlaps the trajectory's acceptance lead, so the
-total is pessimistic. The limit is 4,800. It holds for every tile provided the sources keep up
-(a band's next 488 pixel beats within 2,000 cycles of the previous band's
-last completing beat) and the output consumer takes at least one beat every
-three cycles on average while rows are pending.
+total is pessimistic. The limit is 4,800. It holds for every tile provided
+the sources and the consumer keep the pace given in *Mesite-DBE interface*,
+section "Pacing".
 
 Units
 -----

@@ -303,10 +303,10 @@ about ``T + 1,536 + 32k`` (one inverse first pass, 16 tile rows and the
 * ``r >= (32k + 8) / (1,533 + 32k)`` for ``k = 0..15``, that is ``r`` of
   at least one beat every 4.1 cycles on average.
 
-The specification's consumer rate (one beat every three cycles on average
-while rows are waiting) meets this with margin. A slower consumer stalls
-the inverse path, which costs tile latency and throughput but loses no
-data.
+The specification's consumer rate (one beat every three cycles on average,
+counted from the first beat of a band's rows) meets this with margin. A
+slower consumer stalls the inverse path, which costs tile latency and
+throughput but loses no data.
 
 Verification
 ------------
