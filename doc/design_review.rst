@@ -102,7 +102,7 @@ First review
      - After a ring reset alone, ``STATUS`` read idle while the core was
        busy.
      - lesser
-     - ``NOT_VALID`` until the first snapshot after the reset.
+     - ``NOT_VALID`` until the first snapshot taken after the reset.
      - bench run ``ring_reset``
    * - L2
      - The inverse second pass gave bit-reversed columns, so a row's

@@ -155,9 +155,10 @@ Address  Name                  Access  Reset        Contents
 ``STATUS`` bits: 0 ``BUSY``, 1 ``DONE``, 2 ``TRAJ_ORDER``, 3
 ``START_IGNORED``, 7 ``NOT_VALID``. The read-only counters and ``STATUS``
 come from snapshots that the core sends to the ring domain every 40 ns or
-so. ``NOT_VALID`` is set from a ring reset until the first snapshot
-arrives, and while the core is in reset until the first snapshot after its
-release; the other bits and the counters mean nothing while it is set.
+so. ``NOT_VALID`` is set from a ring reset until the first snapshot taken
+after its release arrives, and while the core is in reset until the first
+snapshot after its release; the other bits and the counters mean nothing
+while it is set.
 
 Writing ``START`` while ``BUSY`` or ``NOT_VALID`` is set, or with a
 ``STRIPE_ROWS`` that is not a multiple of 16 from 32 to 4,096, is ignored

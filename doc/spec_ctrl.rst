@@ -84,11 +84,16 @@ data registers that cross have no reset either.
 ^^^^^^^^^^^^^^^^^^^^^
 
 When ``START`` is accepted, the ring side copies the seven configuration
-registers into the crossing and raises its request three ring edges after
-byte 6 of the write. The core loads the copy into its configuration
-registers and pulses ``stripe_start`` in the same edge, two to three core
-edges after the request arrives, so the core starts about 20 ns after byte
-6. Each accepted ``START`` toggles an epoch bit in the core. The ring side
+registers into the crossing and raises its request at the second ring edge
+after the edge that samples byte 6 of the write. The core's synchronizer
+shows the request at the second or third core edge after it rises. At the
+next edge the core loads the copy into its configuration registers and
+pulses ``stripe_start``, and two edges later it raises ``pix_in_ready`` and
+``traj_ready``. They therefore rise at most 20 ns after the ``ring_clk`` edge
+that samples byte 6. The design takes two ``ring_clk`` periods and four to
+six ``clk`` periods, 13.8 to 15.7 ns.
+
+Each accepted ``START`` toggles an epoch bit in the core. The ring side
 releases ``BUSY`` from its own hold only on a snapshot whose epoch differs
 from the one it held when the ``START`` was written, which cannot be a
 snapshot taken before the core accepted it.
@@ -97,12 +102,34 @@ Status snapshots
 ^^^^^^^^^^^^^^^^
 
 The core offers a new snapshot as soon as the previous handshake has
-completed. It holds ``BUSY``, ``DONE``, ``TRAJ_ORDER``, the epoch and the
-four counters, 108 bits in all. One round trip is two ring synchronizer
-delays of at most 15 ns and two core delays of at most 3 ns, so a new
-snapshot arrives at least every 40 ns (eight ``ring_clk`` cycles). A
-counter that you read is therefore at most about 55 ns old.
-``CYCLE_COUNT`` read twice over the ring moves by about 5.3 counts per
+completed. It samples ``BUSY``, ``DONE``, ``TRAJ_ORDER``, the epoch and the
+four counters, 108 bits in all, at one core edge. ``DONE``, and ``BUSY``
+with it, take two ``clk`` cycles from the edge that accepts the stripe's
+last output beat to the snapshot, and ``TRAJ_ORDER`` two from the edge that
+accepts the out-of-order sample: a snapshot sampled at the second core edge
+after that edge, or later, carries the change.
+
+A synchronizer shows a change at the second edge of its clock after the
+change, or at the third when its first stage resolves late. The ring side
+therefore captures a snapshot at the third or fourth ring edge after the
+core edge that sampled it, at most 20 ns later. After a capture the core
+drops its request within four core edges (3.8 ns, less than one
+``ring_clk`` cycle). The ring side's synchronizer shows the drop at the
+second or third ring edge after it, and the ring side drops its
+acknowledge at the next edge. The core samples a new snapshot within four
+core edges of that, and the ring side captures it at the third or fourth
+ring edge after the sample. The next capture therefore follows six to eight
+``ring_clk`` cycles (30 to 40 ns) after the previous one.
+
+The ring node latches a read value at the edge that takes byte 2 of the
+read, from the last capture before that edge. A value that you read is
+therefore at most 60 ns (12 ``ring_clk`` cycles) old, counted from the core
+edge that sampled it to the edge that takes byte 2. Only the first snapshot
+after a core reset can come near that figure. Every other snapshot is
+sampled at the third or fourth core edge after the ring edge that drops the
+acknowledge, more than two ``clk`` periods after it, so its values are less
+than 12 ``ring_clk`` periods less two ``clk`` periods (58.114 ns) old when
+read. ``CYCLE_COUNT`` read twice over the ring moves by about 5.3 counts per
 ``ring_clk`` cycle between the reads.
 
 Resets of one side
@@ -111,30 +138,43 @@ Resets of one side
 While the ring side sees the core in reset, it drops both of its handshake
 signals, cancels any ``START`` it holds and sets ``NOT_VALID``. It takes no
 snapshot until it has seen the core leave reset, and ``NOT_VALID`` clears
-with the first snapshot after that. The core loads no snapshot while in
-reset, so a snapshot that the ring side was capturing when the reset began
-stays intact.
+with the first snapshot after that, within five ``ring_clk`` cycles of the
+release of ``rst_n`` at the pin. The core loads no snapshot while in reset,
+so a snapshot that the ring side was capturing when the reset began stays
+intact.
 
-=================================  ===========================================
-Reset, and when it happens          Outcome
-=================================  ===========================================
-``rst_n`` before the ring side     The ``START`` is cancelled before the core
-has raised its ``START`` request   can see it. ``START`` has no effect.
-``rst_n`` while the request is     The request is withdrawn before the core
-in flight                          leaves reset. The core never starts.
-``rst_n`` after the core took      The stripe starts and is abandoned by the
-the ``START``                      reset.
-``START`` written while the core   Ignored, ``START_IGNORED`` set, because
-is in reset, or before             ``NOT_VALID`` is 1.
-``NOT_VALID`` clears after it
-``ring_rst_n`` with no ``START``   Registers return to their defaults. The
-in flight                          core goes on with its stripe. ``STATUS``
-                                   reads 0x80 until the next snapshot, within
-                                   eight ``ring_clk`` cycles of the release.
-``ring_rst_n`` within about 20 ns  The order is free: the core may or may not
-after byte 6 of a ``START``        start the stripe. ``STATUS`` shows which
-                                   once ``NOT_VALID`` clears.
-=================================  ===========================================
+A ring reset sets ``NOT_VALID`` and holds the snapshot acknowledge at 1. The
+core therefore withdraws a snapshot that it offered before or during the
+reset and offers none until the ring side drops the acknowledge, at the
+first ring edge after its synchronized reset falls. The first capture after
+a ring reset is never older than the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reset, and when it happens
+     - Outcome
+   * - ``rst_n`` before the ring side has raised its ``START`` request
+     - The ``START`` is cancelled before the core can see it. ``START`` has
+       no effect, and ``START_IGNORED`` stays clear.
+   * - ``rst_n`` while the request is in flight
+     - The request is withdrawn before the core leaves reset. The core never
+       starts.
+   * - ``rst_n`` after the core took the ``START``
+     - The stripe starts and is abandoned by the reset.
+   * - ``START`` written while the core is in reset, or before
+       ``NOT_VALID`` clears after it
+     - Ignored, ``START_IGNORED`` set, because ``NOT_VALID`` is 1.
+   * - ``ring_rst_n`` with no ``START`` in flight
+     - Registers return to their defaults. The core goes on with its
+       stripe. ``STATUS`` reads 0x80 until ``NOT_VALID`` clears, within
+       eight ``ring_clk`` cycles of the release of ``ring_rst_n`` at the pin.
+   * - ``ring_rst_n`` falling at the pin less than one ``ring_clk`` cycle
+       before the edge that samples byte 6 of a ``START``, up to that edge
+     - The order is free: the core may or may not start the stripe.
+       ``STATUS`` shows which once ``NOT_VALID`` clears. Earlier, the
+       ``START`` has no effect. Later, the stripe starts.
 
 After either reset, read ``STATUS`` until ``NOT_VALID`` is 0 before you
 write ``START``. While ``NOT_VALID`` is 1 the other ``STATUS`` bits and the
@@ -176,14 +216,42 @@ the synchronizer can shorten the internal reset by one cycle relative to
 the pin, so ``rst_n`` needs 26 cycles. The specification's 32 cycles leave
 six cycles of margin. A core reset of 32 cycles (30 ns) also lasts longer
 than two ``ring_clk`` periods, so the ring side always sees it and sets
-``NOT_VALID``.
+``NOT_VALID``. After the release the core samples a snapshot at its next
+edge, at most four ``clk`` periods after ``rst_n`` rises at the pin, and the
+ring side captures it at the fourth ring edge after that at the latest. So
+``NOT_VALID`` clears at the third to fifth ring edge after the release at
+the pin.
 
-For the ring reset, the ring side drops its request and acknowledge one ring
-edge after its synchronized reset rises. The core answers within three core
-edges, and the ring side's synchronizers show the answer two or three ring
-edges later, so the handshakes are idle five ring edges into the reset.
-Eight cycles at the pin give at least seven inside, which also covers the
-valid sampling of the ring node.
+For the ring reset, the ring side drops its ``START`` request and sets its
+snapshot acknowledge one ring edge after its synchronized reset rises, and
+it keeps the acknowledge at 1 until the release. The core answers within
+four core edges (3.8 ns). It drops its ``START`` acknowledge, withdraws any
+snapshot request and offers no new snapshot while the acknowledge is 1. The
+ring side's synchronizers show the answer two or three ring edges later, so
+both handshakes are idle five ring edges into the reset, with the snapshot
+acknowledge at 1. Eight cycles at the pin give at least seven inside, which
+also covers the valid sampling of the ring node. A request that is still
+high at the release only delays the first capture, because the ring side
+drops the acknowledge only once it sees the request low.
+
+At the first ring edge after the synchronized reset falls, the ring side
+sees the request low and drops the acknowledge. The core samples a snapshot
+within four core edges, and the ring side captures it at the third or fourth
+ring edge after that. ``NOT_VALID`` therefore clears at the fourth or fifth
+ring edge after the synchronized reset falls, which is the sixth to eighth
+after the release of ``ring_rst_n`` at the pin. When the two resets overlap,
+both withdraw the ``START`` request, and the core offers its first snapshot
+only after both releases.
+
+These lengths hold while ``ring_clk`` runs at between one seventh of the
+``clk`` frequency and the ``clk`` frequency, from 152 MHz to 1.06 GHz with
+``clk`` at 1.06 GHz. The core reset must cover four ``ring_clk`` periods and
+four ``clk`` periods within its 32 cycles at the pin, so four ``ring_clk``
+periods may take at most 28 ``clk`` periods. The ring reset needs the core's
+answer, within four ``clk`` periods, to come before the fourth ring edge
+after the change that it answers. The other figures of this page are
+derived for ``clk`` at 1.06 GHz and ``ring_clk`` at 200 MHz, where four
+``clk`` periods fit in one ``ring_clk`` period.
 
 ``CYCLE_COUNT`` is 0 in reset and counts every core edge after. When
 ``rst_n`` rises between edge -1 and edge 0, the reset leaves the core at
