@@ -160,8 +160,10 @@ Second review
      - One output stall pushed every later tile over the latency bound,
        since the inverse engine never catches up.
      - serious
-     - A tile starts only when the inverse path will be free as its
-       spectrum completes; the consumer's minimum rate is specified.
+     - A tile starts only when the inverse path owes at most 2,176
+       enabled cycles of older work, and the Wiener unit holds the ``go``
+       of a tile whose spectrum completes during a stall; the consumer's
+       minimum rate is specified.
      - bench run ``stalls``
    * - S4
      - After a ring reset in mid-traffic the node could not find byte 0

@@ -365,8 +365,10 @@ A tile ``n`` starts (its slot begins) only when:
 * the spectrum half that its column pass writes has been read out by the
   Wiener unit;
 * the inverse path has at most 2,048 + 128 enabled cycles of older work
-  left, so that it is free within about 50 cycles of tile ``n``'s spectrum
-  completing.
+  left. Without output stalls it is then free about 50 cycles after tile
+  ``n``'s spectrum completes. An output stall can hold it longer, and tile
+  ``n``'s ``wiener_go`` then waits in the Wiener unit, which can hold two
+  waiting tiles.
 
 Just-in-time acceptance: the pixel input holds ``pix_in_ready`` low on the
 beat that completes tile ``(b, t)`` (stripe row ``16b+31``, beat ``4t+7``)

@@ -281,9 +281,13 @@ enabled cycles opens, and every enabled cycle inside it removes one. An
 output stall holds ``inv_en`` low and so holds the count. For a tile ``n``
 about to start, every started tile is older, and a count of at most 2,176
 means that tile ``n-1`` has at most its own two passes left and tile ``n-2``
-at most 128 cycles, so the inverse engine is free about 50 cycles after
-tile ``n``'s spectrum is complete. This also implies that the spectrum half
-that tile ``n`` writes has been read.
+at most 128 enabled cycles. This implies that the spectrum half that tile
+``n`` writes has been read. Without output stalls the inverse engine is
+free about 50 cycles after tile ``n``'s spectrum is complete. An output
+stall can hold tile ``n-1``'s launch past that point, and tile ``n``'s
+``wiener_go`` then waits in the Wiener unit behind tile ``n-1``'s. No third
+go can wait, because tile ``n+1`` cannot start while tiles ``n-1`` and ``n``
+owe 4,096 enabled cycles.
 
 In steady state the count at a tile's start is 2,048 plus the tail of tile
 ``n-2``, which is ``d + 79`` cycles for a fetch delay ``d`` (16 to 47) with

@@ -56,10 +56,13 @@ consecutive enabled cycles. Slot ``r`` (0 to 31) carries ``k1 =
 bitrev5(r)``, and position ``q`` within it carries ``k2 = bitrev5(q)``.
 ``out_first`` marks the first sample.
 
-``go`` is taken in any cycle, whatever the enable. A ``go`` that arrives
-while a tile is still being read waits in a one-entry register and launches
-at the end of that tile, so two tiles can leave back to back. A third
-``go`` before the second has launched is a fault and fails an assertion.
+``go`` is taken in any cycle, whatever the enable. A ``go`` that cannot
+launch yet waits in a two-entry queue, and the waiting tiles launch in
+order, each at the end of the tile before it, so tiles can leave back to
+back. Two can wait because an output stall holds the inverse engine while
+the forward engine completes the next spectrum. The scheduler's older-work
+rule keeps a third from coming, and a ``go`` while two wait fails an
+assertion.
 
 ``busy`` is high from the cycle after ``go`` until the cycle in which the
 tile's last sample is on the outputs. The unit's registers run on a clock
@@ -151,7 +154,7 @@ Stalls
 ------
 
 All registers of the unit hold while ``en`` is low, apart from the ``go``
-register, and the launch happens only in an enabled cycle. A read is issued
+queue, and the launch happens only in an enabled cycle. A read is issued
 only when ``en_next`` is high, so its data is taken in the next cycle. The
 address comes from the counter stage in an enabled cycle and from the fetch
 stage in a held cycle, because in both cases that is the sample whose data
