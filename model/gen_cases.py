@@ -111,6 +111,12 @@ def cases():
 
     cfg = stripe_config(3024, 1008, 32)
     table["regs"] = [(cfg, *scene_stripe(101, cfg))]
+
+    slow = []
+    for x0, y0, rows in ((1456, 2240, 64), (336, 624, 48)):
+        slow.append((stripe_config(x0, y0, rows),
+                     rng.integers(0, 1024, size=(rows, 128)), random_motion(rng, rows)))
+    table["slow_consumer"] = slow
     return table
 
 
