@@ -41,17 +41,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls,slow_consumer",
       "+test=flat_ramp",
       "+test=zero_motion",
       "+test=pauses",
       "+test=worst",
       "+test=short",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,snapshot_age",
+      "+test=ring_reset,ring_reset_start",
       "+test=both_resets",
       "+test=traj_order",
-      "+test=regs"
+      "+test=regs,rows_limit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,9 +33,9 @@ Pixel and trajectory sources
    beat, so an engine that takes one beat too many is caught.
 
 Output consumer
-   ``pix_out_ready`` follows one of four patterns: always high, random with
+   ``pix_out_ready`` follows one of five patterns: always high, random with
    a set probability, high on every third cycle (the stated minimum rate),
-   or low for a long stall.
+   high on one cycle in 21 (far below it), or low for a long stall.
 
 Ring master
    Requests queue up and leave as 7-byte packets with one idle cycle
@@ -44,7 +44,10 @@ Ring master
    unchanged, ACK set in byte 2 of every packet for ``NODE_ID`` and ERROR
    set exactly for an unknown address, the write data echoed, and packets
    for other nodes passed on unchanged. A byte that the engine took in
-   reset, or any later byte of the same packet, must not come out.
+   reset, or any later byte of the same packet, must not come out. For
+   every byte that the engine takes, the master notes the number of ``clk``
+   edges before that ring edge and the time since the last of them, which
+   times a ``START`` or a read against the core.
 
 Checkers
    Every run checks, on every cycle:
@@ -129,86 +132,163 @@ stripe's words serve. The generator has no case longer than 96 rows.
 Runs
 ----
 
-Each run is selected by ``+test=NAME``; ``+seed=N`` changes its random
+Each test is selected by ``+test=NAME``; ``+seed=N`` changes its random
 choices (the default seed is derived from the name). ``+cases=DIR`` reads
 the case data from another folder.
 
-===============  ==========================================================  ==========
-Run              What it does and checks                                     Findings
-===============  ==========================================================  ==========
-``workload``     One 96-row stripe (five bands) at full rate, consumer       R10
-                 always ready. Prints both figures and holds every tile to
-                 the latency bound. Its activity is the one used for power.
-``stalls``       Random gaps on both inputs and random back-pressure, then   R6, S3
-                 a 6,000-cycle stall inside band 0's output, then one beat
-                 every third cycle, and a 3,000-cycle stall near the end.
-                 Tiles accepted after the first stall are held to the
-                 bound, and at least one such tile must exist.
-``flat_ramp``    A flat stripe at 512 and a ramp, zero motion, then flat     R1
-                 stripes of 1,072 rows (66 bands) and 32 rows. Output
-                 equals the model; the flat stripes are within one step
-                 of their input and the ramp within nine (the
-                 specification's bound at ``DATA_WIDTH`` 14). The long
-                 stripe takes the trajectory input's center-row count
-                 past 64 and its kernel hold past row 8. The short one
-                 catches a sample or beat taken beyond the long one.
-``zero_motion``  A 48-row stripe with all samples zero.                      R2
-``pauses``       The ``random_bins`` stripe with a pause after beats of      R3, R4
-                 every word phase and 1,500-cycle pauses around stripe-ring
-                 words 341, 682 and 1023, then the 96-row workload stripe
-                 with long pauses at the same words in the ring's second
-                 lap, where a lost merge would overwrite rows that a later
-                 band still reads.
-``worst``        Checkerboard, impulse and largest-motion stripes, back to   R11
-                 back.
-``short``        A 32-row stripe alone, then a 32-row and a 48-row stripe    R7, R8
-                 back to back, with the last five rows of the 48-row stripe
-                 fed at one beat per 41 cycles. Every beat is counted.
-``core_reset``   A core reset alone at a random cycle in which a pixel       R9, S1, S5
-                 beat is taken, with both sources still valid. A ``START``
-                 written during the reset must be cancelled: after the
-                 release both sources offer the next stripe's first beat
-                 for 3,000 cycles and nothing may be taken. Then ``START``
-                 and the second stripe runs whole and is compared.
-``ring_reset``   A ring reset alone in mid-stripe. ``STATUS`` read in the    L1, S4
-                 first cycle out of reset must show ``NOT_VALID`` or
-                 ``BUSY`` (never idle), later ``BUSY`` without
-                 ``NOT_VALID``, and the registers their defaults. A second
-                 ring reset is released during a write to ``WIENER_K``,
-                 which must be neither answered nor take effect. The stripe
-                 still completes and matches.
-``both_resets``  Both resets together at their minimum lengths (32 and 8     S1
-                 cycles) from a random point of a stripe. An ``ID`` read in
-                 the first ring cycle out of reset must be answered, and
-                 sources valid from the first core cycle out of reset must
-                 be refused until ``START``. The stripe then runs whole.
-                 Then ``test_mode`` is raised and both resets are applied
-                 again: the core ports and ``ring_out_valid`` must be low
-                 as soon as the pins fall, ``NOT_VALID`` must clear, and
-                 the stripe runs whole once more, with
-                 ``CYCLE_COUNT`` starting two counts earlier because no
-                 synchronizer delays the release.
-``traj_order``   Two samples of one center row swapped in index. In the      S2
-                 middle of the stripe, every configuration register is
-                 written with other values and ``START`` is written again.
-                 The stripe must still match the model. ``STATUS`` then
-                 shows ``TRAJ_ORDER`` and ``START_IGNORED``, the registers
-                 read back the new values, and both bits clear with the
-                 next stripe's ``START``.
-``regs``         Reset values of every register, write and read back of      S2
-                 every configuration field, writes to read-only registers
-                 acknowledged and ignored, ERROR for six unknown addresses,
-                 eight packets for other nodes passed on, a packet cut
-                 short after five bytes without effect, ``CYCLE_COUNT``
-                 advancing and never ahead of the bench's count, then a
-                 32-row stripe with ``STATUS`` reading ``DONE`` alone at
-                 the end.
-===============  ==========================================================  ==========
+A run can name several tests, separated by commas
+(``+test=regs,rows_limit``). They follow each other in one simulation after
+one power-on, and the sources and the consumer return to their defaults
+between them. The default seed is derived from the first name alone, so the
+leading test makes the same random choices as in a run of its own. The
+sign-off command accepts at most twelve runs, so the four newest tests each
+follow an older one in ``design.json``:
+
+=========================================  ====================================
+Run                                        Tests, in order
+=========================================  ====================================
+``+test=stalls,slow_consumer``             ``stalls``, ``slow_consumer``
+``+test=core_reset,snapshot_age``          ``core_reset``, ``snapshot_age``
+``+test=ring_reset,ring_reset_start``      ``ring_reset``, ``ring_reset_start``
+``+test=regs,rows_limit``                  ``regs``, ``rows_limit``
+=========================================  ====================================
+
+The other eight runs hold one test each.
+
+====================  ==========================================================  ==========
+Test                  What it does and checks                                     Findings
+====================  ==========================================================  ==========
+``workload``          One 96-row stripe (five bands) at full rate, consumer       R10
+                      always ready. Prints both figures and holds every tile to
+                      the latency bound. Its activity is the one used for power.
+``stalls``            Random gaps on both inputs and random back-pressure, then   R6, S3
+                      a 6,000-cycle stall inside band 0's output, then one beat
+                      every third cycle, and a 3,000-cycle stall near the end.
+                      Tiles accepted after the first stall are held to the
+                      bound, and at least one such tile must exist.
+``flat_ramp``         A flat stripe at 512 and a ramp, zero motion, then flat     R1
+                      stripes of 1,072 rows (66 bands) and 32 rows. Output
+                      equals the model; the flat stripes are within one step
+                      of their input and the ramp within nine (the
+                      specification's bound at ``DATA_WIDTH`` 14). The long
+                      stripe takes the trajectory input's center-row count
+                      past 64 and its kernel hold past row 8. The short one
+                      catches a sample or beat taken beyond the long one.
+``zero_motion``       A 48-row stripe with all samples zero.                      R2
+``pauses``            The ``random_bins`` stripe with a pause after beats of      R3, R4
+                      every word phase and 1,500-cycle pauses around stripe-ring
+                      words 341, 682 and 1023, then the 96-row workload stripe
+                      with long pauses at the same words in the ring's second
+                      lap, where a lost merge would overwrite rows that a later
+                      band still reads.
+``worst``             Checkerboard, impulse and largest-motion stripes, back to   R11
+                      back.
+``short``             A 32-row stripe alone, then a 32-row and a 48-row stripe    R7, R8
+                      back to back, with the last five rows of the 48-row stripe
+                      fed at one beat per 41 cycles. Every beat is counted.
+``core_reset``        A core reset alone at a random cycle in which a pixel       R9, S1, S5
+                      beat is taken, with both sources still valid. A ``START``
+                      written during the reset must be cancelled: after the
+                      release both sources offer the next stripe's first beat
+                      for 3,000 cycles and nothing may be taken. Then ``START``
+                      and the second stripe runs whole and is compared.
+``ring_reset``        A ring reset alone in mid-stripe. ``STATUS`` read in the    L1, S4
+                      first cycle out of reset must show ``NOT_VALID`` or
+                      ``BUSY`` (never idle), later ``BUSY`` without
+                      ``NOT_VALID``, and the registers their defaults. A second
+                      ring reset is released during a write to ``WIENER_K``,
+                      which must be neither answered nor take effect. The stripe
+                      still completes and matches.
+``both_resets``       Both resets together at their minimum lengths (32 and 8     S1
+                      cycles) from a random point of a stripe. An ``ID`` read in
+                      the first ring cycle out of reset must be answered, and
+                      sources valid from the first core cycle out of reset must
+                      be refused until ``START``. The stripe then runs whole.
+                      Then ``test_mode`` is raised and both resets are applied
+                      again: the core ports and ``ring_out_valid`` must be low
+                      as soon as the pins fall, ``NOT_VALID`` must clear, and
+                      the stripe runs whole once more, with
+                      ``CYCLE_COUNT`` starting two counts earlier because no
+                      synchronizer delays the release.
+``traj_order``        Two samples of one center row swapped in index. In the      S2
+                      middle of the stripe, every configuration register is
+                      written with other values and ``START`` is written again.
+                      The stripe must still match the model. ``STATUS`` then
+                      shows ``TRAJ_ORDER`` and ``START_IGNORED``, the registers
+                      read back the new values, and both bits clear with the
+                      next stripe's ``START``.
+``regs``              Reset values of every register, write and read back of      S2
+                      every configuration field, writes to read-only registers
+                      acknowledged and ignored, ERROR for six unknown addresses,
+                      eight packets for other nodes passed on, a packet cut
+                      short after five bytes without effect, ``CYCLE_COUNT``
+                      advancing and never ahead of the bench's count, then a
+                      32-row stripe with ``STATUS`` reading ``DONE`` alone at
+                      the end.
+``slow_consumer``     The ``slow_consumer`` case, a 64-row and a 48-row stripe    S3
+                      of random pixels with small random motion. Both sources
+                      are valid in every cycle and the consumer is ready on one
+                      cycle in 21. Every beat is compared and both stripes must
+                      end in ``DONE``, but no tile is held to the latency bound.
+                      Rule: a slower consumer loses throughput and latency but
+                      never data (*Mesite-DBE interface*, "Pacing").
+``ring_reset_start``  Sixteen rounds on one 32-row stripe, each from an idle      L1
+                      engine. ``START`` follows a random idle gap of 0 to 7 ring
+                      cycles, and a ring reset of nine cycles is asserted 0 to
+                      9 ns after the edge that takes its byte 6, in a different
+                      sixteenth of that window in each round. ``STATUS`` is read
+                      from the first edge out of reset until ``NOT_VALID``
+                      clears. It must then show ``BUSY`` without ``DONE`` if the
+                      core has taken beats, and ``BUSY`` clear if it has not. A
+                      core reset abandons the stripe after each round but the
+                      last, whose stripe runs whole. The core must take at
+                      least one ``START``. Rule: ``NOT_VALID`` clears only with
+                      a snapshot taken after the reset (*Control, registers and
+                      resets*, "Resets of one side").
+``snapshot_age``      A 32-row stripe with three ring resets of 24 to 48          L1
+                      cycles. ``CYCLE_COUNT`` is read from the first edge out of
+                      each reset and three times more. Only that first read may
+                      return 0 (no snapshot yet), and every other value must be
+                      at most 60 ns old, as set out below. Rule: *Control,
+                      registers and resets*, "Status snapshots".
+``rows_limit``        From an idle engine, ``START`` with ``STRIPE_ROWS`` 4,096
+                      must raise a ready within 2,000 cycles, and a core reset
+                      then abandons that stripe (``STATUS`` 0). ``START`` with
+                      4,112, 8,192 and 65,520 must raise neither ready for
+                      2,000 cycles after byte 6, and ``STATUS`` must read 0x08.
+                      A 32-row stripe then runs whole and clears
+                      ``START_IGNORED``. Rule: *Mesite-DBE interface*,
+                      "Registers".
+====================  ==========================================================  ==========
 
 Findings R5 (two accesses to one macro in a cycle) and L3 (the kit model
 ORing writes) are covered in every run by the assertion in each SRAM
 wrapper and by the project's own macro models. Every run that streams full
 stripes also covers R4, since random tiles reach every bin pair.
+
+Snapshot age
+^^^^^^^^^^^^
+
+``snapshot_age`` judges each ``CYCLE_COUNT`` value ``v`` at the ring edge
+that takes byte 2 of its read, where the node latches the value. The value
+present between core edges ``k-1`` and ``k`` is ``k-2``, so a snapshot that
+holds ``v`` was taken at edge ``v+2`` at the latest. The age is counted from
+that edge: the time from the last core edge before the ring edge, plus one
+``clk`` period for each core edge from edge ``v+2`` to that one. A snapshot
+taken through a further register stage would look older than it is, never
+younger.
+
+The bound of 60 ns follows from the timing in *Control, registers and
+resets* ("Status snapshots"). A snapshot is captured at most 15 ns (one
+ring synchronizer delay) after the core samples it. The next capture
+follows after two core delays of at most 3 ns and two more ring
+synchronizer delays, so a value is replaced at most 51 ns after it was
+sampled. A read that latches at the edge of that capture still gets the
+old value, so 51 ns is also the largest age at byte 2, and 9 ns remain as
+margin. The 15 ns assume that the first synchronizer stage resolves within
+its cycle, as every stage does in simulation. A late first stage on each
+ring crossing and each core crossing would add about 17 ns, for about
+68 ns.
 
 Running a run by hand
 ---------------------
@@ -221,13 +301,15 @@ From the repository root, build the bench once and run any run:
      -Mdir build/bench/obj_rtl -o bench_rtl -j 2 \
      tb/mesite_dbe_tb.sv tb/models/*.sv rtl/*.sv
    build/bench/obj_rtl/bench_rtl +test=stalls +seed=3 +period_ns=0.943
+   build/bench/obj_rtl/bench_rtl +test=regs,rows_limit +period_ns=0.943
 
 The run prints its progress (each ``START``, each finished stripe and its
 largest tile latency) and ends with ``BENCH PASS`` or with the first
 ``BENCH FAIL`` and its reason.
 
-All twelve runs together take about 10 s of simulation on one core, half
-of it in ``flat_ramp``.
+All twelve runs together take about 15 s of processor time in
+``signoff`` (its figure ``rtl_simulation_s``, 14.1 to 18.4 s in the runs
+for this page), half of it in ``flat_ramp``.
 
 Results
 -------
@@ -258,6 +340,44 @@ Run              Result  Figures or cause
 
 The ramp of ``flat_ramp`` passes since the change to ties-to-even rounding
 and the new scaling. Before it, the ramp was up to 62 steps from its input.
+
+Tests of the three RTL fixes
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The four newest tests cover three defects of the RTL of commit 7068775,
+which commits 5f3ee14 (Wiener unit), 2dc912b (crossing) and a23746b
+(registers) mend. With this bench and the default seeds, ``signoff run
+signoff/mesite_dbe.toml --only lock,design,bench`` gives:
+
+====================  ==================================  ==========================
+Test                  RTL of 7068775                      RTL of a23746b
+====================  ==================================  ==========================
+``slow_consumer``     fails: assertion ``a_one_pending``  passes, 3,584 beats
+                      of the Wiener unit                  compared
+``snapshot_age``      fails: ``CYCLE_COUNT 40328 is       passes, every value 22 to
+                      132.73 ns old at byte 2 of its      43 ns old
+                      read``
+``ring_reset_start``  fails in round 0: ``STATUS reads    passes, the core took all
+                      00000002 once NOT_VALID clears,     16 ``START`` writes
+                      but the core took the START``
+``rows_limit``        fails: ``START with STRIPE_ROWS     passes, ``STATUS`` 0x08
+                      4112 opened a stripe: ready rose    for 4,112, 8,192 and
+                      16 cycles after byte 6``            65,520
+====================  ==================================  ==========================
+
+The tests that lead the four paired runs and the eight other runs pass on
+both. Built by hand with ``--no-assert``, ``slow_consumer`` also fails on
+the older RTL by its own checks: an output mismatch in row 16 of the
+64-row stripe (``a97ff00000`` for ``a8fff00000``), and a watchdog time-out
+when the 48-row stripe comes first.
+
+Whether a stale snapshot reaches the first read in ``ring_reset_start``
+depends on where byte 6 falls in the snapshot handshake, which the ports
+do not show. A copy of the bench that also watched the crossing's captures
+found the defect of the older RTL in 3 of the 6 phases of the handshake
+when the reset came less than 5 ns after byte 6, and in 2 of the 6 after
+that. With the random gaps, sixteen rounds miss it with a probability of
+about 1 in 10,000.
 
 Coverage
 --------
@@ -481,10 +601,12 @@ Not yet checked
 
 * The reset sweep runs in the control unit bench, not at the top-level
   ports, and it does not model a late-resolving synchronizer stage.
-* ``NOT_VALID`` at the top-level ports: the first status snapshot after a
-  ring reset arrives before a read can return, so ``mesite_dbe_tb`` checks
-  only that ``STATUS`` never reads idle while the core is busy. The unit
-  bench checks it in every ring cycle.
+* ``NOT_VALID`` at the top-level ports is seen only through reads.
+  ``ring_reset``, ``ring_reset_start`` and ``snapshot_age`` read from the
+  first edge out of a ring reset and judge the first snapshot that clears
+  it. The unit bench checks it in every ring cycle.
+* The 60 ns bound of ``snapshot_age`` assumes synchronizer stages that
+  resolve within their cycle, as in simulation.
 * ``scan_in``, ``scan_out`` and shift with ``scan_en`` high. ``test_mode``
   is 1 only in the second half of ``both_resets``.
 * Widths other than ``DATA_WIDTH`` 14 (the bench overrides no parameter).

@@ -29,6 +29,8 @@ module mesite_dbe_tb;
   localparam int CORE_RESET_CYCLES = 32;
   localparam int RING_RESET_CYCLES = 8;
   localparam int LATENCY_LIMIT     = 4800;
+  localparam real SNAPSHOT_AGE_NS  = 60.0;
+  localparam int START_ROUNDS      = 16;
 
   localparam int MAX_BEATS   = 40960;
   localparam int MAX_SAMPLES = 2048;
@@ -140,8 +142,12 @@ module mesite_dbe_tb;
   longint origin_edge = 0;
   longint deadline_edge = 64'd400000;
 
-  always @(posedge clk)
+  real    last_edge_time = 0.0;
+
+  always @(posedge clk) begin
     edge_count <= edge_count + 1;
+    last_edge_time <= $realtime;
+  end
 
   function automatic longint core_cycle();
     return edge_count - origin_edge - 2;
@@ -301,6 +307,16 @@ module mesite_dbe_tb;
     foreach (traj_accept_cycle[i]) traj_accept_cycle[i] = -1;
   end
 
+  // Note the core edge at which an input ready last rose
+  longint ready_rise_edge = -1;
+  bit     ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    if ((pix_in_ready || traj_ready) && !ready_before)
+      ready_rise_edge = edge_count;
+    ready_before = pix_in_ready || traj_ready;
+  end
+
   // Check port state in reset
   always @(posedge clk)
     if (core_in_reset) begin
@@ -383,6 +399,9 @@ module mesite_dbe_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_THIRD  = 2;
   localparam int READY_NEVER  = 3;
+  localparam int READY_SPARSE = 4;
+
+  localparam int SPARSE_PERIOD = 21;
 
   event        output_event;
   int          ready_mode = READY_ALWAYS;
@@ -432,6 +451,7 @@ module mesite_dbe_tb;
       READY_ALWAYS: pix_out_ready <= 1'b1;
       READY_RANDOM: pix_out_ready <= random_range(0, 99) < ready_pct;
       READY_THIRD:  pix_out_ready <= (edge_count % 3) == 2;
+      READY_SPARSE: pix_out_ready <= (edge_count % SPARSE_PERIOD) == 0;
       default:      pix_out_ready <= 1'b0;
     endcase
   end
@@ -455,6 +475,8 @@ module mesite_dbe_tb;
   logic [7:0] reply_byte [0:RING_SLOTS][0:6];
   bit         reply_done [0:RING_SLOTS];
   bit         reply_lost [0:RING_SLOTS];
+  longint     byte_edge [0:RING_SLOTS][0:6];
+  real        byte_offset [0:RING_SLOTS][0:6];
   bit         forced_pending = 1'b0;
   longint     forced_edge = 0;
   longint     ring_edge_count = 0;
@@ -536,8 +558,12 @@ module mesite_dbe_tb;
       if (ring_in_reset)
         tx_tainted = 1'b1;
       sent_tainted = tx_tainted;
-      if (sent_index == 6 && request_arm[tx_slot] && !tx_tainted)
+      byte_edge[tx_slot][sent_index] = edge_count;
+      byte_offset[tx_slot][sent_index] = $realtime - last_edge_time;
+      if (sent_index == 6 && request_arm[tx_slot] && !tx_tainted) begin
         arm_stripe();
+        -> start_taken;
+      end
     end
 
     // Drive the next byte
@@ -573,6 +599,7 @@ module mesite_dbe_tb;
   // Wait on one shared event; a wait on the array itself would be
   // re-evaluated at every call site in every time step.
   event reply_event;
+  event start_taken;
 
   task automatic wait_reply(int slot);
     while (!reply_done[slot])
@@ -628,6 +655,16 @@ module mesite_dbe_tb;
     ring_access(NODE_ID, address, 1'b1, value, command, echo, lost);
     if (lost)
       fail($sformatf("write of register %h got no answer", address));
+  endtask
+
+  // Read a register with byte 0 at the first ring edge out of reset
+  task automatic read_after_ring_reset(logic [7:0] address, output int slot, output logic [31:0] value);
+    forced_edge = ring_origin_edge + 1;
+    ring_send(NODE_ID, address, 8'h00, 32'h0, 7, 1'b0, 1'b1, slot);
+    wait_reply(slot);
+    if (reply_lost[slot])
+      fail($sformatf("read of register %h in the first cycle after the ring reset got no answer", address));
+    value = {reply_byte[slot][6], reply_byte[slot][5], reply_byte[slot][4], reply_byte[slot][3]};
   endtask
 
   // Write START and raise the acceptance limits when its last byte lands
@@ -845,6 +882,23 @@ module mesite_dbe_tb;
     end
   endtask
 
+  // Return the sources and the consumer to their defaults
+  task automatic plain_stimulus();
+    pix_gap_pct = 0;
+    traj_gap_pct = 0;
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Open the sources at stripe s and START it from an idle engine
+  task automatic begin_stripe(int s, longint budget);
+    open_sources(s);
+    poll_enable = 1'b1;
+    set_watchdog(budget);
+    write_config(s);
+    wait_idle();
+    start_stripe(s);
+  endtask
+
   task automatic open_sources(int last_stripe);
     pix_limit = stripe_pix[last_stripe] + stripe_rows[last_stripe] * 32;
     traj_limit = stripe_traj[last_stripe] + (stripe_rows[last_stripe] / 16 - 1) * 16;
@@ -917,12 +971,7 @@ module mesite_dbe_tb;
     traj_gap_max = 20;
     ready_mode = READY_RANDOM;
     ready_pct = 50;
-    open_sources(s);
-    poll_enable = 1'b1;
-    set_watchdog(400000);
-    write_config(s);
-    wait_idle();
-    start_stripe(s);
+    begin_stripe(s, 400000);
     last = stripe_pix[s] + stripe_rows[s] * 32;
 
     while (out_next < stripe_pix[s] + 100)
@@ -1071,12 +1120,7 @@ module mesite_dbe_tb;
     load_case("restart", s);
     if (stripe_total - s != 2)
       fail("case restart must hold two stripes");
-    open_sources(s);
-    poll_enable = 1'b1;
-    set_watchdog(300000);
-    write_config(s);
-    wait_idle();
-    start_stripe(s);
+    begin_stripe(s, 300000);
     write_config(s + 1);
     delay = random_range(2000, 16000);
     repeat (delay) @(posedge clk);
@@ -1119,12 +1163,7 @@ module mesite_dbe_tb;
     logic [31:0] status;
     logic [31:0] value;
     load_case("random_bins", s);
-    open_sources(s);
-    poll_enable = 1'b1;
-    set_watchdog(300000);
-    write_config(s);
-    wait_idle();
-    start_stripe(s);
+    begin_stripe(s, 300000);
     repeat (random_range(1500, 5000)) @(posedge clk);
 
     // Reset, then read STATUS in the first cycle out of reset
@@ -1132,12 +1171,7 @@ module mesite_dbe_tb;
     wait_ring_idle();
     assert_ring_reset();
     release_ring_reset(RING_RESET_CYCLES);
-    forced_edge = ring_origin_edge + 1;
-    ring_send(NODE_ID, REG_STATUS, 8'h00, 32'h0, 7, 1'b0, 1'b1, slot);
-    wait_reply(slot);
-    if (reply_lost[slot])
-      fail("STATUS read in the first cycle after the ring reset got no answer");
-    status = {reply_byte[slot][6], reply_byte[slot][5], reply_byte[slot][4], reply_byte[slot][3]};
+    read_after_ring_reset(REG_STATUS, slot, status);
     $display("STATUS right after the ring reset: %h", status);
     if (!status[STATUS_NOT_VALID] && !status[STATUS_BUSY])
       fail($sformatf("STATUS after a ring reset mid-stripe reads %h: neither NOT_VALID nor BUSY", status));
@@ -1177,15 +1211,11 @@ module mesite_dbe_tb;
 
   // S1, S5: both resets together at their minimum lengths
   task automatic run_both_resets();
-    int s;
-    int slot;
+    int          s;
+    int          slot;
+    logic [31:0] identity;
     load_case("regs", s);
-    open_sources(s);
-    poll_enable = 1'b1;
-    set_watchdog(300000);
-    write_config(s);
-    wait_idle();
-    start_stripe(s);
+    begin_stripe(s, 300000);
     repeat (random_range(200, 12000)) @(posedge clk);
     $display("both resets at core cycle %0d, %0d pixel beats in", core_cycle(), pix_next - stripe_pix[s]);
 
@@ -1202,12 +1232,8 @@ module mesite_dbe_tb;
         assert_ring_reset();
         wait (!tx_active);
         release_ring_reset(RING_RESET_CYCLES);
-        forced_edge = ring_origin_edge + 1;
-        ring_send(NODE_ID, REG_ID, 8'h00, 32'h0, 7, 1'b0, 1'b1, slot);
-        wait_reply(slot);
-        if (reply_lost[slot])
-          fail("read in the first cycle after the ring reset got no answer");
-        if ({reply_byte[slot][6], reply_byte[slot][5], reply_byte[slot][4], reply_byte[slot][3]} != 32'h4442_4501)
+        read_after_ring_reset(REG_ID, slot, identity);
+        if (identity != 32'h4442_4501)
           fail("ID read after the ring reset is wrong");
       end
     join
@@ -1417,10 +1443,271 @@ module mesite_dbe_tb;
       fail($sformatf("STATUS after the stripe reads %h, expected DONE alone", status));
   endtask
 
+  // S3: one output beat in 21 cycles, sources never idle
+  task automatic run_slow_consumer();
+    int s;
+    load_case("slow_consumer", s);
+    if (stripe_total - s != 2)
+      fail("case slow_consumer must hold two stripes");
+    ready_mode = READY_SPARSE;
+    $display("consumer takes one beat in %0d cycles", SPARSE_PERIOD);
+    open_sources(s + 1);
+    poll_enable = 1'b1;
+    run_stripes(s, s + 1, -1);
+  endtask
+
+  // L1: a ring reset just after each START
+  task automatic run_ring_reset_start();
+    int          s;
+    int          slot;
+    int          taken;
+    int          gap;
+    real         delay;
+    bit          started;
+    logic [31:0] status;
+    load_case("regs", s);
+    open_sources(s);
+    poll_enable = 1'b1;
+    taken = 0;
+    for (int round = 0; round < START_ROUNDS; round++) begin
+      set_watchdog(100000);
+      write_config(s);
+      wait_idle();
+
+      // Send START after a random idle gap
+      // The gap moves byte 6 against the free-running snapshot handshake,
+      // which the ports do not show. Only some of its phases let a stale
+      // snapshot through, so the rounds must not all meet the same one.
+      gap = random_range(0, 7);
+      delay = (real'(random_range(100, 600)) + 550.0 * round) / 1000.0;
+      $display("round %0d: START at core cycle %0d after %0d idle ring cycles, ring reset %0.3f ns after byte 6",
+               round, core_cycle(), gap, delay);
+      wait_ring_idle();
+      start_arm_stripe = s;
+      forced_edge = ring_edge_count + gap;
+      ring_send(NODE_ID, REG_CTRL, 8'h01, 32'h1, 7, 1'b1, 1'b1, slot);
+
+      // Assert ring_rst_n 0 to 9 ns after the edge that takes byte 6
+      @(start_taken);
+      #(delay);
+      ring_rst_n = 1'b0;
+      wait_reply(slot);
+      if (reply_lost[slot])
+        fail("START got no answer");
+      release_ring_reset(RING_RESET_CYCLES + 1);
+
+      // Read STATUS from the first edge out of reset until NOT_VALID clears
+      read_after_ring_reset(REG_STATUS, slot, status);
+      ring_hold = 1'b0;
+      while (status[STATUS_NOT_VALID])
+        read_status(status);
+
+      // Judge STATUS by whether the core has taken beats
+      repeat (500) @(posedge clk);
+      started = pix_next > stripe_pix[s];
+      $display("round %0d: first STATUS with NOT_VALID clear %h, %0d pixel beats taken",
+               round, status, pix_next - stripe_pix[s]);
+      if (started && (!status[STATUS_BUSY] || status[STATUS_DONE]))
+        fail($sformatf("STATUS reads %h once NOT_VALID clears, but the core took the START", status));
+      if (!started && status[STATUS_BUSY])
+        fail($sformatf("STATUS reads %h once NOT_VALID clears, but the core took no START", status));
+      if (started)
+        taken++;
+
+      // Abandon the stripe by a core reset, except in the last round
+      if (round < START_ROUNDS - 1) begin
+        assert_core_reset();
+        @(posedge clk);
+        @(posedge clk);
+        restart_sources(s);
+        release_core_reset(CORE_RESET_CYCLES);
+      end else if (!started) begin
+        write_config(s);
+        wait_idle();
+        start_stripe(s);
+      end
+    end
+    if (taken == 0)
+      fail("the core took none of the STARTs, so no snapshot after them was checked");
+    $display("the core took %0d of %0d STARTs", taken, START_ROUNDS);
+
+    set_watchdog(100000);
+    finish_stripe(s);
+    check_latency(s, 0, 1'b1);
+  endtask
+
+  // Judge a CYCLE_COUNT read by its age at byte 2
+  // The value k-2 is present up to core edge k, so a snapshot holding it
+  // was taken at edge k or before. The age counts from that edge.
+  task automatic check_count_age(int slot, bit zero_allowed);
+    logic [31:0] value;
+    longint      edges;
+    real         age;
+    if (reply_lost[slot])
+      fail("CYCLE_COUNT read got no answer");
+    value = {reply_byte[slot][6], reply_byte[slot][5], reply_byte[slot][4], reply_byte[slot][3]};
+    if (value == 0) begin
+      if (!zero_allowed)
+        fail("CYCLE_COUNT reads 0: no snapshot since the ring reset");
+      $display("CYCLE_COUNT reads 0, no snapshot yet");
+      return;
+    end
+    edges = byte_edge[slot][2] - 1 - origin_edge - (longint'(value) + 2);
+    age = byte_offset[slot][2] + real'(edges) * period_ns;
+    $display("CYCLE_COUNT %0d, %0.2f ns old at byte 2", value, age);
+    if (age <= 0.0)
+      fail($sformatf("CYCLE_COUNT %0d is ahead of the core", value));
+    if (age > SNAPSHOT_AGE_NS)
+      fail($sformatf("CYCLE_COUNT %0d is %0.2f ns old at byte 2 of its read, over %0.1f ns", value, age, SNAPSHOT_AGE_NS));
+  endtask
+
+  // L1: CYCLE_COUNT after long ring resets mid-stripe
+  task automatic run_snapshot_age();
+    int          s;
+    int          slot;
+    int          cycles;
+    logic [31:0] value;
+    load_case("regs", s);
+    begin_stripe(s, 200000);
+    for (int round = 0; round < 3; round++) begin
+      repeat (random_range(1000, 3000)) @(posedge clk);
+      cycles = random_range(24, 48);
+      $display("ring reset of %0d cycles at core cycle %0d", cycles, core_cycle());
+      wait_ring_idle();
+      assert_ring_reset();
+      release_ring_reset(cycles);
+
+      // Read CYCLE_COUNT from the first edge out of reset on
+      read_after_ring_reset(REG_CYCLE_COUNT, slot, value);
+      check_count_age(slot, 1'b1);
+      ring_hold = 1'b0;
+      for (int i = 0; i < 3; i++) begin
+        ring_send(NODE_ID, REG_CYCLE_COUNT, 8'h00, 32'h0, 7, 1'b0, 1'b0, slot);
+        wait_reply(slot);
+        check_count_age(slot, 1'b0);
+      end
+    end
+    finish_stripe(s);
+    check_latency(s, 0, 1'b1);
+  endtask
+
+  // Write START and return the core edge count at its byte 6
+  task automatic write_ctrl(output longint byte6_edge);
+    int slot;
+    ring_send(NODE_ID, REG_CTRL, 8'h01, 32'h1, 7, 1'b0, 1'b0, slot);
+    wait_reply(slot);
+    if (reply_lost[slot])
+      fail("START got no answer");
+    byte6_edge = byte_edge[slot][6];
+  endtask
+
+  // START with STRIPE_ROWS above 4,096 ignored
+  task automatic run_rows_limit();
+    int          rows [0:2] = '{4112, 8192, 65520};
+    longint      byte6_edge;
+    logic [31:0] status;
+    logic [31:0] value;
+    int          s;
+    poll_enable = 1'b1;
+    set_watchdog(100000);
+    wait_idle();
+
+    // Accept 4,096 rows, then abandon that stripe by a core reset
+    reg_write(REG_STRIPE_ROWS, 32'd4096);
+    write_ctrl(byte6_edge);
+    repeat (2000) @(posedge clk);
+    if (ready_rise_edge < byte6_edge)
+      fail("START with STRIPE_ROWS 4096 raised no ready within 2000 cycles");
+    $display("START with STRIPE_ROWS 4096: ready rose %0d cycles after byte 6, core reset at core cycle %0d",
+             ready_rise_edge - byte6_edge, core_cycle());
+    assert_core_reset();
+    release_core_reset(CORE_RESET_CYCLES);
+    do
+      read_status(status);
+    while (status[STATUS_BUSY] || status[STATUS_NOT_VALID]);
+    if (status != 32'h0)
+      fail($sformatf("STATUS after the core reset reads %h, expected 0", status));
+
+    // Write START with each count above the limit
+    foreach (rows[i]) begin
+      reg_write(REG_STRIPE_ROWS, rows[i]);
+      write_ctrl(byte6_edge);
+      repeat (2000) @(posedge clk);
+      if (ready_rise_edge >= byte6_edge)
+        fail($sformatf("START with STRIPE_ROWS %0d opened a stripe: ready rose %0d cycles after byte 6",
+                       rows[i], ready_rise_edge - byte6_edge));
+      read_status(status);
+      $display("START with STRIPE_ROWS %0d: STATUS %h", rows[i], status);
+      if (status != 32'h8)
+        fail($sformatf("STATUS after START with STRIPE_ROWS %0d reads %h, expected START_IGNORED alone", rows[i], status));
+      reg_read(REG_STRIPE_ROWS, value);
+      if (value != rows[i])
+        fail($sformatf("STRIPE_ROWS reads %0d after writing %0d", value, rows[i]));
+    end
+
+    // Run a stripe, which clears START_IGNORED
+    load_case("regs", s);
+    open_sources(s);
+    run_stripes(s, s, s);
+    read_status(status);
+    if (status != 32'h2)
+      fail($sformatf("STATUS after the stripe reads %h, expected DONE alone", status));
+  endtask
+
+  task automatic run_test(string name);
+    if (name == "workload")
+      run_workload();
+    else if (name == "stalls")
+      run_stalls();
+    else if (name == "flat_ramp")
+      run_flat_ramp();
+    else if (name == "zero_motion")
+      run_zero_motion();
+    else if (name == "pauses")
+      run_pauses();
+    else if (name == "worst")
+      run_worst();
+    else if (name == "short")
+      run_short();
+    else if (name == "core_reset")
+      run_core_reset();
+    else if (name == "ring_reset")
+      run_ring_reset();
+    else if (name == "both_resets")
+      run_both_resets();
+    else if (name == "traj_order")
+      run_traj_order();
+    else if (name == "regs")
+      run_regs();
+    else if (name == "slow_consumer")
+      run_slow_consumer();
+    else if (name == "ring_reset_start")
+      run_ring_reset_start();
+    else if (name == "snapshot_age")
+      run_snapshot_age();
+    else if (name == "rows_limit")
+      run_rows_limit();
+    else
+      fail({"unknown test ", name});
+  endtask
+
   // Main sequence
+  // +test= may name several tests, separated by commas, which run one
+  // after the other. The default seed comes from the first name alone,
+  // so a test keeps its random choices when another is added behind it.
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string names;
+    string tests [$];
+    int    first;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    test_name = tests[0];
     void'($value$plusargs("cases=%s", case_root));
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1434,32 +1721,14 @@ module mesite_dbe_tb;
     power_on();
     $display("out of reset at core cycle %0d", core_cycle());
 
-    if (test_name == "workload")
-      run_workload();
-    else if (test_name == "stalls")
-      run_stalls();
-    else if (test_name == "flat_ramp")
-      run_flat_ramp();
-    else if (test_name == "zero_motion")
-      run_zero_motion();
-    else if (test_name == "pauses")
-      run_pauses();
-    else if (test_name == "worst")
-      run_worst();
-    else if (test_name == "short")
-      run_short();
-    else if (test_name == "core_reset")
-      run_core_reset();
-    else if (test_name == "ring_reset")
-      run_ring_reset();
-    else if (test_name == "both_resets")
-      run_both_resets();
-    else if (test_name == "traj_order")
-      run_traj_order();
-    else if (test_name == "regs")
-      run_regs();
-    else
-      fail({"unknown test ", test_name});
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        $display("test %s follows at core cycle %0d", test_name, core_cycle());
+        plain_stimulus();
+      end
+      run_test(test_name);
+    end
 
     poll_enable = 1'b0;
     repeat (200) @(posedge clk);
