@@ -391,8 +391,10 @@ Bench and RTL                              Lines             Branches
 =========================================  ================  ==============
 previous bench, RTL before the Wiener      93.7 %            87.2 %
 unit was split, no exclusions              (2,052 of 2,190)  (881 of 1,010)
-this bench (commit efbdb91),               99.66 %           99.55 %
+bench of commit efbdb91,                   99.66 %           99.55 %
 exclusions below                           (2,051 of 2,058)  (880 of 884)
+bench of commit 84920e9, RTL of a23746b,   99.66 %           99.55 %
+exclusions below                           (2,062 of 2,069)  (886 of 890)
 =========================================  ================  ==============
 
 Two branches were reached by new tests: the kernel hold of the trajectory
@@ -448,12 +450,17 @@ Mutants
 more in control logic, and runs every run of the bench against each.
 
 ============================  ===========  ==============  ============
-Bench and RTL                 All          Control logic   Time (2 jobs)
+Bench and RTL                 All          Control logic   Time
 ============================  ===========  ==============  ============
 previous bench, RTL before    27 of 30     18 of 20        733 s
 the Wiener unit was split
-this bench (commit efbdb91)   29 of 30     19 of 20        851 s
+bench of commit efbdb91       29 of 30     19 of 20        851 s
+bench of commit 84920e9,      29 of 30     19 of 20        601 s
+RTL of a23746b
 ============================  ===========  ==============  ============
+
+The last row ran with four jobs, the others with two. Its two survivors
+are the ones described below.
 
 Three survivors of the first run are caught now:
 
