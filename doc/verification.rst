@@ -141,8 +141,8 @@ A run can name several tests, separated by commas
 one power-on, and the sources and the consumer return to their defaults
 between them. The default seed is derived from the first name alone, so the
 leading test makes the same random choices as in a run of its own. The
-sign-off command accepts at most twelve runs, so the four newest tests each
-follow an older one in ``design.json``:
+sign-off command accepts at most twelve runs, so four tests each follow
+another one in ``design.json``:
 
 =========================================  ====================================
 Run                                        Tests, in order
@@ -278,17 +278,10 @@ that edge: the time from the last core edge before the ring edge, plus one
 taken through a further register stage would look older than it is, never
 younger.
 
-The bound of 60 ns follows from the timing in *Control, registers and
-resets* ("Status snapshots"). A snapshot is captured at most 15 ns (one
-ring synchronizer delay) after the core samples it. The next capture
-follows after two core delays of at most 3 ns and two more ring
-synchronizer delays, so a value is replaced at most 51 ns after it was
-sampled. A read that latches at the edge of that capture still gets the
-old value, so 51 ns is also the largest age at byte 2, and 9 ns remain as
-margin. The 15 ns assume that the first synchronizer stage resolves within
-its cycle, as every stage does in simulation. A late first stage on each
-ring crossing and each core crossing would add about 17 ns, for about
-68 ns.
+The bound of 60 ns (12 ``ring_clk`` cycles) is the one that *Control,
+registers and resets* derives in "Status snapshots", where a first
+synchronizer stage that resolves one edge late is allowed for. Simulation
+never resolves late, so the bench's values stay well below it.
 
 Running a run by hand
 ---------------------
@@ -314,70 +307,40 @@ for this page), half of it in ``flat_ramp``.
 Results
 -------
 
-On the RTL of commit 8620f24 and the bench of commit efbdb91, with the
+On the RTL of commit a23746b and the bench of commit a2d640e, with the
 default seeds, as run by ``signoff`` (sections ``bench``, ``coverage`` and
 ``mutants``):
 
-===============  ======  ===================================================
-Run              Result  Figures or cause
-===============  ======  ===================================================
-``workload``     pass    ``tile_cycles`` 2048, ``tile_latency`` 4363
-``stalls``       pass    5 of 14 tiles accepted after the stall, all within
-                         the bound
-``flat_ramp``    pass    462 tiles in the 1,072-row stripe, largest latency
-                         4355
-``zero_motion``  pass
-``pauses``       pass
-``worst``        pass
-``short``        pass
-``core_reset``   pass
-``ring_reset``   pass    the first ``STATUS`` read after the reset already
-                         shows ``BUSY`` without ``NOT_VALID``
-``both_resets``  pass    the stripe also passes in test mode
-``traj_order``   pass
-``regs``         pass
-===============  ======  ===================================================
+======================  ======  ===================================================
+Test                    Result  Figures or cause
+======================  ======  ===================================================
+``workload``            pass    ``tile_cycles`` 2048, ``tile_latency`` 4363
+``stalls``              pass    5 of 14 tiles accepted after the stall, all within
+                                the bound
+``slow_consumer``       pass    3,584 beats compared, both stripes end in ``DONE``
+``flat_ramp``           pass    462 tiles in the 1,072-row stripe, largest latency
+                                4366
+``zero_motion``         pass
+``pauses``              pass
+``worst``               pass
+``short``               pass
+``core_reset``          pass
+``snapshot_age``        pass    every ``CYCLE_COUNT`` value 22 to 43 ns old
+``ring_reset``          pass
+``ring_reset_start``    pass    the core took all 16 ``START`` writes, and the
+                                first ``STATUS`` with ``NOT_VALID`` clear read
+                                0x01 in each round
+``both_resets``         pass    the stripe also passes in test mode
+``traj_order``          pass
+``regs``                pass
+``rows_limit``          pass    ``STATUS`` 0x08 for 4,112, 8,192 and 65,520; 4,096
+                                accepted
+======================  ======  ===================================================
 
-The ramp of ``flat_ramp`` passes since the change to ties-to-even rounding
-and the new scaling. Before it, the ramp was up to 62 steps from its input.
-
-Tests of the three RTL fixes
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The four newest tests cover three defects of the RTL of commit 7068775,
-which commits 5f3ee14 (Wiener unit), 2dc912b (crossing) and a23746b
-(registers) mend. With this bench and the default seeds, ``signoff run
-signoff/mesite_dbe.toml --only lock,design,bench`` gives:
-
-====================  ==================================  ==========================
-Test                  RTL of 7068775                      RTL of a23746b
-====================  ==================================  ==========================
-``slow_consumer``     fails: assertion ``a_one_pending``  passes, 3,584 beats
-                      of the Wiener unit                  compared
-``snapshot_age``      fails: ``CYCLE_COUNT 40328 is       passes, every value 22 to
-                      132.73 ns old at byte 2 of its      43 ns old
-                      read``
-``ring_reset_start``  fails in round 0: ``STATUS reads    passes, the core took all
-                      00000002 once NOT_VALID clears,     16 ``START`` writes
-                      but the core took the START``
-``rows_limit``        fails: ``START with STRIPE_ROWS     passes, ``STATUS`` 0x08
-                      4112 opened a stripe: ready rose    for 4,112, 8,192 and
-                      16 cycles after byte 6``            65,520
-====================  ==================================  ==========================
-
-The tests that lead the four paired runs and the eight other runs pass on
-both. Built by hand with ``--no-assert``, ``slow_consumer`` also fails on
-the older RTL by its own checks: an output mismatch in row 16 of the
-64-row stripe (``a97ff00000`` for ``a8fff00000``), and a watchdog time-out
-when the 48-row stripe comes first.
-
-Whether a stale snapshot reaches the first read in ``ring_reset_start``
-depends on where byte 6 falls in the snapshot handshake, which the ports
-do not show. A copy of the bench that also watched the crossing's captures
-found the defect of the older RTL in 3 of the 6 phases of the handshake
-when the reset came less than 5 ns after byte 6, and in 2 of the 6 after
-that. With the random gaps, sixteen rounds miss it with a probability of
-about 1 in 10,000.
+Whether a stale snapshot could reach the first read in ``ring_reset_start``
+depends on where byte 6 falls in the snapshot handshake, which the ports do
+not show. The random gaps before each ``START`` spread the sixteen rounds
+over the phases of the handshake.
 
 Coverage
 --------
@@ -393,7 +356,7 @@ previous bench, RTL before the Wiener      93.7 %            87.2 %
 unit was split, no exclusions              (2,052 of 2,190)  (881 of 1,010)
 bench of commit efbdb91,                   99.66 %           99.55 %
 exclusions below                           (2,051 of 2,058)  (880 of 884)
-bench of commit 84920e9, RTL of a23746b,   99.66 %           99.55 %
+bench of commit a2d640e, RTL of a23746b,   99.66 %           99.55 %
 exclusions below                           (2,062 of 2,069)  (886 of 890)
 =========================================  ================  ==============
 
@@ -455,7 +418,7 @@ Bench and RTL                 All          Control logic   Time
 previous bench, RTL before    27 of 30     18 of 20        733 s
 the Wiener unit was split
 bench of commit efbdb91       29 of 30     19 of 20        851 s
-bench of commit 84920e9,      29 of 30     19 of 20        601 s
+bench of commit a2d640e,      29 of 30     19 of 20        601 s
 RTL of a23746b
 ============================  ===========  ==============  ============
 
@@ -612,8 +575,8 @@ Not yet checked
   ``ring_reset``, ``ring_reset_start`` and ``snapshot_age`` read from the
   first edge out of a ring reset and judge the first snapshot that clears
   it. The unit bench checks it in every ring cycle.
-* The 60 ns bound of ``snapshot_age`` assumes synchronizer stages that
-  resolve within their cycle, as in simulation.
+* No synchronizer stage resolves late in simulation, so ``snapshot_age``
+  never reaches the worst case of its 60 ns bound.
 * ``scan_in``, ``scan_out`` and shift with ``scan_en`` high. ``test_mode``
   is 1 only in the second half of ``both_resets``.
 * Widths other than ``DATA_WIDTH`` 14 (the bench overrides no parameter).
