@@ -237,6 +237,25 @@ def pin_boxes(net):
     return [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes]
 
 
+def breaching_nets(nets, top_level, step, count_path):
+    # The trunk nets with a shape below M5 outside their own pins' windows
+    breaching = []
+    for net in nets:
+        wire = net.getWire()
+        if wire is None:
+            raise SystemExit(f"trunk_alone: trunk net {net.getName()} is not routed")
+        areas = [(x0 - PIN_REACH_NM, y0 - PIN_REACH_NM, x1 + PIN_REACH_NM, y1 + PIN_REACH_NM)
+                 for x0, y0, x1, y1 in pin_boxes(net)]
+        if any(not any(area[0] <= box[0] and area[1] <= box[1] and box[2] <= area[2] and box[3] <= area[3]
+                       for area in areas) for _, box in low_shapes(wire, top_level)):
+            breaching.append(net)
+    log(f"{step}: {len(breaching)} trunk nets with shapes below {TRUNK_LAYER} outside their own pins' windows"
+        + (f": {', '.join(net.getName() for net in breaching)}" if breaching else ""))
+    with open(count_path + ".tmp", "w") as out:
+        out.write(f"{len(breaching)}\n")
+    return breaching
+
+
 def repair(block, guides_path, count_path):
     # Route again, each alone in its own pin windows, the trunk nets that left them
     # With the windows shared by all trunk nets, the router can still come
@@ -254,20 +273,7 @@ def repair(block, guides_path, count_path):
     layers = [layer for layer in tech.getLayers()
               if layer.getType() == "ROUTING" and 0 < layer.getRoutingLevel() < top_level]
     nets = trunk_nets(block)
-    breaching = []
-    for net in nets:
-        wire = net.getWire()
-        if wire is None:
-            raise SystemExit(f"trunk_alone: trunk net {net.getName()} is not routed")
-        areas = [(x0 - PIN_REACH_NM, y0 - PIN_REACH_NM, x1 + PIN_REACH_NM, y1 + PIN_REACH_NM)
-                 for x0, y0, x1, y1 in pin_boxes(net)]
-        if any(not any(area[0] <= box[0] and area[1] <= box[1] and box[2] <= area[2] and box[3] <= area[3]
-                       for area in areas) for _, box in low_shapes(wire, top_level)):
-            breaching.append(net)
-    log(f"repair: {len(breaching)} trunk nets with shapes below {TRUNK_LAYER} outside their own pins' windows"
-        + (f": {', '.join(net.getName() for net in breaching)}" if breaching else ""))
-    with open(count_path + ".tmp", "w") as out:
-        out.write(f"{len(breaching)}\n")
+    breaching = breaching_nets(nets, top_level, "repair", count_path)
     if breaching:
         remove_fence(block, saved["fence"])
         ids = {net.getId() for net in breaching}
@@ -321,25 +327,30 @@ def show(block, guides_path):
     log(f"{shown} hidden nets given back to the router")
 
 
-parser = argparse.ArgumentParser(description="Hide every net but the clock trunk from the router, or show them again.")
-parser.add_argument("step", choices=("hide", "repair", "show"))
-parser.add_argument("database")
-parser.add_argument("output")
-parser.add_argument("--guides", required=True, help="file that keeps the hidden nets' guides")
-parser.add_argument("--count", help="repair: file for the number of nets to route again")
-args = parser.parse_args()
-if args.step == "repair" and not args.count:
-    parser.error("repair needs --count")
+def main():
+    parser = argparse.ArgumentParser(description="Hide every net but the clock trunk from the router, or show them again.")
+    parser.add_argument("step", choices=("hide", "repair", "show"))
+    parser.add_argument("database")
+    parser.add_argument("output")
+    parser.add_argument("--guides", required=True, help="file that keeps the hidden nets' guides")
+    parser.add_argument("--count", help="repair: file for the number of nets to route again")
+    args = parser.parse_args()
+    if args.step == "repair" and not args.count:
+        parser.error("repair needs --count")
 
-log(f"reading {args.database}")
-db = odb.read_db(odb.dbDatabase.create(), args.database)
-if db is None or db.getChip() is None:
-    raise SystemExit(f"trunk_alone: cannot read {args.database}")
-block = db.getChip().getBlock()
-if args.step == "repair":
-    repair(block, args.guides, args.count)
-else:
-    {"hide": hide, "show": show}[args.step](block, args.guides)
-odb.write_db(db, args.output + ".tmp")
-os.replace(args.output + ".tmp", args.output)
-log(f"saved {args.output}")
+    log(f"reading {args.database}")
+    db = odb.read_db(odb.dbDatabase.create(), args.database)
+    if db is None or db.getChip() is None:
+        raise SystemExit(f"trunk_alone: cannot read {args.database}")
+    block = db.getChip().getBlock()
+    if args.step == "repair":
+        repair(block, args.guides, args.count)
+    else:
+        {"hide": hide, "show": show}[args.step](block, args.guides)
+    odb.write_db(db, args.output + ".tmp")
+    os.replace(args.output + ".tmp", args.output)
+    log(f"saved {args.output}")
+
+
+if __name__ == "__main__":
+    main()
