@@ -88,6 +88,24 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200
 free_shift_paths
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+
+# Delay the scan inputs at their chains' first flops
+# A scan_in port's minimum delay is 0 at the clock's mean arrival, so its
+# hold slack at the chain's first flop rests on how late the routed tree
+# clocks that flop. Sign-off read one such path at -1.8 ps at FF, 7 ps under
+# the repair's estimate, and the shift paths have microseconds of setup
+# slack, so each first flop with less than 20 ps of hold slack at FF gets a
+# delay cell ahead of its scan input.
+foreach port [get_ports {scan_in[*]}] {
+  foreach path_end [find_timing_paths -from $port -path_delay min -corner fast] {
+    set slack [get_property $path_end slack]
+    if {$slack < 20} {
+      set pin [get_property $path_end endpoint]
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin -buffer_name scan_in_delay -net_name scan_in_delay
+      puts "eco: delay cell ahead of [get_full_name $pin] for [get_full_name $port], [format %.1f $slack] ps of hold slack at FF"
+    }
+  }
+}
 hold_shift_paths
 
 # Size up the drivers of pins over the limits
