@@ -31,7 +31,7 @@ RUN    := scripts/run_stage.sh
 COMMON := flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.sdc
 
 .PHONY: test-function test-flow signoff gate-checks scan-shift reset-xcheck rules-report rules-report-placed clock-report clock-report-cts target-report model-check model-check-bad worst-paths
-.PHONY: all synth floorplan place global cts resized grouted trunk routed eco early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
+.PHONY: all synth floorplan place global cts resized grouted trunk routed eco trunkfix early early-global check check-global power-sources bench-signoff lockdesign function-signoff test clean-flow FORCE
 all: place
 
 # Synthesis
@@ -140,8 +140,20 @@ $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	openroad -python -exit scripts/rules_report.py $@ --out $(BUILD)/eco_rules || true
 	@grep "trunk wire below M5" $(BUILD)/eco_rules.txt
 
-$(BUILD)/eco.spef: $(BUILD)/eco.odb flow/extract.tcl
-	EXTRACT_STAGE=eco $(RUN) flow/extract.tcl $(BUILD)/logs/eco_extract.log
+# A trunk net that the main or ECO routing took below M5 is routed again,
+# alone in its pins' windows, and the nets around it after it
+$(BUILD)/trunkfix.stamp: $(BUILD)/eco.odb FORCE
+	@$(STAGE) $@ $< flow/trunk_fix.tcl scripts/trunk_fix.py scripts/trunk_alone.py scripts/odb_shapes.py $(COMMON)
+$(BUILD)/trunkfix.odb: $(BUILD)/trunkfix.stamp
+	openroad -python -exit scripts/trunk_fix.py $(BUILD)/eco.odb $(BUILD)/trunkfix_fenced.odb --guides $(BUILD)/trunkfix_fence.json --count $(BUILD)/trunkfix.txt
+	TRUNK_FIX_ROUND=trunk $(RUN) flow/trunk_fix.tcl $(BUILD)/logs/trunkfix_trunk.log
+	openroad -python -exit scripts/trunk_alone.py show $(BUILD)/trunkfix_trunk.odb $(BUILD)/trunkfix_shown.odb --guides $(BUILD)/trunkfix_fence.json
+	TRUNK_FIX_ROUND=others $(RUN) flow/trunk_fix.tcl $(BUILD)/logs/trunkfix_others.log
+	openroad -python -exit scripts/rules_report.py $@ --out $(BUILD)/trunkfix_rules || true
+	@grep "trunk wire below M5" $(BUILD)/trunkfix_rules.txt
+
+$(BUILD)/trunkfix.spef: $(BUILD)/trunkfix.odb flow/extract.tcl
+	EXTRACT_STAGE=trunkfix $(RUN) flow/extract.tcl $(BUILD)/logs/trunkfix_extract.log
 
 floorplan: $(BUILD)/rules.odb
 global: $(BUILD)/chains.odb
@@ -151,7 +163,8 @@ resized: $(BUILD)/resized.odb
 grouted: $(BUILD)/grouted.odb
 trunk: $(BUILD)/trunk.odb
 routed: $(BUILD)/routed.odb
-eco: $(BUILD)/eco.spef
+eco: $(BUILD)/eco.odb
+trunkfix: $(BUILD)/trunkfix.spef
 
 # Supply feed points of the sign-off configuration
 power-sources: $(BUILD)/rules.odb
@@ -177,8 +190,8 @@ rules-report: $(BUILD)/final.odb
 rules-report-placed: $(BUILD)/cts.odb
 	openroad -python -exit scripts/rules_report.py $(BUILD)/cts.odb --before-routing
 
-clock-report: $(BUILD)/eco.spef
-	CLOCK_DB=$(BUILD)/eco.odb CLOCK_SPEF_SLOW=$(BUILD)/eco.spef CLOCK_SPEF_FAST=$(BUILD)/eco.spef openroad -no_init -exit scripts/clock_report.tcl
+clock-report: $(BUILD)/trunkfix.spef
+	CLOCK_DB=$(BUILD)/trunkfix.odb CLOCK_SPEF_SLOW=$(BUILD)/trunkfix.spef CLOCK_SPEF_FAST=$(BUILD)/trunkfix.spef openroad -no_init -exit scripts/clock_report.tcl
 
 clock-report-cts: $(BUILD)/cts.odb
 	CLOCK_DB=$(BUILD)/cts.odb openroad -no_init -exit scripts/clock_report.tcl

@@ -44,6 +44,9 @@ synthesis (ORFS)      ``synth.v``           mapped netlist, flat
 ``eco.tcl``           ``eco_placed.odb``    timing ECO on the routed block:
                                             repair, legalization
 ``eco_route.tcl``     ``eco.odb``           routes of the changed nets
+``trunk_fix.tcl``     ``trunkfix.odb``      trunk nets that the later routing
+                                            took below M5 routed again, then
+                                            the nets around them
 ``finish.tcl``        ``final.odb``         fill, final DEF and netlist
 ====================  ====================  ===================================
 
@@ -422,6 +425,18 @@ on in a scratch build (trial C, on the Wiener region's placement):
   M5 (with holes of 0.03 um the blockages stood too close to the kept wires:
   9,987 markers in the first iteration); ``flow/trunk_repair.tcl`` routes
   them alone. The main routing follows as before.
+* The main routing and the ECO's routing can still rip up a trunk net and
+  route it again without the fence. Between clock gates a few tenths of a
+  micron apart the router then joins the pins on M3 and M4 (one net of
+  eight gates in the rasterizer, three shapes, in run 20).
+  ``scripts/trunk_fix.py`` finds such nets on the ECO's database, removes
+  their wires and those of every other signal net with a shape below M5
+  within 1 um of their pins, hides the latter as the trunk stage does, and
+  fences M1 to M4 in that region except in the nets' own split windows.
+  ``flow/trunk_fix.tcl`` routes the trunk nets alone there, and, once
+  ``scripts/trunk_alone.py show`` has removed the fence and given the other
+  nets back, routes those. With no such net the stage passes the database
+  through.
 
 ====================================  ================  =======  =========
 Trunk stage (run 14's placement       Shapes below M5   Of them  Trunk

@@ -27,7 +27,7 @@ Target                 Builds                                        Script
                        ``.csv``, after ``make views``
 =====================  ============================================  ===========================
 
-The finishing stage reads ``build/flow/eco.odb`` unless you name another
+The finishing stage reads ``build/flow/trunkfix.odb`` unless you name another
 routed database, for example ``make views FINISH_INPUT=build/flow/routed.odb``.
 It has a content stamp like the other stages, so it runs again only when its
 input database, its script, the constraints or the flow settings change.

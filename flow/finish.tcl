@@ -4,7 +4,7 @@ source flow/setup.tcl
 if {[info exists ::env(FLOW_BUILD)]} {
   set build $::env(FLOW_BUILD)
 }
-set input $build/eco.odb
+set input $build/trunkfix.odb
 if {[info exists ::env(FINISH_INPUT)]} {
   set input $::env(FINISH_INPUT)
 }

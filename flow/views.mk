@@ -1,6 +1,6 @@
 # Finishing and hand-off views
 
-FINISH_INPUT ?= $(BUILD)/eco.odb
+FINISH_INPUT ?= $(BUILD)/trunkfix.odb
 VIEWS        := build/views
 PYTHON_EXE   ?= python3
 DESIGN_VIEW  := $(VIEWS)/mesite_dbe

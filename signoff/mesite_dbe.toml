@@ -42,6 +42,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement; scan_out is tied low in the RTL"
 
+# Registers that synthesis moved
+# Yosys turns the seed table into a ROM, merges the seed[9] register into
+# its read port (memory_dff) and maps it back with 15 registers of its own
+# naming, so seed[9] of the netlist takes another next state. What seed[9]
+# feeds rests on the random runs, and the gate-level bench runs through it.
+[[retimed]]
+registers = ["u_wiener.seed[9]*"]
+reason = "Yosys merges the seed table's output register into a ROM read port and maps it back under other names"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -135,6 +135,7 @@ that database beside the floorplan and scan check.
 | `make` | synthesis and the project's own stages through detailed placement |
 | `make routed` | clock tree, repair, global routing, the clock trunk's own detailed routing, then every net's |
 | `make eco` | extraction, the timing ECO on the routed block and the routing of the changed nets, retried on DRT-1231 |
+| `make trunkfix` | clock trunk nets that the later routing took below M5 routed again alone, then the nets around them, and extraction |
 | `make finish gds` | fill, final database, DEF, netlist and GDS |
 | `make views` | the hand-off set in `build/views/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, the rules report) |
 | `make model-check` | each Liberty model against the final database and its SPEF, per corner and interface |
