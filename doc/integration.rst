@@ -9,19 +9,21 @@ its power grid on M9 and time it with its Liberty models. The files are
 described in *Mesite-DBE hand-off views*, and what the ports do is specified
 in *Mesite-DBE interface*.
 
-The figures on this page were read from run 18's build, which
-``make signoff`` made from a clean checkout of commit 2a698d7. That build
-is release 1.3 (*Release 1.3*), which supersedes releases 1.2, 1.1 and
-1.0. Its sign-off run ended ``SIGNOFF PASS`` with 0 router markers, clean
-LVS, DRC clean on the windows it drew, setup +6.4 ps and hold +2.5 ps,
-and its rules report counts
-no clock trunk shape below M5. Release 1.3 keeps the placement and the
-clock tree of release 1.2 (run 17) and differs only in the detailed wiring
-of the clock trunk. Each table of figures names the file that they were
-read from, and the release record gives the hand-off set's checksums. Release
-1.4 (run 19, commit 3a1fb59) repeats every figure on this page. Its GDS
-differs from release 1.3's only at the eight M7 strap ends described under
-`Open at hand-off`_, so you should use release 1.4's set.
+The figures on this page were read from run 21's build, which is release
+1.5. ``make signoff SIGNOFF_FLAGS=--record`` made it at commit 7f5c81e on
+the build of a clean checkout of commit a23746b. The stages up to global
+routing were identical by content and were not run again. The trunk stage
+ran again with an identical result, and the ECO, trunk-fix, finishing and
+view stages ran at 7f5c81e. Its sign-off run ended ``SIGNOFF PASS`` with
+28 sections passed, 0 router markers, clean LVS, DRC clean on the windows
+it drew, setup +10.2 ps and hold +4.2 ps, and its rules report counts no
+clock trunk shape below M5. Release 1.5 supersedes releases 1.4 to 1.0.
+Their RTL has three defects that release 1.5 repairs: a consumer slower
+than the engine can make it lose a tile, the status snapshot that clears
+``NOT_VALID`` after a ring reset can be one taken before the reset, and a
+``START`` with ``STRIPE_ROWS`` above 4,096 is accepted. Each table of
+figures names the file that they were read from, and the record *Release
+1.5* gives the hand-off set's checksums.
 
 Placing the block
 -----------------
@@ -29,7 +31,7 @@ Placing the block
 The outline is fixed. Later runs keep the same die and core.
 
 ===============  =========================================  ======================
-Item             Value                                      Read from (run 18)
+Item             Value                                      Read from (run 21)
 ===============  =========================================  ======================
 die              300.996 x 189.540 um (57,051 um2)          abstract ``SIZE``
 core             298.836 x 187.380 um, lower left corner    sign-off report,
@@ -84,7 +86,7 @@ south  M5     ``scan_in[0]`` to ``[7]``           x = 151.500 to 166.092    2.06
 south  M5     ``scan_out[0]`` to ``[7]``          x = 168.156 to 182.748    2.06 to 2.11
 =====  =====  ==================================  ========================  ============
 
-Read from the ``final.def`` and abstract of run 18, commit 2a698d7, which
+Read from the ``final.def`` and abstract of run 21, commit 7f5c81e, which
 agree on every pin. The die, the core and every pin stand where they stood
 in run 13.
 
@@ -113,7 +115,7 @@ register ring  ``ring_in_data``,       ``ring_out_data``,      ``ring_clk``  2.0
 =============  ======================  ======================  ============  ======  ======
 
 The budgets are set in ``constraints/func.sdc``. The figures above were
-read from ``mesite_dbe_func.sdc`` of run 18 (commit 2a698d7), and those of
+read from ``mesite_dbe_func.sdc`` of run 21 (commit 7f5c81e), and those of
 scan shift below from its ``mesite_dbe_shift.sdc``. Sign-off timed the
 block with a ``BUFx2_ASAP7_75t_R`` on every input, a ``BUFx4_ASAP7_75t_R``
 on each clock pin and 4 fF on every output. In scan shift every signal port
@@ -136,7 +138,7 @@ strip 0.096 um wide, centred on the track, so that a 0.032 um wire of yours
 on the track keeps the layer's spacing of 0.032 um to the obstruction. The
 strip of the first track runs from the die edge to x = 0.064 um. The
 block's own M7 shapes (grid straps and short signal wires) stand only on
-the other tracks, and the rules report of run 18 found no block shape on a
+the other tracks, and the rules report of run 21 found no block shape on a
 reserved track.
 
 M8 and M9 carry only the block's power grid. The abstract puts no
@@ -162,7 +164,7 @@ M9     vertical    1.6     5.0       x = 4.58 + 5.0 k,     x = 2.08 + 5.0 k,    
                                      60 straps to 299.58   60 straps to 297.08   187.46
 =====  ==========  ======  ========  ====================  ====================  ==============
 
-Read from the abstract of run 18, commit 2a698d7.
+Read from the abstract of run 21, commit 7f5c81e.
 
 Feed points
 ^^^^^^^^^^^
@@ -182,7 +184,7 @@ VDD   24.580 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 VSS   27.080 + 50 k, k = 0 to 5         24.503, 71.347, 118.192 and 165.037
 ====  ================================  =======================================
 
-Read from the IR analysis of run 18's sign-off run (commit 2a698d7), which
+Read from the IR analysis of run 21's sign-off run (commit 7f5c81e), which
 fed both rails at these points.
 
 Static drop
@@ -205,8 +207,8 @@ VSS   12.9 mV (1.84%)      61%         8.1 mV (1.16%)     inverse transpose SRAM
                                                           at (210.9, 124.5) um
 ====  ===================  ==========  =================  ==================================
 
-Read from the sign-off report of run 18, commit 2a698d7. The drop was computed
-at 155.9 mW, the workload's power at TT, which is about 0.22 A per rail. Of
+Read from the sign-off report of run 21, commit 7f5c81e. The drop was computed
+at 156.0 mW, the workload's power at TT, which is about 0.22 A per rail. Of
 that power, 120.9 mW is in the SRAMs. Sign-off adds the specification's
 estimated macro power to each SRAM on top of the SRAM model's own figure,
 and that model is typical only, so both the power and the drop are
@@ -227,10 +229,10 @@ Clock         Corner  Model,    Model,    Mean      Insertion  Skew
                       earliest  latest    arrival   (ps)       (ps)
                       (ps)      (ps)      (ps)
 ============  ======  ========  ========  ========  =========  ======
-``clk``       SS      159.0     224.1     220.8     259.1      59.0
-``clk``       FF      109.2     157.4     144.0     174.0      45.2
-``ring_clk``  SS      70.8      86.0      96.0      108.9      10.3
-``ring_clk``  FF      45.7      55.4      57.7      66.0       7.1
+``clk``       SS      157.1     227.8     217.1     263.2      66.7
+``clk``       FF      108.4     158.2     141.0     174.9      47.7
+``ring_clk``  SS      68.6      86.6      96.4      109.4      14.2
+``ring_clk``  FF      44.2      55.3      57.9      65.8       9.4
 ============  ======  ========  ========  ========  =========  ======
 
 The model columns are the ``min_clock_tree_path`` and
@@ -238,12 +240,12 @@ The model columns are the ``min_clock_tree_path`` and
 ``mesite_dbe_fast.lib``, which start at the pin without a driver. The mean
 arrival at the registers is the sign-off run's. Insertion (the latest sink)
 and skew come from the project's clock report on the block after the ECO
-with its extracted parasitics, over every register and SRAM clock pin. The
-last three columns were timed with the functional constraints, which put a
-``BUFx4_ASAP7_75t_R`` on the pin, and the clock report also applies their
-5% derate. All are from run 18, commit 2a698d7. The pin capacitance of
-``clk`` is 10.35 fF at SS and 10.84 fF at FF, and that of ``ring_clk``
-6.17 fF and 6.66 fF.
+and the trunk fix, with its extracted parasitics, over every register and
+SRAM clock pin. The last three columns were timed with the functional
+constraints, which put a ``BUFx4_ASAP7_75t_R`` on the pin, and the clock
+report also applies their 5% derate. All are from run 21, commit 7f5c81e.
+The pin capacitance of ``clk`` is 10.53 fF at SS and 11.03 fF at FF, and
+that of ``ring_clk`` 6.19 fF and 6.68 fF.
 
 The port budgets count from the mean arrival at the block's registers.
 They hold as given when your registers on these interfaces see the clock
@@ -268,7 +270,7 @@ data and valid outputs, ready outputs              rising edge of their clock to
 =================================================  ===========================================
 
 The arcs were read from ``mesite_dbe_slow.lib`` and ``mesite_dbe_fast.lib``
-of run 18, which have the same arcs.
+of run 21, which have the same arcs.
 
 Resets
 ------
@@ -326,24 +328,26 @@ gates pass the clock while the chains shift. ``test_mode`` bypasses the two
 reset synchronizers. Tie both low in functional use. The models carry no
 arc for them, so your timing must treat them as static.
 
-======  =====================  =====================  ============  ============
-Chain   Input                  Output                 Clock         Length
-======  =====================  =====================  ============  ============
-0 to 6  ``scan_in[0]`` to      ``scan_out[0]`` to     ``clk``       1,734 each
+======  =====================  =====================  ============  ============  ==========
+Chain   Input                  Output                 Clock         Length        Polarity
+======  =====================  =====================  ============  ============  ==========
+0       ``scan_in[0]``         ``scan_out[0]``        ``clk``       1,735         inverted
+1 to 6  ``scan_in[1]`` to      ``scan_out[1]`` to     ``clk``       1,734 each    true
         ``[6]``                ``[6]``
-7       ``scan_in[7]``         ``scan_out[7]``        ``ring_clk``  442
-======  =====================  =====================  ============  ============
+7       ``scan_in[7]``         ``scan_out[7]``        ``ring_clk``  442           true
+======  =====================  =====================  ============  ============  ==========
 
-Read from the chain stitching log of run 18, commit 2a698d7, 12,580 flops
-in all. Both clocks shift at 100 MHz, and a full load of the longest chains
-takes 17.3 us. The ASAP7 scan flop has only an inverting output, so every
-stage inverts. Each chain has an even length, so a bit appears on
-``scan_out`` with the value with which it entered, after L rising edges of
-its clock for a chain of length L. The project's scan shift check
-(*Gate-level checks*) passed on run 18's final netlist with no mismatch on
-any chain, and sign-off timed the shift mode with a setup slack of
-+7.40 ns at SS and a hold slack of +2.5 ps at SS and +5.0 ps at FF.
-Capture and test patterns have not been run.
+Read from the chain stitching log of run 21, commit 7f5c81e, 12,581 flops
+in all. Both clocks shift at 100 MHz, and a full load of the longest chain
+takes 17.35 us. The ASAP7 scan flop has only an inverting output, so every
+stage inverts. A bit appears on ``scan_out`` after L rising edges of its
+clock for a chain of length L. On a chain of even length it keeps the
+value with which it entered, and on chain 0, whose length is odd, it comes
+out inverted. The project's scan shift check (*Gate-level checks*) passed
+on run 21's final netlist with no mismatch on any chain and found the
+polarities above. Sign-off timed the shift mode with a setup slack of
++7.37 ns at SS and a least hold slack of +17.0 ps at SS and +4.2 ps at FF
+(see `Open at hand-off`_). Capture and test patterns have not been run.
 
 The timing models cover the functional mode only. Time scan shift flat,
 with ``mesite_dbe.v`` or ``mesite_dbe_pg.v``, the SPEF and
@@ -359,8 +363,8 @@ File                       Corner  Conditions
 ``mesite_dbe_fast.lib``    FF      0.77 V, 0 C
 =========================  ======  ================
 
-Each model was written from the final database of run 18 (release 1.3),
-commit 2a698d7, with that corner's libraries, the extracted parasitics and
+Each model was written from the final database of run 21 (release 1.5),
+commit 7f5c81e, with that corner's libraries, the extracted parasitics and
 the functional constraints without their driving cells and output loads
 (*Mesite-DBE hand-off views*, section *Timing models*). The conditions
 above are those in the models' headers. It contains the clock arcs listed
@@ -377,45 +381,64 @@ so are the power and the drop under `Power`_.
 Open at hand-off
 ----------------
 
-The sign-off command's full run on the release build ended ``SIGNOFF
-PASS`` with 28 sections passed, and the release run (``--release``) ended
-``SIGNOFF PASS`` with 29. Routing, drc and lvs, which were open in release
-1.0, passed in run 18. The router left 0 markers after the ECO
-(``eco_drc.rpt``). In run 18's sign-off report the trace of the GDS's metal
-and vias found 0 shorts and 0 opens, and the DRC deck ran its 258 rules on
-118 of the die's 589 windows with no violation, apart from 44,530 markers
-in 14 rules that stock blocks also break, which sign-off does not judge.
-Other draws of windows (``--seed``) found 4 markers of V7.M7.EN.1 in
-release 1.3's GDS, at M7 strap ends beside SRAMs. A scan of every V7 cut
-found 8 such ends, given in the record *DRC beyond the sampled windows* in
-the repository's ``runs/``. Release 1.4 extends those ends, and the draws
-of seeds 2 and 5 pass on it. This item stays open:
+The sign-off command's run on the release build ended ``SIGNOFF PASS
+mesite_dbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record``. The router left 0 markers after the ECO
+(``eco_drc.rpt``) and after the trunk fix (``trunkfix_trunk_drc.rpt`` and
+``trunkfix_others_drc.rpt``). In run 21's sign-off report the trace of the
+GDS's metal and vias found 0 shorts and 0 opens, and the DRC deck ran its
+258 rules on 118 of the die's 589 windows with no violation, apart from
+44,358 markers in 13 rules that stock blocks also break, which sign-off
+does not judge. The sign-off run checked only its default draw of windows.
+This item stays open:
 
 ============  ========================================================  ==========================================
 Item          Figure                                                    What it means for you
 ============  ========================================================  ==========================================
-hold margin   least hold slack +2.5 ps (shift, SS, ``scan_in[0]`` to    Flat timing at a top may read hold a few
-              its chain's first flop) and +5.0 ps (func, FF), after     ps worse than the block alone. The
-              the specification's 8 ps hold uncertainty (run 18)        sign-off tool's notes (``signoff help
-                                                                        closing``, section *asap7, at 20,000 cells
+hold margin   least hold slack +4.2 ps (func and shift, FF,             Flat timing at a top may read hold a few
+              ``u_front.u_raster.project_count[4]`` to the              ps worse than the block alone. The
+              trajectory SRAM's ``addr_in[2]``), after the              sign-off tool's notes (``signoff help
+              specification's 8 ps hold uncertainty (run 21)            closing``, section *asap7, at 20,000 cells
                                                                         and more*) give 4 to 6 ps on another
                                                                         block. Time hold flat with the SPEF and
-                                                                        the netlist. The margin of ``scan_in[0]``
-                                                                        also follows your input delay. A larger
-                                                                        margin from the ECO alone failed in a
-                                                                        trial (record *Hold margin* in the
+                                                                        the netlist. The margins of the input
+                                                                        paths below also follow your input delay.
+                                                                        A larger margin from the ECO alone failed
+                                                                        in a trial (record *Hold margin* in the
                                                                         repository's ``runs/``).
 ============  ========================================================  ==========================================
 
-The hold figures were read from the sign-off report of run 18, commit
-2a698d7. The rules report is no longer open. In release 1.2 it counted 13
-clock trunk shapes below M5, whose causes are given in *Release 1.2*,
-section *Figures*. Release 1.3 routed those nets again, and the
-``mesite_dbe_rules.txt`` of run 18 counts 0 trunk shapes, 0 padding
-violations and 0 shapes on reserved M7 tracks, so the trunk rule is met.
-CI, which had been listed here at 27.9 minutes against its aim of 20, took
-13.5 minutes at commit 5115666, a flow change that leaves every database
-the same (record *CI time* in the repository's ``runs/``).
+The least hold slack of each mode and corner is:
+
+=====  ======  ==========  ====================================================================
+Mode   Corner  Slack (ps)  Path
+=====  ======  ==========  ====================================================================
+func   SS      +17.0       ``pix_in_data[25]`` to ``u_front.u_pix_in.beat_data[25]``
+func   TT      +11.4       ``pix_in_data[25]`` to ``u_front.u_pix_in.beat_data[25]``
+func   FF      +4.2        ``u_front.u_raster.project_count[4]`` to the trajectory SRAM
+shift  SS      +17.0       ``pix_in_data[25]`` to ``u_front.u_pix_in.beat_data[25]``
+shift  TT      +11.4       ``pix_in_data[25]`` to ``u_front.u_pix_in.beat_data[25]``
+shift  FF      +4.2        ``u_front.u_raster.project_count[4]`` to the trajectory SRAM
+=====  ======  ==========  ====================================================================
+
+At FF the path from ``pix_in_data[25]`` has +4.7 ps. In scan shift the
+least slack on a scan input (``SI``) pin is +17.2 ps at SS, from
+``scan_in[5]`` to its chain's first flop, and +5.6 ps at FF, on the chain
+hop from ``u_wiener.fetch_addr0[7]`` to ``u_wiener.high_second[2][7]``.
+The ECO puts a delay cell ahead of each chain's first flop whose scan-in
+hold slack at FF is under 20 ps on its own timing. In this build these
+were the first flops of ``scan_in[2]`` and ``scan_in[0]``, which sign-off
+times at +60.8 and +58.1 ps at FF. Sign-off times ``scan_in[5]`` at
++11.3 ps at FF, and the ECO added no delay cell for it (``eco.log``).
+
+The hold figures were read from the sign-off report of run 21, commit
+7f5c81e (``hold.rpt`` and ``sta.tsv`` of each mode and corner). The rules
+report is no longer open. The ``mesite_dbe_rules.txt`` of run 21 counts 0
+trunk shapes below M5 outside pin access, 0 padding violations and 0 shapes
+on reserved M7 tracks, so the trunk rule is met. CI, which had been listed
+here at 27.9 minutes against its aim of 20, took 13.5 minutes at commit
+5115666, a flow change that leaves every database the same (record *CI
+time* in the repository's ``runs/``).
 
 The GDS has no metal fill and no decap cells, and its SRAMs are empty cells
 whose layout must come from the memory supplier (*Mesite-DBE hand-off

@@ -237,10 +237,11 @@ release record. The counts of release 1.2 below were read from
 ``mesite_dbe_rules.txt`` in run 17's set, from ``make views`` on its final
 database, and the whole report is copied in ``runs/rules_release_1_2.txt``.
 Releases 1.3 (run 18) and 1.4 (run 19, commit 3a1fb59) have the same
-rules report, copied in ``runs/rules_release_1_3.txt``. The model check
-results under `Results of release 1.4`_ were read from run 19's files. The
-run times under `Run times`_ were not measured on runs 17 to 19, and the
-other tables on this page give no figures of a run.
+rules report, copied in ``runs/rules_release_1_3.txt``, and release 1.5's
+(run 21, commit 7f5c81e) is copied in ``runs/rules_release_1_5.txt``. The
+model check results under `Results of release 1.5`_ were read from run
+21's files. The run times under `Run times`_ were not measured on runs 17
+to 21, and the other tables on this page give no figures of a run.
 
 =====================================  ==============  ==============
 Count                                  Release 1.2     Release 1.3, 1.4
@@ -368,61 +369,59 @@ run on run 17's views. On run 18's views (release 1.3) it failed the 16
 slow rows and passed the 16 fast ones, with the first row at 396.54 ps
 against 270.92 ps (difference 125.62 ps, limit 26.88 ps).
 
-Results of release 1.4
+Results of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
 These figures are from ``make model-check`` on the final database and
-views of run 19 (release 1.4, commit 3a1fb59), with the default settings
-above, as written to ``build/views_check/model_check.txt``. Run 18
-(release 1.3) gave the same rows, since the two releases share their
-netlist, parasitics and models. Every row passed. Slacks and differences
-are in ps.
+views of run 21 (release 1.5, commit 7f5c81e), with the default settings
+above, as written to ``build/views_check/model_check.txt``. Every row
+passed. Slacks and differences are in ps.
 
 ================  =======  ======  ========  =========  ==========  ======
 Interface         Ports    Check   Model     Database   Difference  Limit
 ================  =======  ======  ========  =========  ==========  ======
 **slow**
-pixel in          inputs   setup   297.80    270.92     26.88       26.88
-pixel in          inputs   hold    -122.98   -138.76    15.78       15.78
-pixel in          outputs  setup   -99.17    -99.17     0.00        0
-pixel in          outputs  hold    479.00    371.58     107.42      162.59
-pixel out         inputs   setup   308.28    283.08     25.20       25.20
-pixel out         inputs   hold    -95.45    -111.85    16.40       16.40
-pixel out         outputs  setup   -46.47    -46.47     0.00        0
-pixel out         outputs  hold    295.68    278.42     17.26       51.01
-trajectory        inputs   setup   389.87    371.21     18.66       18.66
-trajectory        inputs   hold    -120.71   -136.97    16.26       16.26
-trajectory        outputs  setup   -67.66    -67.66     0.00        0
-trajectory        outputs  hold    425.34    367.79     57.55       104.87
-ring              inputs   setup   2525.90   2497.95    27.95       27.95
-ring              inputs   hold    -17.59    -25.93     8.34        8.34
-ring              outputs  setup   2566.59   2566.59    0.00        0
-ring              outputs  hold    176.87    164.78     12.09       33.36
+pixel in          inputs   setup   288.27    261.76     26.51       26.51
+pixel in          inputs   hold    -152.26   -162.16    9.90        9.90
+pixel in          outputs  setup   -127.86   -127.86    0.00        0
+pixel in          outputs  hold    493.94    399.72     94.22       163.14
+pixel out         inputs   setup   310.18    284.47     25.71       25.71
+pixel out         inputs   hold    -101.82   -118.82    17.00       17.00
+pixel out         outputs  setup   -119.15   -119.15    0.00        0
+pixel out         outputs  hold    296.26    278.52     17.74       51.98
+trajectory        inputs   setup   349.48    329.05     20.43       20.43
+trajectory        inputs   hold    -117.32   -133.27    15.95       15.95
+trajectory        outputs  setup   -125.86   -125.86    0.00        0
+trajectory        outputs  hold    467.75    382.58     85.17       148.28
+ring              inputs   setup   2574.04   2548.27    25.77       25.77
+ring              inputs   hold    -29.35    -36.91     7.56        7.56
+ring              outputs  setup   2623.51   2623.51    0.00        0
+ring              outputs  hold    168.17    158.96     9.21        29.50
 **fast**
-pixel in          inputs   setup   396.54    380.54     16.00       16.00
-pixel in          inputs   hold    -108.25   -118.73    10.48       10.48
-pixel in          outputs  setup   111.46    111.46     0.00        0
-pixel in          outputs  hold    287.98    217.90     70.08       105.64
-pixel out         inputs   setup   408.59    393.51     15.08       15.08
-pixel out         inputs   hold    -81.43    -92.07     10.64       10.64
-pixel out         outputs  setup   172.99    172.99     0.00        0
-pixel out         outputs  hold    175.61    167.23     8.38        27.90
-trajectory        inputs   setup   431.94    420.71     11.23       11.23
-trajectory        inputs   hold    -100.40   -110.49    10.09       10.09
-trajectory        outputs  setup   122.92    122.92     0.00        0
-trajectory        outputs  hold    252.89    214.85     38.04       67.23
-ring              inputs   setup   2746.36   2731.26    15.10       15.10
-ring              inputs   hold    -28.06    -32.75     4.69        4.69
-ring              outputs  setup   2755.36   2755.36    0.00        0
-ring              outputs  hold    96.15     90.66      5.49        17.20
+pixel in          inputs   setup   382.69    367.78     14.91       14.91
+pixel in          inputs   hold    -112.37   -118.89    6.52        6.52
+pixel in          outputs  setup   80.51     80.51      0.00        0
+pixel in          outputs  hold    310.37    231.58     78.79       122.91
+pixel out         inputs   setup   428.74    413.87     14.87       14.87
+pixel out         inputs   hold    -93.77    -104.50    10.73       10.73
+pixel out         outputs  setup   117.92    117.92     0.00        0
+pixel out         outputs  hold    179.52    170.11     9.41        29.47
+trajectory        inputs   setup   401.65    389.22     12.43       12.43
+trajectory        inputs   hold    -99.07    -109.03    9.96        9.96
+trajectory        outputs  setup   72.70     72.70      0.00        0
+trajectory        outputs  hold    293.10    217.70     75.40       114.60
+ring              inputs   setup   2766.57   2752.62    13.95       13.95
+ring              inputs   hold    -32.63    -36.91     4.28        4.28
+ring              outputs  setup   2791.95   2791.95    0.00        0
+ring              outputs  hold    90.89     86.58      4.31        15.42
 ================  =======  ======  ========  =========  ==========  ======
 
 At every row with an exact limit, the inputs and the output setup, the
 difference equals its limit to 0.01 ps.
 
 The model's setup and hold arcs are exactly the database's figures without
-derates, so at the top the model is optimistic on inputs by 8.3 to 28.0 ps
-at SS and by 4.7 to 16.0 ps at FF. You should add the row's difference as
+derates, so at the top the model is optimistic on inputs by 7.6 to 26.5 ps
+at SS and by 4.3 to 14.9 ps at FF. You should add the row's difference as
 margin on the paths into the block, or time those interfaces flat with
 ``mesite_dbe.v``, the SPEF and ``mesite_dbe_func.sdc``.
 
@@ -430,11 +429,11 @@ Output setup now agrees exactly. Each clock-to-output arc holds the
 database's latest arrival without derates, and the top's 5% late derate on
 the model's cell brings it to the database's derated arrival. For
 ``pix_in_ready`` at SS the model and the database both give a slack of
--99.08 ps. Run 12's models,
+-127.86 ps. Run 12's models,
 written with the 4 fF load, were 6.2 to 6.3 ps pessimistic on these rows at
 SS and 3.1 to 3.2 ps at FF.
 
-Hold at the outputs is optimistic by 5 to 107 ps, most on ``pix_in_ready``
+Hold at the outputs is optimistic by 4 to 94 ps, most on ``pix_in_ready``
 and ``traj_ready``. Besides the short path from their own flop, both have a
 long path from the core reset synchronizer, and the model's one arc holds
 that long path. For hold at the block's outputs, use the database column of

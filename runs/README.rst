@@ -94,6 +94,19 @@ Run  Netlist     Stage reached         WNS (ps)  TNS (ns)  Hold (ps)    Overflow
                  placement; full
                  sign-off and
                  --release
+20   RTL of      clean checkout,       +10.2     0          -1.8        0         0              97,269 cells,
+     a23746b     routed, ECO, GDS,                          (shift FF)  (global)                 trunk 3 shapes
+     (three      views; sign-off                                                                 below M5
+     repairs),   FAIL: rtl, slack,
+     95,690      record
+     cells
+21   same        release 1.5: run      +10.2     0          +4.2        0         0              97,271 cells,
+     netlist,    20's build to global                       (both       (global)                 trunk 0 shapes
+     scan-in     routing; ECO with                          modes FF)                            below M5
+     delay       scan-in delay cells,
+     cells,      trunk fix stage;
+     trunk fix   full sign-off and
+     (7f5c81e)   --release
 ===  ==========  ====================  ========  ========  ===========  ========  =============  ===================
 
 Two trials between runs 13 and 14 were judged at global route and not
@@ -149,6 +162,12 @@ Records:
 * ``release_1_2.rst``: release 1.2 (run 17), both verdicts, the figures,
   the checksums and what is open; ``rules_release_1_2.txt`` is a copy
   of its rules report.
+* ``release_1_5.rst``: release 1.5 (runs 20 and 21), the three RTL
+  repairs and their tests, run 20's three sign-off failures, their causes
+  and fixes (scan-in delay cells, the trunk fix stage, ``seed[9]`` listed
+  as moved by synthesis), both verdicts of run 21, the figures, the
+  checksums and what is open; ``rules_release_1_5.txt`` is a copy of its
+  rules report.
 * ``release_1_4.rst``: release 1.4 (run 19), what changed, both verdicts,
   the DRC draws on its GDS, the checksums and what is open.
 * ``release_1_3.rst``: release 1.3 (run 18), the trunk by stage, both
@@ -165,9 +184,9 @@ Records:
   routed database (332 hold buffers, one endpoint left at -4.97 ps,
   incremental global route congested); not taken into the flow.
 
-``layout.png`` shows the finished block of run 19 (release 1.4, commit
-3a1fb59; the same picture as run 18's) after the ECO and fill, with the clock
-wires on M5 and M6 in white and the filler cells left out, and
+``layout.png`` shows the finished block of run 21 (release 1.5, commit
+7f5c81e) after the ECO, the trunk fix and fill, with the clock wires on M5
+and M6 in white and the filler cells left out, and
 ``placement.png`` the
 placed design of run 7 (macros in blue with their pin edge in red, cell
 density in green). Both are drawn by ``scripts/draw_layout.py`` from the
