@@ -13,8 +13,9 @@ The figures on this page were read from run 21's build, which is release
 1.5. ``make signoff SIGNOFF_FLAGS=--record`` made it at commit 7f5c81e on
 the build of a clean checkout of commit a23746b. The stages up to global
 routing were identical by content and were not run again. The trunk stage
-ran again with an identical result, and the ECO, trunk-fix, finishing and
-view stages ran at 7f5c81e. Its sign-off run ended ``SIGNOFF PASS`` with
+ran again with an identical result, the ECO ran at commit d0e3de1, whose
+stage inputs 7f5c81e keeps, and the trunk-fix, finishing and view stages
+ran at 7f5c81e. Its sign-off run ended ``SIGNOFF PASS`` with
 28 sections passed, 0 router markers, clean LVS, DRC clean on the windows
 it drew, setup +10.2 ps and hold +4.2 ps, and its rules report counts no
 clock trunk shape below M5. Release 1.5 supersedes releases 1.4 to 1.0.

@@ -34,8 +34,9 @@ criteria are met and `make signoff` exits 0.
 Run 21 used the build of run 20, a clean checkout of commit a23746b. Make
 reruns a stage only when the content of its inputs changes, so synthesis to
 global routing were not run again, the trunk stage ran again with an
-identical result (its script was restructured), and the ECO, the new trunk
-fix stage, finishing, the views and sign-off ran at 7f5c81e.
+identical result (its script was restructured), the ECO ran at d0e3de1,
+whose stage inputs 7f5c81e keeps, and the new trunk fix stage, finishing,
+the views and sign-off ran at 7f5c81e.
 
 Release 1.5 repairs three RTL defects of releases 1.4 to 1.0, each found
 at the ports and each with a bench test that fails on the old RTL: a
@@ -103,6 +104,9 @@ What is open:
   room for flat timing at a top, which the sign-off tool's notes put at 4
   to 6 ps worse than a block alone. The integration notes list it, and an
   ECO trial with a 10 ps hold margin failed (record *Hold margin*).
+* The ECO's 20 ps threshold for the scan-in delay cells rests on its own
+  timing, which gave `scan_in[5]` 20 ps or more at FF where sign-off reads
+  +11.3 ps.
 * Run 21 reused run 20's build through global routing by content stamps;
   no single clean `make signoff` was run at 7f5c81e (record *Release
   1.5*).
