@@ -85,7 +85,7 @@ figure and cause; it has no row.
 | DRC | clean | pass, 258 rules on the 118 windows that sign-off samples (other draws not run on this release) | 7f5c81e | met |
 | Logic sign-off (rtl, equiv, structure, crossings, gate-level bench) | pass | all pass; rtl with `u_wiener.seed[9]` listed as moved by synthesis, 205 of 39,946 points on random runs | 7f5c81e | met |
 | Scan shift, four-state reset (own, final netlist) | pass | 8 chains, 12,581 flops, no mismatch; no control output unknown after reset | 7f5c81e | met |
-| CI time | well inside 180 minutes, aim 20 | 14 min 4 s from a clean checkout with an empty HOME on an idle machine (13 min 29 s at 5115666, 27 min 51 s at 19d4f35, 32 min 34 s at 48a88d2) | 8597214 | met |
+| CI time | well inside 180 minutes, aim 20 | 18 min 56 s from a clean checkout with an empty HOME on an idle machine, exit 0 (14 min 4 s at 8597214; the cause of the difference was not looked into) | e744194 | met |
 
 What is closed: the specification, the reference model, the RTL (see
 below), the testbench with coverage and mutants, the constraints of both
